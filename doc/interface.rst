@@ -1,0 +1,420 @@
+Unalaska-IMD interface
+======================
+
+The block has one input stream on ``core_clk``, one output stream on
+``fabric_clk``, two clocks, two asynchronous resets and the scan ports. It
+has no register port. Its only programmable state is the pair of
+configuration banks, which the input stream loads in band.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``core_clk``
+     - west
+     - input beat, byte ``b`` in bits ``8*b+7`` to ``8*b``
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - input beat valid
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - last beat of an input packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - the block takes the beat; driven from a register
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``fabric_clk``
+     - east
+     - output beat
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``fabric_clk``
+     - east
+     - output beat valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``fabric_clk``
+     - east
+     - last beat of an output packet
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``fabric_clk``
+     - east
+     - resynchronization mark (see Resets)
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``fabric_clk``
+     - east
+     - the receiver takes the beat
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - 135 MHz core clock
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - south
+     - 100 MHz fabric clock, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core reset, active low
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - fabric reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - test mode: reset synchronizers bypassed
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - south
+     - scan chain outputs, tied low in the RTL
+
+Both streams follow AXI4-Stream: a beat moves on a rising edge where
+``tvalid`` and ``tready`` are both high, and a master holds ``tdata``,
+``tlast`` and ``tuser`` stable while ``tvalid`` is high and ``tready`` low.
+In functional use ``scan_en`` and ``scan_mode`` are 0.
+
+Input packets
+-------------
+
+Every input packet starts with a header beat. Bits 3 to 0 of the header give
+the packet type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - packet
+     - beats
+   * - 0
+     - null
+     - 1
+   * - 1
+     - configuration
+     - 9
+   * - 2
+     - source
+     - 97
+   * - 3 to 15
+     - unknown, dropped
+     -
+
+``s_axis_tlast`` must be high on the last beat of the packet and only there.
+
+Null packet
+~~~~~~~~~~~
+
+One beat with ``s_axis_tlast`` high. It is taken and dropped without an
+error. The fetch unit sends it ahead of the first configuration packet of a
+band.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 3:0
+     - type, 1
+   * - 0
+     - 13:8
+     - ``QP``, 0 to 63
+   * - 0
+     - 31:16
+     - ``lambda``, unsigned, in units of 1/16
+   * - 0
+     - 39:32
+     - ``W``, band width in macroblocks, 1 to 120
+   * - 0
+     - 47:40
+     - ``H``, band height in frame macroblock rows, 2 to 68, even
+   * - 1 to 8
+     - byte ``b`` of beat ``1 + j``
+     - weight ``w[8*j + b]``, 8 bits, for coefficient position ``p = 8*j + b``
+
+Other header bits are ignored. A configuration is loaded into the free bank
+and becomes the current one once its last beat is taken. Every source packet
+taken after that uses it. A geometry outside the stated ranges gives
+undefined positions and costs but never stops the block.
+
+Source packet
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits or bytes
+     - field
+   * - 0
+     - 3:0
+     - type, 2
+   * - 0
+     - 23:8
+     - macroblock index ``i`` in the band, from 0
+   * - 1 to 32
+     - byte ``b`` of beat ``1 + 2*y + h``
+     - frame luma sample at row ``y``, column ``8*h + b``
+   * - 33 to 40
+     - byte ``b`` of beat ``33 + y``
+     - frame Cb sample at row ``y``, column ``b``
+   * - 41 to 48
+     - byte ``b`` of beat ``41 + y``
+     - frame Cr sample at row ``y``, column ``b``
+   * - 49 to 96
+     - as beats 1 to 48
+     - the field macroblock
+
+Framing and discarding
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A packet whose ``s_axis_tlast`` comes early or late for its type, or whose
+  type is unknown, is dropped through its ``s_axis_tlast``. It writes no
+  bank and no RAM, and sets the error flag of the next output header.
+- A source packet taken while no configuration has been loaded since the
+  last core reset is discarded and sets the error flag.
+- A source packet whose index is neither 0 nor one above the last taken
+  index is discarded and sets the error flag. After any dropped or discarded
+  source packet, and after a core reset, source packets are discarded
+  (setting the error flag once) until one with index 0 arrives.
+- After a core reset the input drops beats until it has seen one
+  ``s_axis_tlast``, because the fetch unit may not share the reset. A beat
+  taken with ``s_axis_tlast`` high in the first cycle after reset is that
+  end.
+
+Discarded and dropped beats are still taken (``s_axis_tready`` high), so the
+fetch unit never waits on them.
+
+Back pressure
+~~~~~~~~~~~~~
+
+``s_axis_tready`` is low while the core side is in reset, while a
+configuration packet finds no free bank, while the input RAM has no free
+slot for a source packet, and in cycles where the input RAM port is taken by
+a datapath read. A bank is free when no macroblock that uses it is still in
+the datapath and a newer bank exists. A slot is free once the last SSD read
+of its pair is done.
+
+Output packets
+--------------
+
+Every output packet starts with a header beat. Packets leave in decision
+order: for each macroblock pair, A-Y0, B-Y0, A-Y1, B-Y1, A-Y2, B-Y2, A-Y3,
+B-Y3, A-C, B-C, then after the last macroblock of a band the frame and the
+field picture packets.
+
+Header beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - sequence number
+   * - 11:8
+     - type: 1 luma block, 2 chroma pair, 3 picture, 4 core restart, 5
+       fabric restart, 15 abort
+   * - 12
+     - structure: 0 frame (chain A), 1 field (chain B)
+   * - 14:13
+     - luma block number (Y0 to Y3); 0 otherwise
+   * - 17:15
+     - winning mode
+   * - 18
+     - error flag: an input packet was dropped or discarded since the last
+       header that carried the flag
+   * - 19
+     - configuration bank of the macroblock
+   * - 35:20
+     - macroblock index
+   * - 63:36
+     - cost ``J`` of the winner, saturated at 2^28 - 1
+
+The sequence number counts luma, chroma and picture packets, modulo 256, and
+restarts at 0 after a core reset. Restart and abort beats carry 0 there and
+do not count.
+
+Luma block packet
+~~~~~~~~~~~~~~~~~
+
+25 beats: the header, 8 reconstruction beats (beat ``1 + y`` holds row
+``y``, byte ``x`` holding column ``x``), and 16 level beats. Level beat
+``9 + t`` holds the four levels of column-order beat ``t``: frequency column
+``k = t >> 1``, rows ``u = 4*(t & 1) + l`` in 16-bit word ``l`` (bits
+``16*l + 15`` to ``16*l``), sign-extended. ``m_axis_tlast`` is high on beat
+24.
+
+Chroma pair packet
+~~~~~~~~~~~~~~~~~~
+
+49 beats: the header, 8 Cb and then 8 Cr reconstruction beats, 16 Cb and
+then 16 Cr level beats, laid out as in the luma packet.
+
+Picture packet
+~~~~~~~~~~~~~~
+
+2 beats: the header (index and cost fields 0) and a beat whose bits 47 to 0
+hold the picture cost of the structure.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer on its own clock. Neither reset clears a
+register of the other domain. In ``scan_mode`` the synchronizers are
+bypassed and the reset ports reach the flops directly.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``core_rst_n`` must stay low for at least 3 ``core_clk`` cycles and
+``fabric_rst_n`` for at least 3 ``fabric_clk`` cycles, with the clocks
+running. The flush handshake that a reset starts finishes after the reset
+ends, so it does not add to the length.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- ``s_axis_tready`` is low from the assertion until two ``core_clk`` cycles
+  after the release. Both banks, the position counters, the cost sums, the
+  error flag and every pass in flight are cleared.
+- The core side requests a flush of the result FIFO. The fabric side ends a
+  packet that it has started with one beat that carries ``m_axis_tlast``
+  and ``m_axis_tuser`` high (type 15, abort), sends nothing else until the
+  flush is done, clears its read pointer and acknowledges.
+- The core side holds its write pointer at zero and its request high until
+  the acknowledge has come back and the zero pointer has passed the fabric
+  side's synchronizers. The fabric side treats the FIFO as empty while it
+  sees the request.
+- Then a one-beat core restart packet (type 4, ``m_axis_tlast`` and
+  ``m_axis_tuser`` high) is the first word written, and the sequence number
+  restarts at 0 behind it.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+- ``m_axis_tvalid`` is low from the assertion until the flush is done. The
+  fabric side clears its read pointer and requests a flush.
+- The core side stops writing, clears its write pointer on its own clock and
+  acknowledges. Words in the FIFO are lost. The packet that was being
+  written starts again from its header once the flush is done, and later
+  packets follow it. The sequence number does not restart, so a receiver
+  sees the lost packets as a gap.
+- The first beat after a fabric reset is a one-beat fabric restart packet
+  (type 5, ``m_axis_tlast`` and ``m_axis_tuser`` high), whether or not a
+  packet was open.
+
+Both resets
+~~~~~~~~~~~
+
+Each side serves the other's request as above. The output starts with the
+fabric restart packet, then the core restart packet, then sequence number 0.
+
+A receiver resynchronizes on any beat with ``m_axis_tuser`` high: the next
+beat is a header.
+
+Configuration banks
+-------------------
+
+The block holds two banks. Each holds ``QP``, ``lambda``, ``W``, ``H`` and
+the 64 weights, and a valid bit. Both are cleared by a core reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - configuration banks
+     - a configuration packet and macroblocks in flight using both banks
+     - the packet waits with ``s_axis_tready`` low at its header until the
+       older bank is free; a source packet never waits on a bank
+   * - configuration banks
+     - a configuration packet's last beat and the next source header
+     - the source packet uses the new bank
+   * - ``u_input_ram`` port
+     - an input write and a datapath read in one cycle
+     - the read goes first, the write waits with ``s_axis_tready`` low
+   * - ``u_input_ram`` slots
+     - a write to a slot and reads of that slot
+     - cannot meet: a slot is written only when free
+   * - ``u_recon_ram``, ``u_levels_*`` ports
+     - a candidate write and a winner read-out in one cycle
+     - the write goes first, the read waits
+   * - ``u_recon_ram``, ``u_levels_*`` areas
+     - a candidate write and the read-out of a winner in the same area
+     - cannot meet: the scheduler starts no block whose area holds a winner
+       not yet read out
+   * - ``u_above_*`` ports
+     - the edge read of one macroblock and the write-back of the one before
+       it
+     - the read goes first; the corner sample that the write-back overwrites
+       is kept in a register
+   * - result FIFO
+     - a write and a read in one cycle
+     - both take place, on different words; full and empty are judged from
+       synchronized pointers and are conservative
+   * - result FIFO
+     - a flush request and a word in flight
+     - the word is lost, and the packet is restarted from its header

@@ -1,0 +1,152 @@
+Unalaska-IMD microarchitecture
+==============================
+
+These notes give the connections between the units of ``imd``, so that each
+unit can be built and tested on its own. The function and the packet formats
+are in the specification (Unalaska-IMD specification) and the interface
+document (Unalaska-IMD interface).
+
+Conventions
+-----------
+
+- Every unit runs on ``core_clk`` or on one of its three gated branches, with
+  the core reset, except the read side of the result FIFO, which runs on
+  ``fabric_clk`` with the fabric reset.
+- A pass stream is ``valid``, ``LANES`` data words and a ``pass_tag_t``
+  (``imd_pkg``). A pass is 16 beats on 16 consecutive cycles, with
+  ``tag.beat`` counting 0 to 15 in the stream's own order. Passes may follow
+  each other with no gap. No unit stalls a pass stream.
+- Each datapath unit has a fixed latency from a pass's first input beat to
+  its first output beat, given in ``imd_pkg``. The scheduler derives every
+  other timing from those figures, so a unit that changes its latency
+  changes only its ``imd_pkg`` entry.
+- Every RAM sits behind ``imd_sram_256x64`` or ``imd_sram_256x48``. The
+  wrapper registers its inputs and its output, so read data appears
+  ``RAM_READ_LATENCY`` (3) cycles after the request cycle, and a write
+  request lands in the array one cycle later.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+   * - ``imd_sram_256x64``, ``imd_sram_256x48``
+     - ``clk``, ``rst_n``, ``enable``, ``write``, ``address[7:0]``,
+       ``write_data``, ``read_data``
+   * - ``imd_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``imd_sync``
+     - parameter ``WIDTH``; ``clk``, ``rst_n``, ``d``, ``q`` (two flops)
+   * - ``imd_reset_sync``
+     - ``clk``, ``rst_n_in``, ``scan_mode``, ``rst_n_out``
+
+Data flow
+---------
+
+.. code-block:: none
+
+   s_axis -> imd_stream_in -> u_input_ram
+                 | banks, slots
+                 v
+             imd_scheduler --start--> imd_neighbour -> imd_predict
+                                                          | residual
+                                                          v
+                                 imd_forward_transform -> imd_quantize
+                                                          | levels
+                            +-----------------+-----------+
+                            v                 v           v
+                       imd_rate        imd_dequantize   imd_result_store (levels)
+                            |                 v
+                            |       imd_inverse_transform
+                            |                 v
+                            |          imd_reconstruct (prediction again, SSD)
+                            v                 | recon, SSD
+                        imd_cost <------------+--> imd_neighbour (edges)
+                            | decisions           -> imd_result_store (recon)
+                            v
+              imd_scheduler, imd_neighbour, imd_result_store, imd_stream_in
+                                                          |
+                                              imd_stream_out -> m_axis
+
+Unit connections
+----------------
+
+imd_stream_in
+~~~~~~~~~~~~~
+
+- Owns the ``u_input_ram`` port. A read request from the datapath
+  (``src_read``, ``src_address``) always wins. The input writes in the other
+  cycles and lowers ``s_axis_tready`` when it cannot.
+- Gives the scheduler, per slot, ``slot_full``, the macroblock index, the
+  bank, ``band_first`` (index 0) and ``band_last`` (index ``N - 1``), and takes
+  ``slot_release`` back once the slot's last SSD read is done.
+- Gives both banks' ``config_t`` and weights (``weights[bank][position]``)
+  to the datapath, and takes ``pair_done`` with the bank of each pair once
+  its last decision is made, to know when a bank is free.
+- Gives the output ``input_error``, a one-cycle pulse for each dropped or
+  discarded packet.
+
+imd_scheduler
+~~~~~~~~~~~~~
+
+- Holds the slot order and per chain the macroblock row and column. Starts
+  each block with a ``block_start`` to the neighbour store and predictor and
+  issues the passes with their tags.
+- Gives the input RAM read strobes (``src_read``, ``src_address``) for the
+  predictor's block loads and for the SSD reads of ``imd_reconstruct``; block
+  loads use even pass beats and SSD reads odd ones.
+- Enables the three root clock gates one cycle ahead of use.
+- Checks the 64-cycle loop bound on every block with an assertion.
+
+imd_neighbour and imd_predict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The neighbour store keeps the above rows (four RAMs), the left column and
+  corner per chain and the availability, captures the reconstructed edges of
+  each candidate from the recon stream, keeps those of the best candidate so
+  far (``pass_best`` from the cost unit), and gives the predictor the edge
+  set of each block with its availability.
+- The predictor keeps the double-buffered source block register, generates
+  the prediction of each pass in raster order, subtracts it from the source
+  and sends the residual stream. It generates the same prediction a second
+  time, ``RECON_OFFSET`` cycles later, for ``imd_reconstruct``.
+
+Transform, quantizer and rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``imd_forward_transform`` takes the residual (raster, 9 bits signed) and
+  gives coefficients in column order (14 bits signed).
+- ``imd_quantize`` gives levels (12 bits signed) in column order.
+  ``imd_dequantize`` gives coefficients (15 bits signed) in column order.
+  Both read QP and weights from the bank in the tag.
+- ``imd_inverse_transform`` gives the residual in raster order (9 bits
+  signed, clipped to -256 to 255).
+- ``imd_rate`` takes the levels and gives, once per pass, the pass's rate in
+  bits (symbols and end of block, without mode bits) with its tag.
+
+imd_reconstruct and imd_cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``imd_reconstruct`` adds the regenerated prediction to the inverse
+  transform's output, clips, sends the recon stream (raster) to the result
+  store and the neighbour store, and gives the SSD of each pass against the
+  source words that it reads back.
+- ``imd_cost`` pairs each pass's SSD and rate by tag, forms
+  ``J = 16 * SSD + lambda * (R + 2)``, pairs Cb and Cr for chroma, and gives
+  ``pass_best`` per candidate as soon as it is known, the decision of each
+  block (chain, block, mode, J, area, bank) and the picture sums after the
+  last macroblock of a band.
+
+imd_result_store and imd_stream_out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The result store writes each candidate's recon (two beats a word) and
+  levels (one beat a word) into the rings at the area in the tag, and on
+  each decision reads the winner out as an output packet, header first, into
+  the result FIFO. It builds the picture packets from the cost unit's sums.
+- ``imd_stream_out`` holds the result FIFO (8 words of 66 bits), fills in
+  the sequence number and the error flag of each header, runs the flush
+  handshake and the restart packets, and drives ``m_axis``.
