@@ -45,6 +45,15 @@ package imd_pkg;
   localparam int INVERSE_LATENCY = 20;
   localparam int RATE_LATENCY = 24;         // first level beat to the pass's rate
   localparam int RAM_READ_LATENCY = 3;      // request cycle to data at a wrapper's output
+  localparam int RECONSTRUCT_LATENCY = 1;   // inverse transform beat to recon beat
+  localparam int SSD_LATENCY = 4;           // last recon beat of a pass to its SSD
+  localparam int COST_LATENCY = 2;          // pass SSD to pass_best and the block decision
+  localparam int EDGE_LATENCY = 1;          // decision to the winner's edge set at the predictor
+  localparam int RESTART_LATENCY = 4;       // edge set to the first residual beat of the next block
+
+  // RECONSTRUCT-BEFORE-PREDICT LOOP
+  // Last residual beat of a block to the first residual beat of that chain's next block.
+  localparam int LOOP_BUDGET = 64;
 
   // Residual beat to the matching inverse transform beat
   localparam int RECON_OFFSET = FORWARD_LATENCY + QUANTIZE_LATENCY + DEQUANTIZE_LATENCY + INVERSE_LATENCY;

@@ -1,0 +1,77 @@
+Loop budget
+~~~~~~~~~~~
+
+The table follows the last pass of a block at ``LANES`` = 4. Cycle 0 is its
+last residual beat (beat 15). Each unit is counted from the beat that leaves
+the unit before it, with the latency entry of ``imd_pkg``, so the column of
+cycles is the running total. A streaming unit passes its last beat on with
+the same latency as its first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``imd_pkg`` entry
+     - cycles
+     - ready at
+   * - forward transform, last column pass beat
+     - ``FORWARD_LATENCY``
+     - 20
+     - 20
+   * - quantizer, last level beat
+     - ``QUANTIZE_LATENCY``
+     - 5
+     - 25
+   * - dequantizer, last coefficient beat
+     - ``DEQUANTIZE_LATENCY``
+     - 4
+     - 29
+   * - inverse transform, last residual beat
+     - ``INVERSE_LATENCY``
+     - 20
+     - 49
+   * - reconstruction, last recon beat
+     - ``RECONSTRUCT_LATENCY``
+     - 1
+     - 50
+   * - SSD of the pass
+     - ``SSD_LATENCY``
+     - 4
+     - 54
+   * - rate (from the first level beat at cycle 10)
+     - ``RATE_LATENCY``
+     - 24
+     - 34
+   * - lambda multiply (after the rate, beside the SSD)
+     - inside ``COST_LATENCY``
+     - 2
+     - 36
+   * - 16 SSD plus the product, compare, decision
+     - ``COST_LATENCY``
+     - 2
+     - 56
+   * - edge selection in the neighbour store
+     - ``EDGE_LATENCY``
+     - 1
+     - 57
+   * - predictor restart, first residual beat
+     - ``RESTART_LATENCY``
+     - 4
+     - 61
+
+The critical path runs through the transforms, the reconstruction and the
+SSD. The rate and the lambda multiply finish 20 cycles before the SSD, so
+they add nothing. The loop closes at cycle 61 against the bound of 64
+(``LOOP_BUDGET``), which leaves 3 cycles of margin. The next block of the
+chain starts its first residual beat at cycle 81, after the other chain's
+luma slot, so the datapath never waits on the loop.
+
+A chroma pair closes the same way, because its last pass (Cr, mode 3) ends
+the slot and its decision follows the same path. The chain's next block then
+comes a full chroma slot later, so chroma has 48 more cycles in hand.
+
+``imd_scheduler`` counts each chain from its last residual beat to the
+decision of that block and asserts that the count plus ``EDGE_LATENCY`` and
+``RESTART_LATENCY`` stays within ``LOOP_BUDGET``. A unit that changes its
+latency changes its ``imd_pkg`` entry, and this table is kept in step with
+it.
