@@ -50,6 +50,11 @@ macroblock with index 0 and holds for the whole band. After the macroblock
 with index ``N - 1`` is decided, one picture packet per structure is sent
 (frame first). A band that never reaches ``N - 1`` sends no picture packets.
 
+An index 0 that arrives before the band has reached ``N - 1`` starts a new
+band in the same way. The sums and the neighbours of the unfinished band are
+dropped. A macroblock with an index of ``N`` or more gets undefined
+positions and costs, as for a geometry outside its ranges.
+
 Neighbours and availability
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -70,6 +75,8 @@ both are. The top right (``T[8..15]``) of a luma block is available for Y0
 when the top is, for Y1 when the top is and the macroblock column is below
 ``W - 1``, and for Y2 always; it is never available for Y3. When the top
 right is unavailable, ``T[8..15]`` all take the value ``T[7]``.
+Samples of an unavailable edge may hold any value, because no mode that
+reads them can win.
 
 Filtered edges use the [1 2 1] filter, with ``a >> 2`` an arithmetic shift:
 
@@ -121,7 +128,9 @@ Chroma modes
 ~~~~~~~~~~~~
 
 Cb and Cr are predicted in the same four modes, and one decision covers
-both. Chroma blocks have no top right.
+both. Chroma blocks have no top right, so ``T[8..15]`` take the value
+``T[7]`` in the filter. The mode field of a chroma pair header holds the
+number from the table below.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +404,22 @@ the cost of a candidate is ``J = 16 * SSD + lambda * R``, which fits in 30
 bits. The candidate with the lowest ``J`` among those whose needs are met
 wins. Between equal costs, the lower mode number wins. The picture cost of a
 structure is the sum of the winners' ``J`` over every luma block and chroma
-pair of the band (48 bits).
+pair of the band (48 bits). The header carries ``J`` saturated, but the sum
+takes it whole.
+
+Header fields
+~~~~~~~~~~~~~
+
+The interface document gives the header layout. A few fields need a rule
+of their own:
+
+- A picture packet's header carries its structure, the bank of macroblock
+  ``N - 1`` and the error flag. Its block, mode, index and cost fields are 0.
+- Restart and abort beats carry only their type, and every other bit is 0.
+  A pending error flag is not taken by them and goes out on the next luma,
+  chroma or picture header.
+- The beats that the input drops after a core reset, up to its first
+  ``s_axis_tlast``, do not set the error flag.
 
 Schedule
 --------

@@ -75,10 +75,9 @@ def test_tables():
     norms = (512, 442, 464)
     for (first, second), row in model.CLASS_PAIR.items():
         for q in range(8):
-            base = 8192 * 2 ** (-q / 8)
-            assert model.QUANT_SCALE[0][q] == round(base)
-            expected = base * 262144 / (norms[first] * norms[second])
-            assert abs(model.QUANT_SCALE[row][q] - expected) <= 1, (row, q)
+            base = model.QUANT_SCALE[0][q]
+            assert base == round(8192 * 2 ** (-q / 8))
+            assert model.QUANT_SCALE[row][q] == round(base * 262144 / (norms[first] * norms[second]))
     for q in range(8):
         assert model.DEQUANT_SCALE[q] == round(256 * 2 ** (q / 8))
 
