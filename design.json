@@ -1,0 +1,29 @@
+{
+  "top": "imd",
+  "files": [
+    "rtl/imd_pkg.sv",
+    "rtl/imd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.407, "target_ns": 7.407},
+    {"port": "fabric_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "imd_tb",
+    "files": ["tb/imd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/imd_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/imd/setup.tcl", "sdc": ["constraints/imd_func.sdc"]},
+  "goal": {"figure": "bench_mb_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
