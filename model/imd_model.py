@@ -448,10 +448,13 @@ class Engine:
     The model decides a pair as soon as its source packet is taken and
     assumes that every output beat is delivered before a reset, so a reset
     loses no packet and needs no abort beat. take_output() returns the beats
-    produced since its last call as (tdata, tlast, tuser).
+    produced since its last call as (tdata, tlast, tuser). With trace set,
+    every decided block is also appended to self.trace with its edges,
+    availability and candidates.
     """
 
-    def __init__(self):
+    def __init__(self, trace=False):
+        self.trace = [] if trace else None
         self._output = []
         self._sequence = 0
         self._error = False
@@ -485,6 +488,7 @@ class Engine:
     # INPUT
 
     def feed(self, tdata, tlast):
+        tdata &= (1 << 64) - 1
         tlast = bool(tlast)
         if self._skip_to_last:
             self._skip_to_last = not tlast
@@ -595,8 +599,17 @@ class Engine:
             left = [store.luma(field, x0 - 1, y0 + j) for j in range(8)]
             corner = store.luma(field, x0 - 1, y0 - 1)
             source = [mb["y"][block_y + y][block_x:block_x + 8] for y in range(8)]
-            best = winner(luma_candidates(source, top, left, corner, avail_top, avail_left,
-                                          avail_top_right, qp, weights, lam, is_field))
+            candidates = luma_candidates(source, top, left, corner, avail_top, avail_left,
+                                         avail_top_right, qp, weights, lam, is_field)
+            best = winner(candidates)
+            if self.trace is not None:
+                self.trace.append({
+                    "index": index, "chain": chain, "block": block,
+                    "position": (field, row, column),
+                    "avail": (avail_top, avail_left, avail_top_right),
+                    "edges": (top, left, corner), "source": source,
+                    "candidates": candidates, "winner": best["mode"],
+                })
             for y in range(8):
                 recon["y"][block_y + y][block_x:block_x + 8] = best["recon"][y]
             decisions.append((TYPE_LUMA, block, best))
@@ -609,8 +622,16 @@ class Engine:
             left = [store.chroma(plane, field, x0 - 1, y0 + j) for j in range(8)]
             corner = store.chroma(plane, field, x0 - 1, y0 - 1)
             edges.append((top, left, corner))
-        best = winner(chroma_candidates(mb["cb"], mb["cr"], edges[0], edges[1], row > 0,
-                                        column > 0, qp, weights, lam, is_field))
+        candidates = chroma_candidates(mb["cb"], mb["cr"], edges[0], edges[1], row > 0,
+                                       column > 0, qp, weights, lam, is_field)
+        best = winner(candidates)
+        if self.trace is not None:
+            self.trace.append({
+                "index": index, "chain": chain, "block": "chroma",
+                "position": (field, row, column), "avail": (row > 0, column > 0, False),
+                "edges": tuple(edges), "source": (mb["cb"], mb["cr"]),
+                "candidates": candidates, "winner": best["mode"],
+            })
         recon["cb"] = best["cb"]["recon"]
         recon["cr"] = best["cr"]["recon"]
         decisions.append((TYPE_CHROMA, 0, best))

@@ -422,6 +422,53 @@ def test_band_restart():
         assert output[-2 + structure][1][0] == total
 
 
+def test_neighbours():
+    rng = random.Random(29)
+    engine = model.Engine(trace=True)
+    engine.feed_packet(model.null_packet())
+    engine.feed_packet(model.config_packet(22, 240, 2, 2, FLAT))
+    for index in range(4):
+        engine.feed_packet(model.source_packet(index, random_macroblock(rng),
+                                               random_macroblock(rng)))
+    blocks = {(b["index"], b["chain"], b["block"]): b for b in engine.trace}
+
+    def recon(index, chain, block):
+        entry = blocks[(index, chain, block)]
+        return entry["candidates"][entry["winner"]]["recon"]
+
+    # Frame index 3 sits at row 1, column 1.
+    y0 = blocks[(3, 0, 0)]
+    top, left, corner = y0["edges"]
+    assert y0["avail"] == (True, True, True)
+    assert top[:8] == recon(1, 0, 2)[7]
+    assert top[8:] == recon(1, 0, 3)[7]
+    assert left == [row[7] for row in recon(2, 0, 1)]
+    assert corner == recon(0, 0, 3)[7][7]
+
+    y1 = blocks[(3, 0, 1)]
+    assert y1["avail"] == (True, True, False)
+    assert y1["edges"][1] == [row[7] for row in recon(3, 0, 0)]
+    y2 = blocks[(3, 0, 2)]
+    assert y2["avail"] == (True, True, True)
+    assert y2["edges"][0][8:] == recon(3, 0, 1)[7]
+    y3 = blocks[(3, 0, 3)]
+    assert y3["avail"] == (True, True, False)
+    assert y3["edges"][2] == recon(3, 0, 0)[7][7]
+
+    chroma = blocks[(3, 0, "chroma")]
+    above = blocks[(1, 0, "chroma")]
+    above = above["candidates"][above["winner"]]
+    assert chroma["edges"][0][0] == above["cb"]["recon"][7]
+    assert chroma["edges"][1][0] == above["cr"]["recon"][7]
+
+    # Field index 2 starts the bottom field, index 3 is right of it.
+    assert blocks[(2, 1, 0)]["position"] == (1, 0, 0)
+    assert blocks[(2, 1, 0)]["avail"] == (False, False, False)
+    assert blocks[(3, 1, 0)]["avail"] == (False, True, False)
+    assert blocks[(3, 1, 1)]["avail"] == (False, True, False)
+    assert blocks[(3, 1, 2)]["avail"] == (True, True, True)
+
+
 def test_speed():
     rng = random.Random(23)
     packets = [model.null_packet(), model.config_packet(28, 320, 6, 6, FLAT)]
