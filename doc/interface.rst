@@ -226,7 +226,7 @@ Framing and discarding
 
 - A packet whose ``s_axis_tlast`` comes early or late for its type, or whose
   type is unknown, is dropped through its ``s_axis_tlast``. It writes no
-  bank and no RAM, and sets the error flag of the next output header.
+  bank and no RAM, and sets the error flag.
 - A source packet taken while no configuration has been loaded since the
   last core reset is discarded and sets the error flag.
 - A source packet whose index is neither 0 nor one above the last taken
@@ -237,6 +237,11 @@ Framing and discarding
   ``s_axis_tlast``, because the fetch unit may not share the reset. A beat
   taken with ``s_axis_tlast`` high in the first cycle after reset is that
   end.
+
+The error flag is carried by the next source packet that is taken, and
+appears in the header of that pair's A-Y0 packet. Every other header carries
+0 there, so the flag never depends on output timing. A core reset clears a
+pending flag.
 
 Discarded and dropped beats are still taken (``s_axis_tready`` high), so the
 fetch unit never waits on them.
@@ -279,8 +284,8 @@ Header beat
    * - 17:15
      - winning mode
    * - 18
-     - error flag: an input packet was dropped or discarded since the last
-       header that carried the flag
+     - error flag: an input packet was dropped or discarded between the
+       source packet of this pair and the one before it (A-Y0 packets only)
    * - 19
      - configuration bank of the macroblock
    * - 35:20

@@ -413,11 +413,9 @@ Header fields
 The interface document gives the header layout. A few fields need a rule
 of their own:
 
-- A picture packet's header carries its structure, the bank of macroblock
-  ``N - 1`` and the error flag. Its block, mode, index and cost fields are 0.
+- A picture packet's header carries its structure and the bank of
+  macroblock ``N - 1``. Its block, mode, index, cost and error fields are 0.
 - Restart and abort beats carry only their type, and every other bit is 0.
-  A pending error flag is not taken by them and goes out on the next luma,
-  chroma or picture header.
 - The beats that the input drops after a core reset, up to its first
   ``s_axis_tlast``, do not set the error flag.
 
