@@ -78,16 +78,28 @@ imd_stream_in
 ~~~~~~~~~~~~~
 
 - Owns the ``u_input_ram`` port. A read request from the datapath
-  (``src_read``, ``src_address``) always wins. The input writes in the other
-  cycles and lowers ``s_axis_tready`` when it cannot.
-- Gives the scheduler, per slot, ``slot_full``, the macroblock index, the
-  bank, ``band_first`` (index 0) and ``band_last`` (index ``N - 1``), and takes
-  ``slot_release`` back once the slot's last SSD read is done.
-- Gives both banks' ``config_t`` and weights (``weights[bank][position]``)
-  to the datapath, and takes ``pair_done`` with the bank of each pair once
-  its last decision is made, to know when a bank is free.
-- Gives the output ``input_error``, a one-cycle pulse for each dropped or
-  discarded packet.
+  (``src_read``, ``src_address``) always wins, and the input writes in the
+  other cycles.
+- Accepted beats enter a two-word buffer straight from the port, and
+  ``s_axis_tready`` is registered from its fill level. The buffer stops
+  when a sample beat finds the RAM port taken or no slot free, or when a
+  weight beat finds the free bank still in use. A configuration packet
+  therefore waits at its first weight beat, with its header fields held in
+  the unit.
+- Slots are filled alternately, starting with slot 0 after a core reset, and
+  the scheduler takes them in the same order. A packet that is dropped
+  part-way leaves its slot free.
+- Gives the scheduler and the result store, per slot, ``slot_full``,
+  ``slot_index``, ``slot_bank``, ``slot_band_first`` (index 0),
+  ``slot_band_last`` (index ``N - 1`` of the band's geometry) and
+  ``slot_error`` (the pending error flag, taken by this packet). Takes
+  ``slot_release`` with ``slot_release_slot`` back once the slot's last SSD
+  read is done.
+- Gives both banks as ``bank_config[bank]`` and ``weights[bank][position]``,
+  and takes ``pair_done`` with ``pair_done_bank`` once a pair's last
+  decision is made. Each bank counts the completed source packets that use
+  it and have not had their ``pair_done``, and the free bank may be loaded
+  only while its count is 0.
 
 imd_scheduler
 ~~~~~~~~~~~~~
@@ -143,10 +155,47 @@ imd_reconstruct and imd_cost
 imd_result_store and imd_stream_out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The result store writes each candidate's recon (two beats a word) and
-  levels (one beat a word) into the rings at the area in the tag, and on
-  each decision reads the winner out as an output packet, header first, into
-  the result FIFO. It builds the picture packets from the cost unit's sums.
-- ``imd_stream_out`` holds the result FIFO (8 words of 66 bits), fills in
-  the sequence number and the error flag of each header, runs the flush
-  handshake and the restart packets, and drives ``m_axis``.
+- The result store runs on the output clock branch. It writes each
+  candidate's recon (two beats a word, the even beat in bits 31 to 0) and
+  levels (one beat a word, lane ``l`` in bits ``12*l + 11`` to ``12*l``) at
+  the addresses below. A RAM write always goes first and a read-out read
+  waits for a free cycle.
+- Candidate ``c`` is the mode for luma and ``2*mode + 1`` for Cr (``2*mode``
+  for Cb), so a chroma area holds Cb and Cr of every mode.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - RAM
+       - word address
+     * - ``u_recon_ram``
+       - ``64*area + 8*c + row``
+     * - ``u_levels_frame``, ``u_levels_field``
+       - ``128*area[1] + 16*c + beat``
+
+  The level map holds two areas per chain, which is enough because the
+  scheduler hands out the four areas in rotation and the two chains
+  alternate, so chain A always has even areas and chain B odd ones.
+- Each area keeps the macroblock index and error flag of the slot in the
+  level tag (``slot_index``, ``slot_error``), captured with its level
+  writes. On a decision the area is marked decided. Areas are read out in
+  rotation, which is decision order, and ``readout_done`` with
+  ``readout_area`` is pulsed once the last word of the winner's packet is in
+  the result FIFO.
+- After the read-out of the chroma pair of chain B that carries
+  ``band_last``, the two picture packets follow from the sums of
+  ``picture_valid``, before any later area.
+- A word is offered to the FIFO only when ``result_free`` exceeds the words
+  already in flight through the RAM, so the FIFO never refuses one. While
+  ``result_flush`` is high nothing is written and the current packet goes
+  back to its header.
+- ``imd_stream_out`` holds the result FIFO (8 words of 66 bits). Its memory
+  and write pointer run on the output branch. The read pointer
+  synchronizer, the flush handshake and ``output_busy`` run on the ungated
+  core clock. It writes the sequence number into each header from the result
+  store and writes the core restart packet itself. ``output_busy`` is high
+  while the result store is busy, a word is in the FIFO, or a flush or a
+  restart packet is pending, and feeds the output gate enable.
+- The read side and the ``m_axis`` registers run on ``fabric_clk``. The
+  ``m_axis`` output register has a skid register in front of it, so
+  ``m_axis_tready`` reaches only the load select of these registers.
