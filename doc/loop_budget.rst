@@ -16,53 +16,53 @@ the same latency as its first.
      - ready at
    * - forward transform, last column pass beat
      - ``FORWARD_LATENCY``
-     - 20
-     - 20
+     - 18
+     - 18
    * - quantizer, last level beat
      - ``QUANTIZE_LATENCY``
      - 5
-     - 25
+     - 23
    * - dequantizer, last coefficient beat
      - ``DEQUANTIZE_LATENCY``
      - 4
-     - 29
+     - 27
    * - inverse transform, last residual beat
      - ``INVERSE_LATENCY``
-     - 20
-     - 49
+     - 18
+     - 45
    * - reconstruction, last recon beat
      - ``RECONSTRUCT_LATENCY``
      - 1
-     - 50
+     - 46
    * - SSD of the pass
      - ``SSD_LATENCY``
      - 4
-     - 54
-   * - rate (from the first level beat at cycle 10)
+     - 50
+   * - rate (from the first level beat at cycle 8)
      - ``RATE_LATENCY``
      - 24
-     - 34
+     - 32
    * - lambda multiply (after the rate, beside the SSD)
      - inside ``COST_LATENCY``
      - 2
-     - 36
+     - 34
    * - 16 SSD plus the product, compare, decision
      - ``COST_LATENCY``
      - 2
-     - 56
+     - 52
    * - edge selection in the neighbour store
      - ``EDGE_LATENCY``
      - 1
-     - 57
+     - 53
    * - predictor restart, first residual beat
      - ``RESTART_LATENCY``
      - 4
-     - 61
+     - 57
 
 The critical path runs through the transforms, the reconstruction and the
-SSD. The rate and the lambda multiply finish 20 cycles before the SSD, so
-they add nothing. The loop closes at cycle 61 against the bound of 64
-(``LOOP_BUDGET``), which leaves 3 cycles of margin. The next block of the
+SSD. The rate and the lambda multiply finish 16 cycles before the SSD, so
+they add nothing. The loop closes at cycle 57 against the bound of 64
+(``LOOP_BUDGET``), which leaves 7 cycles of margin. The next block of the
 chain starts its first residual beat at cycle 81, after the other chain's
 luma slot, so the datapath never waits on the loop.
 
