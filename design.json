@@ -17,7 +17,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=edges",
+      "+test=review",
+      "+test=reset_core +seed=1",
+      "+test=reset_fabric +seed=1",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=sweep_core +seed=1",
+      "+test=sweep_fabric +seed=1"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/imd_model.py",
