@@ -116,15 +116,199 @@ imd_scheduler
 imd_neighbour and imd_predict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The neighbour store keeps the above rows (four RAMs), the left column and
-  corner per chain and the availability, captures the reconstructed edges of
-  each candidate from the recon stream, keeps those of the best candidate so
-  far (``pass_best`` from the cost unit), and gives the predictor the edge
-  set of each block with its availability.
-- The predictor keeps the double-buffered source block register, generates
-  the prediction of each pass in raster order, subtracts it from the source
-  and sends the residual stream. It generates the same prediction a second
-  time, ``RECON_OFFSET`` cycles later, for ``imd_reconstruct``.
+The neighbour store keeps every edge of a chain in that chain's two above-row
+RAMs, not in flops. Besides the rows of the macroblock row above, the RAMs
+hold the bottom rows of Y0 and Y1 of the current macroblock and the right
+columns that the next block or macroblock needs, in words that the band
+never reaches (a band is at most 120 macroblocks wide). A right column word
+holds row ``y`` in byte ``y``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM of the chain
+     - word
+     - contents
+   * - ``u_above_luma_*``
+     - ``2*col``, ``2*col + 1``
+     - bottom luma row of the macroblock row above, rewritten by the Y2 and
+       Y3 winners of column ``col``
+   * - ``u_above_luma_*``
+     - 240, 241
+     - bottom rows of the Y0 and Y1 winners of the current macroblock
+   * - ``u_above_luma_*``
+     - 242
+     - right column of the last Y0 or Y1 winner (left edge of Y1 and of the
+       next Y0)
+   * - ``u_above_luma_*``
+     - 243
+     - right column of the last Y2 or Y3 winner (left edge of Y3 and of the
+       next Y2)
+   * - ``u_above_chroma_*``
+     - ``col``, ``128 + col``
+     - bottom Cb and Cr rows of the macroblock row above
+   * - ``u_above_chroma_*``
+     - 120, 121
+     - right columns of the last Cb and Cr winners
+
+Four corners per chain are kept in registers, because the words that they
+come from are rewritten before they are needed: the Y0 corner (byte 7 of
+word ``2*col + 1``, taken when Y0 reads it for the macroblock to the right),
+the Y2 corner (byte 7 of word 242, taken when Y0 reads it) and the Cb and Cr
+corners (byte 7 of words ``col`` and ``128 + col``). The Y1 corner is byte 7
+of word ``2*col`` and the Y3 corner byte 7 of word 240, both read again.
+
+Edge reads
+^^^^^^^^^^
+
+At ``block_start`` the neighbour store reads the words of the block from the
+chain's RAMs, one a cycle from the next cycle on, and passes each read word
+to the predictor as an edge write. A word whose edge is not available is
+not read. The first pass of a luma block (mode 0, vertical) uses only the
+top edge, so the edge that comes from the block just before it in the chain
+is read only at beat 0 of pass 1. This takes the predictor restart out of
+the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - at ``block_start``
+     - at pass 1
+   * - Y0
+     - ``2*col`` (top), ``2*col + 1`` (top right), 242 (left), Y0 corner
+     -
+   * - Y1
+     - ``2*col + 1`` (top), ``2*col + 2`` (top right), ``2*col`` (corner)
+     - 242 (left)
+   * - Y2
+     - 240 (top), 243 (left), Y2 corner
+     - 241 (top right)
+   * - Y3
+     - 241 (top), 240 (corner)
+     - 243 (left)
+   * - Cb and Cr
+     - ``col`` (Cb top), ``128 + col`` (Cr top), 120, 121 (left), Cb and Cr
+       corners
+     -
+
+Edge capture
+^^^^^^^^^^^^
+
+The recon stream passes the right column (lane 3 of the odd beats) and the
+bottom row (beats 14 and 15) of every pass into a capture register. At beat
+15 the pass's edges move to a pending register, and the pending edges of the
+pass before move to a second one, so a Cr pass and its Cb pass are both
+pending when the pair is judged. When ``pass_best_valid`` and ``pass_best``
+are high, the pending edges are written to the chain's RAM words of that
+block (two words for luma, four for chroma). The last candidate written is
+the winner, so no other copy is kept. A write waits in a cycle where an edge
+read uses the same RAM.
+
+Predictor
+^^^^^^^^^
+
+The predictor keeps one edge set per chain (top 16 samples, left, corner,
+and for chroma the Cr top, left and corner in the top right, second left and
+second corner), the availability from ``block_start`` and the two source
+buffers. Two identical generators turn an edge set and a mode into four
+predicted samples a beat. The first serves the residual, the second repeats
+every pass ``RECON_OFFSET`` cycles later for ``imd_reconstruct``. The tag of
+the residual stream is the issue tag, with ``usable`` as the scheduler set
+it.
+
+Each source load of 8 rows goes to the buffer that the load before it did
+not use. A luma or Cb pass reads the buffer of the last Cb or luma load
+started before its ``block_start``, and a Cr pass reads the other one.
+
+Ports
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - unit
+     - dir
+     - from or to
+   * - ``block_start``, ``block_chain``, ``block_code[2:0]``,
+       ``block_column[6:0]``
+     - neighbour (``block_code``, ``block_column`` only there), predictor
+     - in
+     - scheduler
+   * - ``avail_top``, ``avail_left``, ``avail_top_right``
+     - neighbour, predictor
+     - in
+     - scheduler, valid with ``block_start``
+   * - ``issue_valid``, ``issue_tag``
+     - neighbour, predictor
+     - in
+     - scheduler
+   * - ``load_valid``, ``load_row[2:0]``, ``load_cr``
+     - predictor
+     - in
+     - scheduler, in the cycle that ``src_read_data`` holds the row
+   * - ``src_read_data[63:0]``
+     - predictor
+     - in
+     - ``u_input_ram`` read data
+   * - ``recon_valid``, ``recon[LANES]``, ``recon_tag``
+     - neighbour
+     - in
+     - ``imd_reconstruct``
+   * - ``pass_best_valid``, ``pass_best_chain``, ``pass_best``
+     - neighbour
+     - in
+     - ``imd_cost``
+   * - ``edge_valid``, ``edge_chain``, ``edge_field[2:0]``,
+       ``edge_data[63:0]``
+     - neighbour out, predictor in
+     -
+     - field 0 top, 1 top right or Cr top, 2 left, 3 Cr left, 4 corner, 5 Cr
+       corner (corners in ``edge_data[63:56]``)
+   * - ``above_luma_frame_*``, ``above_chroma_frame_*``,
+       ``above_luma_field_*``, ``above_chroma_field_*``
+     - neighbour
+     - out ``enable``, ``write``, ``address[7:0]``, ``write_data[63:0]``;
+       in ``read_data[63:0]``
+     - the RAM wrapper of the same name
+   * - ``residual_valid``, ``residual[LANES]`` (9 bits signed),
+       ``residual_tag``
+     - predictor
+     - out
+     - ``imd_forward_transform``
+   * - ``recon_prediction[LANES]``
+     - predictor
+     - out
+     - ``prediction`` of ``imd_reconstruct``
+
+Timing
+^^^^^^
+
+Cycle ``q`` is the cycle of ``block_start``, which is the cycle of the
+block's first issue beat.
+
+- Residual beat ``t`` of a pass leaves ``PREDICT_LATENCY`` (11) cycles after
+  issue beat ``t``. ``recon_prediction`` carries the same beat
+  ``RECON_OFFSET`` cycles later, in the cycle of the inverse transform beat.
+  It has no valid or tag of its own.
+- A pass reads source row ``y`` in the cycles of its issue beats ``2*y`` and
+  ``2*y + 1``, plus 10. A load may write row ``y`` of a buffer from the
+  cycle of the last such read of the old block on, and must have written it
+  before the first read of the new one.
+- ``pass_best_valid`` comes once for every luma pass and every Cr pass, 1 to
+  8 cycles after the last recon beat of that candidate.
+- The decision of a luma block (``pass_best_valid`` of its mode 4 pass) must
+  come no later than ``q + 12`` of the same chain's next block, so at most
+  one cycle after that block's first residual beat. ``EDGE_LATENCY`` and
+  ``RESTART_LATENCY`` (5 cycles before the first residual beat) are inside
+  this bound.
+- The edge set of a chain is in use until the repeat of its last pass is
+  set up, ``RECON_OFFSET + 8`` cycles after that pass's issue beat 0, so the
+  chain's next ``block_start`` must come later than that. The other chain's
+  slot between them gives this.
+- Blocks alternate between the chains, and a block's passes follow each
+  other with no gap, in the order of the schedule.
 
 Transform, quantizer and rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
