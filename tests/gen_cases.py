@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Write the top-level bench cases of imd from the reference model.
-
-Every case is a pair of files in tests/cases/: NAME.in.hex holds one input
-beat a line (bit 64 s_axis_tlast, bits 63..0 s_axis_tdata) and NAME.out.hex
-one expected output beat a line (bit 65 m_axis_tuser, bit 64 m_axis_tlast,
-bits 63..0 m_axis_tdata). The expected stream starts as after both resets,
-with the fabric and the core restart beats.
-"""
 
 import argparse
 import os
