@@ -6,7 +6,7 @@ module imd_reconstruct
   input  logic             rst_n,
 
   input  logic             inverse_valid,
-  input  logic [8:0]       inverse_residual [LANES],
+  input  logic signed [8:0] inverse_residual [LANES],
   input  pass_tag_t        inverse_tag,
   input  logic [7:0]       prediction [LANES],
   input  logic [63:0]      source_row,       // input RAM read data, row of the even beat in flight
