@@ -1,0 +1,140 @@
+// Weighted dequantizer: levels to coefficients, column order in and out.
+module imd_dequantize
+  import imd_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [5:0]         config_qp [2],
+  input  logic [7:0]         weights [2][64],
+  input  logic               in_valid,
+  input  logic signed [11:0] in_data [LANES],   // levels
+  input  pass_tag_t          in_tag,
+  output logic               out_valid,
+  output logic signed [14:0] out_data [LANES],  // dequantized coefficients
+  output pass_tag_t          out_tag
+);
+
+  localparam logic [8:0] SCALE [8] = '{9'd256, 9'd279, 9'd304, 9'd332, 9'd362, 9'd395, 9'd431, 9'd470};
+
+  // STAGE 1: WEIGHT, SCALE, MAGNITUDE
+  logic [2:0] frequency;
+  logic [5:0] qp;
+
+  assign frequency = in_tag.beat[3:1];
+  assign qp = config_qp[in_tag.bank];
+
+  logic [7:0] weight [LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      weight[l] = weights[in_tag.bank][{in_tag.beat[0], 2'(l), frequency}];
+
+  logic [10:0] magnitude_1 [LANES];
+  logic [7:0]  weight_1 [LANES];
+  logic        negative_1 [LANES];
+  logic [8:0]  scale_1;
+  logic [2:0]  exponent_1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      magnitude_1 <= '{default: '0};
+      weight_1 <= '{default: '0};
+      negative_1 <= '{default: '0};
+      scale_1 <= '0;
+      exponent_1 <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        magnitude_1[l] <= 11'(in_data[l] < 0 ? -in_data[l] : in_data[l]);
+        weight_1[l] <= weight[l] == '0 ? 8'd1 : weight[l];
+        negative_1[l] <= in_data[l] < 0;
+      end
+      scale_1 <= SCALE[qp[2:0]];
+      exponent_1 <= qp[5:3];
+    end
+
+  // STAGE 2: |L| * W
+  logic [18:0] weighted_2 [LANES];
+  logic        negative_2 [LANES];
+  logic [8:0]  scale_2;
+  logic [2:0]  exponent_2;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      weighted_2 <= '{default: '0};
+      negative_2 <= '{default: '0};
+      scale_2 <= '0;
+      exponent_2 <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++)
+        weighted_2[l] <= magnitude_1[l] * weight_1[l];
+      negative_2 <= negative_1;
+      scale_2 <= scale_1;
+      exponent_2 <= exponent_1;
+    end
+
+  // STAGES 3 AND 4: TIMES DQ, ROUNDING, SHIFT, CLIP
+  // The product is shifted right by 10 - e rather than left by e and then right by 10, so the
+  // rounding term becomes 2^(9 - e). It enters with the low partial product, whose three low
+  // bits are then dropped because the shift is at least three.
+  logic [21:0] product_low_3 [LANES];
+  logic [24:0] product_high_3 [LANES];
+  logic        negative_3 [LANES];
+  logic [2:0]  exponent_3;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      product_low_3 <= '{default: '0};
+      product_high_3 <= '{default: '0};
+      negative_3 <= '{default: '0};
+      exponent_3 <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        product_low_3[l] <= weighted_2[l] * scale_2[2:0] + (22'd512 >> exponent_2);
+        product_high_3[l] <= weighted_2[l] * scale_2[8:3];
+      end
+      negative_3 <= negative_2;
+      exponent_3 <= exponent_2;
+    end
+
+  logic [24:0] total [LANES];
+  logic [24:0] shifted [LANES];
+  logic [13:0] coeff [LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      total[l] = product_high_3[l] + product_low_3[l][21:3];
+      shifted[l] = total[l] >> (3'd7 - exponent_3);
+      coeff[l] = shifted[l][24:14] != '0 ? 14'd16383 : shifted[l][13:0];
+    end
+
+  // TAG PIPELINE
+  logic      valid_pipe [3];
+  pass_tag_t tag_pipe [3];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      valid_pipe <= '{default: '0};
+      tag_pipe <= '{default: '0};
+    end else begin
+      valid_pipe[0] <= in_valid;
+      tag_pipe[0] <= in_tag;
+      for (int i = 1; i < 3; i++) begin
+        valid_pipe[i] <= valid_pipe[i - 1];
+        tag_pipe[i] <= tag_pipe[i - 1];
+      end
+    end
+
+  // OUTPUT
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '{default: '0};
+      out_tag <= '0;
+    end else begin
+      out_valid <= valid_pipe[2];
+      out_tag <= tag_pipe[2];
+      for (int l = 0; l < LANES; l++)
+        out_data[l] <= negative_3[l] ? -$signed({1'b0, coeff[l]}) : $signed({1'b0, coeff[l]});
+    end
+
+endmodule
