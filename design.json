@@ -2,6 +2,23 @@
   "top": "imd",
   "files": [
     "rtl/imd_pkg.sv",
+    "rtl/imd_sync.sv",
+    "rtl/imd_reset_sync.sv",
+    "rtl/imd_clock_gate.sv",
+    "rtl/imd_sram_256x64.sv",
+    "rtl/imd_sram_256x48.sv",
+    "rtl/imd_stream_in.sv",
+    "rtl/imd_scheduler.sv",
+    "rtl/imd_predict.sv",
+    "rtl/imd_forward_transform.sv",
+    "rtl/imd_quantize.sv",
+    "rtl/imd_rate.sv",
+    "rtl/imd_dequantize.sv",
+    "rtl/imd_inverse_transform.sv",
+    "rtl/imd_reconstruct.sv",
+    "rtl/imd_cost.sv",
+    "rtl/imd_result_store.sv",
+    "rtl/imd_stream_out.sv",
     "rtl/imd.sv"
   ],
   "inc": [],
