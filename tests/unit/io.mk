@@ -1,0 +1,25 @@
+# Unit tests of the stream input, result store, result FIFO and wrappers
+.PHONY: unit-io
+unit: unit-io
+
+IO_BUILD := build/io
+IO_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+IO_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+IO_VERILATOR := verilator --binary --timing -j 4 --timescale 1ps/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
+
+IO_OUT_SOURCES := rtl/imd_sync.sv rtl/imd_reset_sync.sv rtl/imd_clock_gate.sv rtl/imd_stream_out.sv \
+	$(IO_CELLS)/sg13g2_udp.v $(IO_CELLS)/sg13g2_stdcell.v tests/unit/io_stream_out_tb.sv
+# core and fabric periods in ps, seed and percentage of cycles with m_axis_tready high
+IO_OUT_RUNS := 7407:10000:1:70 10000:7407:2:50 7407:20000:3:90 7407:7407:4:30 20000:7407:5:100 7407:10000:6:15 9190:17290:7:71 5922:9702:8:7
+
+$(IO_BUILD)/io_stream_out_tb: $(IO_OUT_SOURCES)
+	mkdir -p $(IO_BUILD)
+	$(IO_VERILATOR) --top-module io_stream_out_tb -Mdir $(IO_BUILD)/stream_out -o ../io_stream_out_tb $(IO_OUT_SOURCES) > $(IO_BUILD)/io_stream_out_build.log 2>&1
+
+unit-io: $(IO_BUILD)/io_stream_out_tb
+	set -e; for run in $(IO_OUT_RUNS); do \
+		set -- $$(echo $$run | tr ':' ' '); \
+		$(IO_BUILD)/io_stream_out_tb +verilator+rand+reset+2 +verilator+seed+$$3 +core_ps=$$1 +fabric_ps=$$2 +seed=$$3 +ready=$$4 > $(IO_BUILD)/stream_out_$$3.log; \
+		grep "IO STREAM_OUT" $(IO_BUILD)/stream_out_$$3.log; \
+		grep -q '^IO STREAM_OUT PASS' $(IO_BUILD)/stream_out_$$3.log; \
+	done
