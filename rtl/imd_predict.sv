@@ -1,0 +1,583 @@
+// Intra predictor with the source block buffers, the residual stream and the repeated prediction for reconstruction.
+module imd_predict
+  import imd_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // BLOCKS AND PASSES
+  input  logic               block_start,
+  input  logic               block_chain,
+  input  logic               avail_top,
+  input  logic               avail_left,
+  input  logic               avail_top_right,
+  input  logic               issue_valid,
+  input  pass_tag_t          issue_tag,
+
+  // SOURCE LOADS
+  input  logic               load_valid,
+  input  logic [2:0]         load_row,
+  input  logic               load_cr,
+  input  logic [63:0]        src_read_data,
+
+  // EDGE WRITES
+  input  logic               edge_valid,
+  input  logic               edge_chain,
+  input  logic [2:0]         edge_field,
+  input  logic [63:0]        edge_data,
+
+  output logic               residual_valid,
+  output logic signed [8:0]  residual [LANES],
+  output pass_tag_t          residual_tag,
+  output logic [7:0]         recon_prediction [LANES]
+);
+
+  localparam logic [2:0] FIELD_TOP = 3'd0;
+  localparam logic [2:0] FIELD_TOP_RIGHT = 3'd1;
+  localparam logic [2:0] FIELD_LEFT = 3'd2;
+  localparam logic [2:0] FIELD_LEFT_CR = 3'd3;
+  localparam logic [2:0] FIELD_CORNER = 3'd4;
+  localparam logic [2:0] FIELD_CORNER_CR = 3'd5;
+
+  // Lane select of a pass
+  localparam logic [2:0] SELECT_UPPER = 3'd0;        // U at column x
+  localparam logic [2:0] SELECT_LEFT = 3'd1;         // V at row y
+  localparam logic [2:0] SELECT_MEAN_LEFT = 3'd2;    // U at x and V at y, averaged
+  localparam logic [2:0] SELECT_MEAN_DIAGONAL = 3'd3; // U and V at x + y, averaged
+  localparam logic [2:0] SELECT_REVERSED = 3'd4;     // U at 7 - x, shifted by rows
+  localparam logic [2:0] SELECT_PLANE = 3'd5;
+
+  // The repeat starts one cycle later than RECON_OFFSET, because the residual has one more stage than the prediction.
+  localparam int REPEAT_DELAY = RECON_OFFSET + 1;
+  localparam int REPEAT_DEPTH = 4;
+
+  // EDGE SETS
+  // Chroma keeps Cb in top[0..7], left[0] and corner[0], and Cr in top[8..15], left[1] and corner[1].
+  logic [7:0] edge_top [2][16];
+  logic [7:0] edge_left [2][2][8];
+  logic [7:0] edge_corner [2][2];
+  logic [1:0] set_top;
+  logic [1:0] set_left;
+  logic [1:0] set_top_right;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_top <= '0;
+      set_left <= '0;
+      set_top_right <= '0;
+    end else if (block_start) begin
+      set_top[block_chain] <= avail_top;
+      set_left[block_chain] <= avail_left;
+      set_top_right[block_chain] <= avail_top_right;
+    end
+  end
+
+  // A top word written while the top right is unavailable also fills T[8..15] with T[7].
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        for (int index = 0; index < 16; index++) begin
+          edge_top[chain][index] <= '0;
+        end
+        for (int component = 0; component < 2; component++) begin
+          edge_corner[chain][component] <= '0;
+          for (int index = 0; index < 8; index++) begin
+            edge_left[chain][component][index] <= '0;
+          end
+        end
+      end
+    end else if (edge_valid) begin
+      for (int index = 0; index < 8; index++) begin
+        case (edge_field)
+          FIELD_TOP: begin
+            edge_top[edge_chain][index] <= edge_data[8*index +: 8];
+            if (!set_top_right[edge_chain]) begin
+              edge_top[edge_chain][8 + index] <= edge_data[63:56];
+            end
+          end
+          FIELD_TOP_RIGHT: begin
+            edge_top[edge_chain][8 + index] <= edge_data[8*index +: 8];
+          end
+          FIELD_LEFT: begin
+            edge_left[edge_chain][0][index] <= edge_data[8*index +: 8];
+          end
+          FIELD_LEFT_CR: begin
+            edge_left[edge_chain][1][index] <= edge_data[8*index +: 8];
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (edge_field == FIELD_CORNER) begin
+        edge_corner[edge_chain][0] <= edge_data[63:56];
+      end
+      if (edge_field == FIELD_CORNER_CR) begin
+        edge_corner[edge_chain][1] <= edge_data[63:56];
+      end
+    end
+  end
+
+  // SOURCE BUFFERS
+  // Loads alternate between the two buffers. A block reads the buffer of the last luma or Cb load, and its Cr passes the other one.
+  logic [63:0] source [2][8];
+  logic        load_buffer;
+  logic        load_target;
+  logic        next_block_buffer;
+  logic        block_buffer;
+  logic        current_block_buffer;
+
+  assign load_target = (load_row == 3'd0) ? !load_buffer : load_buffer;
+  assign current_block_buffer = block_start ? next_block_buffer : block_buffer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_buffer <= 1'b1;
+      next_block_buffer <= 1'b0;
+      block_buffer <= 1'b0;
+    end else begin
+      if (load_valid && (load_row == 3'd0)) begin
+        load_buffer <= load_target;
+        if (!load_cr) begin
+          next_block_buffer <= load_target;
+        end
+      end
+      if (block_start) begin
+        block_buffer <= next_block_buffer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int row = 0; row < 8; row++) begin
+          source[buffer][row] <= '0;
+        end
+      end
+    end else if (load_valid) begin
+      source[load_target][load_row] <= src_read_data;
+    end
+  end
+
+  // PASS DESCRIPTORS
+  // Taken at issue beat 0 and held for the residual generator, which is set up PREDICT_LATENCY - 3 cycles later.
+  localparam int SETUP_DELAY = PREDICT_LATENCY - 3;
+
+  pass_tag_t                pending_tag;
+  logic                     pending_buffer;
+  logic [SETUP_DELAY-1:0]   setup_pipe;
+  logic                     pass_issue;
+
+  assign pass_issue = issue_valid && (issue_tag.beat == 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_tag <= '0;
+      pending_buffer <= 1'b0;
+      setup_pipe <= '0;
+    end else begin
+      setup_pipe <= {setup_pipe[SETUP_DELAY-2:0], pass_issue};
+      if (pass_issue) begin
+        pending_tag <= issue_tag;
+        pending_buffer <= (issue_tag.block == BLOCK_CR) ? !current_block_buffer : current_block_buffer;
+      end
+    end
+  end
+
+  // REPEAT QUEUE
+  // Holds the tags of passes whose prediction is still to be repeated for reconstruction.
+  logic [REPEAT_DELAY-1:0]  repeat_pipe;
+  pass_tag_t                repeat_queue [REPEAT_DEPTH];
+  logic [1:0]               repeat_write;
+  logic [1:0]               repeat_read;
+  logic [1:0]               generator_start;
+  pass_tag_t                generator_tag [2];
+
+  assign generator_start[0] = setup_pipe[SETUP_DELAY-1];
+  assign generator_start[1] = repeat_pipe[REPEAT_DELAY-1];
+  assign generator_tag[0] = pending_tag;
+  assign generator_tag[1] = repeat_queue[repeat_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_pipe <= '0;
+      repeat_write <= '0;
+      repeat_read <= '0;
+      for (int entry = 0; entry < REPEAT_DEPTH; entry++) begin
+        repeat_queue[entry] <= '0;
+      end
+    end else begin
+      repeat_pipe <= {repeat_pipe[REPEAT_DELAY-2:0], generator_start[0]};
+      if (generator_start[0]) begin
+        repeat_queue[repeat_write] <= pending_tag;
+        repeat_write <= repeat_write + 2'd1;
+      end
+      if (generator_start[1]) begin
+        repeat_read <= repeat_read + 2'd1;
+      end
+    end
+  end
+
+  // GENERATORS
+  // Generator 0 feeds the residual, generator 1 repeats each pass RECON_OFFSET cycles later.
+  logic       lane_valid [2];
+  logic [7:0] lane_prediction [2][LANES];
+  pass_tag_t  lane_tag [2];
+
+  for (genvar generator = 0; generator < 2; generator++) begin : g_generator
+
+    // PASS EDGES
+    pass_tag_t  tag;
+    logic       chain;
+    logic       chroma;
+    logic       cr;
+    logic       top_available;
+    logic       left_available;
+    logic       corner_available;
+    logic [7:0] top [16];
+    logic [7:0] left [8];
+    logic [7:0] corner;
+    logic [7:0] top_last;
+
+    assign tag = generator_tag[generator];
+    assign chain = tag.chain;
+    assign chroma = tag.block[2];
+    assign cr = tag.block == BLOCK_CR;
+    assign top_available = set_top[chain];
+    assign left_available = set_left[chain];
+    assign corner_available = top_available && left_available;
+    assign corner = edge_corner[chain][cr];
+    assign top_last = cr ? edge_top[chain][15] : edge_top[chain][7];
+
+    // Chroma has no top right, so T[8..15] repeat T[7] of its own component.
+    always_comb begin
+      for (int index = 0; index < 8; index++) begin
+        top[index] = cr ? edge_top[chain][8 + index] : edge_top[chain][index];
+        top[8 + index] = chroma ? top_last : edge_top[chain][8 + index];
+        left[index] = edge_left[chain][cr][index];
+      end
+    end
+
+    // FILTERED EDGES
+    logic [7:0] top_filtered [16];
+    logic [7:0] left_filtered [8];
+    logic [7:0] corner_filtered;
+    logic [7:0] top_before;
+    logic [7:0] left_before;
+
+    assign top_before = corner_available ? corner : top[0];
+    assign left_before = corner_available ? corner : left[0];
+
+    always_comb begin
+      for (int index = 0; index < 16; index++) begin
+        top_filtered[index] = 8'((10'((index == 0) ? top_before : top[index - 1]) + {1'b0, top[index], 1'b0}
+                                 + 10'((index == 15) ? top[15] : top[index + 1]) + 10'd2) >> 2);
+      end
+      for (int index = 0; index < 8; index++) begin
+        left_filtered[index] = 8'((10'((index == 0) ? left_before : left[index - 1]) + {1'b0, left[index], 1'b0}
+                                  + 10'((index == 7) ? left[7] : left[index + 1]) + 10'd2) >> 2);
+      end
+    end
+
+    assign corner_filtered = 8'((10'(top[0]) + {1'b0, corner, 1'b0} + 10'(left[0]) + 10'd2) >> 2);
+
+    // LINE SETUP
+    // Every mode becomes a lane select over two lines, U (15 samples) and V (8 samples), that shift once a row.
+    logic [2:0] select;
+    logic       shift_upper;
+    logic       shift_left;
+    logic [7:0] upper_setup [15];
+    logic [7:0] left_setup [8];
+
+    always_comb begin
+      select = SELECT_UPPER;
+      shift_upper = 1'b0;
+      shift_left = 1'b0;
+      for (int index = 0; index < 15; index++) begin
+        upper_setup[index] = top_filtered[index + 1];
+      end
+      for (int index = 0; index < 8; index++) begin
+        left_setup[index] = left_filtered[index];
+      end
+
+      case ({chroma, tag.mode[1:0]})
+        3'b000, 3'b110: begin
+          for (int index = 0; index < 8; index++) begin
+            upper_setup[index] = top[index];
+          end
+        end
+        3'b001, 3'b101: begin
+          select = SELECT_LEFT;
+          shift_left = 1'b1;
+          for (int index = 0; index < 8; index++) begin
+            left_setup[index] = left[index];
+          end
+        end
+        3'b010, 3'b100: begin
+          shift_left = 1'b1;
+          for (int index = 0; index < 8; index++) begin
+            upper_setup[index] = top_available ? top_filtered[index] : 8'd128;
+          end
+          if (top_available && left_available) begin
+            select = SELECT_MEAN_LEFT;
+          end else if (left_available) begin
+            select = SELECT_LEFT;
+          end
+        end
+        3'b011: begin
+          select = SELECT_MEAN_DIAGONAL;
+          shift_upper = 1'b1;
+          shift_left = 1'b1;
+          for (int index = 0; index < 8; index++) begin
+            left_setup[index] = left_filtered[(index == 7) ? 7 : index + 1];
+          end
+        end
+        3'b111: begin
+          select = SELECT_PLANE;
+        end
+        default: begin
+        end
+      endcase
+
+      // Luma mode 4 reads the line tf[6..0], cf, lf[0..6] from position 7 - x, one place further each row.
+      if (!chroma && tag.mode[2]) begin
+        select = SELECT_REVERSED;
+        shift_upper = 1'b1;
+        shift_left = 1'b0;
+        for (int index = 0; index < 7; index++) begin
+          upper_setup[index] = top_filtered[6 - index];
+          upper_setup[8 + index] = left_filtered[index];
+        end
+        upper_setup[7] = corner_filtered;
+      end
+    end
+
+    // PLANE SETUP
+    // Two stages run freely on the held tag ahead of the start, because a plane pass is never the first of its block.
+    logic signed [9:0]  top_difference [4];
+    logic signed [9:0]  left_difference [4];
+    logic signed [12:0] top_slope;
+    logic signed [12:0] left_slope;
+    logic signed [12:0] top_slope_held;
+    logic signed [12:0] left_slope_held;
+    logic [12:0]        plane_base;
+    logic [12:0]        plane_base_held;
+    logic signed [11:0] gradient_x;
+    logic signed [11:0] gradient_y;
+
+    always_comb begin
+      for (int index = 0; index < 4; index++) begin
+        top_difference[index] = $signed({2'b00, top[4 + index]})
+                              - $signed({2'b00, (index == 3) ? corner : top[2 - index]});
+        left_difference[index] = $signed({2'b00, left[4 + index]})
+                               - $signed({2'b00, (index == 3) ? corner : left[2 - index]});
+      end
+      top_slope = 13'(top_difference[0]) + 13'(top_difference[1] <<< 1) + 13'(top_difference[2])
+                + 13'(top_difference[2] <<< 1) + 13'(top_difference[3] <<< 2);
+      left_slope = 13'(left_difference[0]) + 13'(left_difference[1] <<< 1) + 13'(left_difference[2])
+                 + 13'(left_difference[2] <<< 1) + 13'(left_difference[3] <<< 2);
+    end
+
+    assign plane_base = {9'(left[7]) + 9'(top[7]), 4'd0};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        top_slope_held <= '0;
+        left_slope_held <= '0;
+        plane_base_held <= '0;
+        gradient_x <= '0;
+        gradient_y <= '0;
+      end else begin
+        top_slope_held <= top_slope;
+        left_slope_held <= left_slope;
+        plane_base_held <= plane_base;
+        gradient_x <= 12'((18'(top_slope_held) + (18'(top_slope_held) <<< 4) + 18'sd16) >>> 5);
+        gradient_y <= 12'((18'(left_slope_held) + (18'(left_slope_held) <<< 4) + 18'sd16) >>> 5);
+      end
+    end
+
+    // The plane accumulator holds a + 16 + b * (x - 3) + c * (y - 3) at lane 0 of the beat.
+    logic signed [15:0] plane_start;
+    logic signed [15:0] gradient_triple;
+
+    assign gradient_triple = 16'(gradient_x) + 16'(gradient_x <<< 1);
+    assign plane_start = $signed({3'b000, plane_base_held}) + 16'sd16 - gradient_triple
+                       - 16'(gradient_y) - 16'(gradient_y <<< 1);
+
+    // PASS STATE
+    logic               active;
+    logic [3:0]         beat;
+    pass_tag_t          run_tag;
+    logic [2:0]         run_select;
+    logic               run_shift_upper;
+    logic               run_shift_left;
+    logic [7:0]         upper [15];
+    logic [7:0]         left_line [8];
+    logic signed [15:0] plane_value;
+    logic signed [11:0] plane_step;
+    logic signed [15:0] plane_step_triple;
+    logic signed [15:0] plane_row_step;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active <= 1'b0;
+        beat <= '0;
+        run_tag <= '0;
+        run_select <= '0;
+        run_shift_upper <= 1'b0;
+        run_shift_left <= 1'b0;
+        plane_value <= '0;
+        plane_step <= '0;
+        plane_step_triple <= '0;
+        plane_row_step <= '0;
+        for (int index = 0; index < 15; index++) begin
+          upper[index] <= '0;
+        end
+        for (int index = 0; index < 8; index++) begin
+          left_line[index] <= '0;
+        end
+      end else if (generator_start[generator]) begin
+        active <= 1'b1;
+        beat <= '0;
+        run_tag <= tag;
+        run_select <= select;
+        run_shift_upper <= shift_upper;
+        run_shift_left <= shift_left;
+        plane_value <= plane_start;
+        plane_step <= gradient_x;
+        plane_step_triple <= gradient_triple;
+        plane_row_step <= 16'(gradient_y) - 16'(gradient_x <<< 2);
+        upper <= upper_setup;
+        left_line <= left_setup;
+      end else if (active) begin
+        beat <= beat + 4'd1;
+        if (beat == 4'(BEATS - 1)) begin
+          active <= 1'b0;
+        end
+        if (beat[0]) begin
+          plane_value <= plane_value + plane_row_step;
+          if (run_shift_upper) begin
+            for (int index = 0; index < 14; index++) begin
+              upper[index] <= upper[index + 1];
+            end
+          end
+          if (run_shift_left) begin
+            for (int index = 0; index < 7; index++) begin
+              left_line[index] <= left_line[index + 1];
+            end
+          end
+        end else begin
+          plane_value <= plane_value + 16'(plane_step <<< 2);
+        end
+      end
+    end
+
+    // LANES
+    logic [7:0]         lane_upper [LANES];
+    logic [7:0]         lane_reversed [LANES];
+    logic [7:0]         lane_left [LANES];
+    logic [8:0]         lane_sum [LANES];
+    logic signed [15:0] lane_plane [LANES];
+    logic signed [10:0] lane_plane_scaled [LANES];
+    logic [7:0]         lane_value [LANES];
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_upper[lane] = beat[0] ? upper[4 + lane] : upper[lane];
+        lane_reversed[lane] = beat[0] ? upper[3 - lane] : upper[7 - lane];
+        lane_left[lane] = beat[0] ? left_line[4 + lane] : left_line[lane];
+        lane_sum[lane] = 9'(lane_upper[lane]) + 9'((run_select == SELECT_MEAN_DIAGONAL) ? lane_left[lane] : left_line[0]);
+        case (lane)
+          0: lane_plane[lane] = plane_value;
+          1: lane_plane[lane] = plane_value + 16'(plane_step);
+          2: lane_plane[lane] = plane_value + 16'(plane_step <<< 1);
+          default: lane_plane[lane] = plane_value + plane_step_triple;
+        endcase
+        lane_plane_scaled[lane] = 11'(lane_plane[lane] >>> 5);
+        case (run_select)
+          SELECT_LEFT: lane_value[lane] = left_line[0];
+          SELECT_MEAN_LEFT, SELECT_MEAN_DIAGONAL: lane_value[lane] = lane_sum[lane][8:1];
+          SELECT_REVERSED: lane_value[lane] = lane_reversed[lane];
+          SELECT_PLANE: begin
+            if (lane_plane_scaled[lane] < 0) begin
+              lane_value[lane] = 8'd0;
+            end else if (lane_plane_scaled[lane] > 11'sd255) begin
+              lane_value[lane] = 8'd255;
+            end else begin
+              lane_value[lane] = lane_plane_scaled[lane][7:0];
+            end
+          end
+          default: lane_value[lane] = lane_upper[lane];
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_valid[generator] <= 1'b0;
+        lane_tag[generator] <= '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_prediction[generator][lane] <= '0;
+        end
+      end else begin
+        lane_valid[generator] <= active;
+        lane_tag[generator] <= run_tag;
+        lane_tag[generator].beat <= beat;
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_prediction[generator][lane] <= lane_value[lane];
+        end
+      end
+    end
+
+  end
+
+  // RESIDUAL
+  logic        run_buffer;
+  logic        lane_buffer;
+  logic [63:0] source_row;
+  logic [7:0]  source_sample [LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_buffer <= 1'b0;
+      lane_buffer <= 1'b0;
+    end else begin
+      if (generator_start[0]) begin
+        run_buffer <= pending_buffer;
+      end
+      lane_buffer <= run_buffer;
+    end
+  end
+
+  assign source_row = source[lane_buffer][lane_tag[0].beat[3:1]];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_sample[lane] = lane_tag[0].beat[0] ? source_row[32 + 8*lane +: 8] : source_row[8*lane +: 8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_valid <= 1'b0;
+      residual_tag <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        residual[lane] <= '0;
+      end
+    end else begin
+      residual_valid <= lane_valid[0];
+      residual_tag <= lane_tag[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        residual[lane] <= $signed({1'b0, source_sample[lane]}) - $signed({1'b0, lane_prediction[0][lane]});
+      end
+    end
+  end
+
+  assign recon_prediction = lane_prediction[1];
+
+  // CHECKS
+  repeat_room: assert property (@(posedge clk) disable iff (!rst_n)
+                                !generator_start[0] || generator_start[1] || (repeat_write + 2'd1 != repeat_read))
+    else $error("repeat queue full");
+
+endmodule
