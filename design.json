@@ -9,6 +9,7 @@
     "rtl/imd_sram_256x48.sv",
     "rtl/imd_stream_in.sv",
     "rtl/imd_scheduler.sv",
+    "rtl/imd_neighbour.sv",
     "rtl/imd_predict.sv",
     "rtl/imd_forward_transform.sv",
     "rtl/imd_quantize.sv",

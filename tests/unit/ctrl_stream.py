@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Write an input stream for imd and the output that the reference model expects.
+
+The input file holds one beat a line (bit 64 s_axis_tlast, bits 63..0
+s_axis_tdata) and the output file one beat a line (bit 65 m_axis_tuser,
+bit 64 m_axis_tlast, bits 63..0 m_axis_tdata), as hex.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import imd_model as model  # noqa: E402
+
+
+def plane(rng, width, height, style):
+    if style == "noise":
+        return [[rng.randrange(256) for x in range(width)] for y in range(height)]
+    base = rng.randrange(30, 200)
+    slope_x = rng.randrange(-4, 5)
+    slope_y = rng.randrange(-4, 5)
+    return [[max(0, min(255, base + slope_x * x + slope_y * y + rng.randrange(-6, 7)))
+             for x in range(width)] for y in range(height)]
+
+
+def macroblock(rng, style):
+    return {"y": plane(rng, 16, 16, style), "cb": plane(rng, 8, 8, style),
+            "cr": plane(rng, 8, 8, style)}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--width", type=int, default=2)
+    parser.add_argument("--height", type=int, default=2)
+    parser.add_argument("--pairs", type=int, default=4)
+    parser.add_argument("--qp", type=int, default=28)
+    parser.add_argument("--lam", type=int, default=400)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prefix", required=True)
+    args = parser.parse_args()
+
+    rng = random.Random(args.seed)
+    weights = [16] * 64
+    beats = model.null_packet()
+    beats += model.config_packet(args.qp, args.lam, args.width, args.height, weights)
+    for index in range(args.pairs):
+        style = "noise" if index % 3 == 2 else "smooth"
+        beats += model.source_packet(index, macroblock(rng, style), macroblock(rng, style))
+
+    engine = model.Engine()
+    for tdata, tlast in beats:
+        engine.feed(tdata, tlast)
+    expected = engine.take_output()
+
+    with open(args.prefix + ".in.hex", "w") as handle:
+        for tdata, tlast in beats:
+            handle.write(f"{int(tlast) << 64 | tdata:017x}\n")
+    with open(args.prefix + ".out.hex", "w") as handle:
+        for tdata, tlast, tuser in expected:
+            handle.write(f"{int(tuser) << 65 | int(tlast) << 64 | tdata:017x}\n")
+    print(f"{len(beats)} input beats, {len(expected)} output beats")
+
+
+if __name__ == "__main__":
+    main()
