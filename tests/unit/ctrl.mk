@@ -9,18 +9,22 @@ CTRL_MODELS := $(CTRL_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(CTRL_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(CTRL_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 	tests/unit/ctrl_slgcp_model.sv
-CTRL_STREAMS := short:--width=2,--height=2,--pairs=4 steady:--width=6,--height=2,--pairs=12,--seed=7
+CTRL_STREAMS := short:--band=2,2,4,28,400 \
+	steady:--band=6,2,12,20,250:--seed=7 \
+	bands:--band=1,4,4,33,900:--band=3,2,6,12,100:--seed=3:+stall=40
 
 $(CTRL_BUILD)/ctrl_imd_tb: $(CTRL_RTL) $(CTRL_MODELS) tests/unit/ctrl_imd_tb.sv
 	mkdir -p $(CTRL_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 		+define+FUNCTIONAL --top-module ctrl_imd_tb -Mdir $(CTRL_BUILD)/obj \
 		-o ../ctrl_imd_tb $(CTRL_MODELS) $(CTRL_RTL) tests/unit/ctrl_imd_tb.sv
 
 unit-ctrl: $(CTRL_BUILD)/ctrl_imd_tb
 	set -e; for stream in $(CTRL_STREAMS); do \
-		name=$${stream%%:*}; options=$$(echo $${stream#*:} | tr ',' ' '); \
+		name=$${stream%%:*}; fields=$$(echo $${stream#*:} | tr ':' ' '); \
+		options=$$(for field in $$fields; do case $$field in --*) echo $$field;; esac; done); \
+		plusargs=$$(for field in $$fields; do case $$field in +*) echo $$field;; esac; done); \
 		python3 tests/unit/ctrl_stream.py --prefix $(CTRL_BUILD)/$$name $$options; \
-		$(CTRL_BUILD)/ctrl_imd_tb +prefix=$(CTRL_BUILD)/$$name | tee $(CTRL_BUILD)/$$name.log; \
+		$(CTRL_BUILD)/ctrl_imd_tb +prefix=$(CTRL_BUILD)/$$name $$plusargs | tee $(CTRL_BUILD)/$$name.log; \
 		grep -q '^CTRL PASS' $(CTRL_BUILD)/$$name.log; \
 	done

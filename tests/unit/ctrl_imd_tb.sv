@@ -115,7 +115,16 @@ module ctrl_imd_tb;
   int output_next = 0;
   int mismatches = 0;
 
-  assign m_axis_tready = 1'b1;
+  // Back pressure: +stall=P holds m_axis_tready low in about P percent of fabric cycles.
+  int stall_percent = 0;
+
+  initial begin
+    void'($value$plusargs("stall=%d", stall_percent));
+  end
+
+  always @(posedge fabric_clk) begin
+    m_axis_tready <= ($urandom_range(99) >= 32'(stall_percent));
+  end
 
   always @(posedge fabric_clk) begin
     if (fabric_rst_n && m_axis_tvalid && m_axis_tready) begin
@@ -137,7 +146,7 @@ module ctrl_imd_tb;
   // END OF RUN
   initial begin
     longint limit;
-    limit = 64'(input_count) * 20 + 20000;
+    limit = 64'(input_count) * 40 + 20000;
     wait (core_rst_n);
     while ((output_next < output_count) && (core_cycle < limit)) begin
       @(posedge core_clk);

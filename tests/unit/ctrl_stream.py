@@ -34,22 +34,21 @@ def macroblock(rng, style):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width", type=int, default=2)
-    parser.add_argument("--height", type=int, default=2)
-    parser.add_argument("--pairs", type=int, default=4)
-    parser.add_argument("--qp", type=int, default=28)
-    parser.add_argument("--lam", type=int, default=400)
+    parser.add_argument("--band", action="append", required=True,
+                        help="W,H,PAIRS,QP,LAMBDA: a configuration and PAIRS source packets")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", required=True)
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    weights = [16] * 64
     beats = model.null_packet()
-    beats += model.config_packet(args.qp, args.lam, args.width, args.height, weights)
-    for index in range(args.pairs):
-        style = "noise" if index % 3 == 2 else "smooth"
-        beats += model.source_packet(index, macroblock(rng, style), macroblock(rng, style))
+    for band in args.band:
+        width, height, pairs, qp, lam = (int(field) for field in band.split(","))
+        weights = [16] * 64 if qp % 2 else [rng.randrange(8, 40) for p in range(64)]
+        beats += model.config_packet(qp, lam, width, height, weights)
+        for index in range(pairs):
+            style = "noise" if index % 3 == 2 else "smooth"
+            beats += model.source_packet(index, macroblock(rng, style), macroblock(rng, style))
 
     engine = model.Engine()
     for tdata, tlast in beats:
