@@ -521,8 +521,15 @@ module imd_scheduler
     end
   end
 
+  // The check starts at the first release of the reset, because the counters can hold any value before it.
+  logic loop_armed = 1'b0;
+
+  always @(posedge rst_n) begin
+    loop_armed <= 1'b1;
+  end
+
   for (genvar side = 0; side < 2; side++) begin : g_loop_check
-    loop_bound: assert property (@(posedge clk) disable iff (!rst_n) !loop_open[side] || (loop_count[side] < 8'(LOOP_LIMIT)))
+    loop_bound: assert property (@(posedge clk) disable iff (!rst_n || !loop_armed) !loop_open[side] || (loop_count[side] < 8'(LOOP_LIMIT)))
       else $error("chain %0d decision later than the loop budget", side);
   end
 
