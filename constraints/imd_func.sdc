@@ -1,0 +1,65 @@
+# CLOCKS
+create_clock -name core_clk -period 7.407 [get_ports core_clk]
+create_clock -name fabric_clk -period 10.0 [get_ports fabric_clk]
+set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fabric_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Functional mode: shift off and the reset synchronizers in the path.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports m_axis_*]
+
+# INPUT STREAM
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 3.0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$outside -min 0.0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay {*}$outside -max 3.3 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+
+# SCAN PORTS
+# Unused in this mode, they are held to the input stream's budgets so that the chain ends stay near their pins.
+set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 3.3 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# OUTPUT STREAM
+set outside [at_mean_arrival fabric_clk]
+set_output_delay {*}$outside -max 5.0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser}]
+set_output_delay {*}$outside -min 0.0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser}]
+set_input_delay {*}$outside -max 4.5 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
+
+# RESETS
+# Both resets are asynchronous to every clock. Their assertion is bounded, and release is timed from
+# the synchronizers, so the port paths need no hold check.
+set_max_delay 7.4 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# CLOCK CROSSINGS
+# The Gray pointers and the flush request and acknowledge enter the other domain only at the first
+# stage of a two-flop synchronizer. A bound of one core period keeps the skew between pointer bits
+# below one destination cycle, and hold has no meaning across asynchronous clocks.
+set_max_delay 7.4 -ignore_clock_latency -to [get_pins *sync_stage1*/D]
+set_false_path -hold -to [get_pins *sync_stage1*/D]
+
+# The FIFO words are written on core_clk and read on fabric_clk only after the synchronized write
+# pointer has shown them, so they hold still for two fabric cycles before they are used.
+set fifo_words [get_cells {*memory_data* *memory_last* *memory_user* *memory_valid*}]
+set_max_delay 7.4 -ignore_clock_latency -from $fifo_words -to [get_clocks fabric_clk]
+set_false_path -hold -from $fifo_words -to [get_clocks fabric_clk]

@@ -1,0 +1,74 @@
+# Physical flow of the imd level: yosys, then openroad stage by stage from build/flow.
+# A stage is redone when the hash of its inputs changes, not their dates.
+
+FLOW_TOP ?= imd
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_MACROS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+FLOW_PERIOD_PS ?= 7407
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/imd_func.sdc constraints/imd_shift.sdc
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/imd/setup.tcl
+FLOW_OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_ENV := FLOW_TOP=$(FLOW_TOP) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_HOME=$(FLOW_HOME) FLOW_MACROS="$(FLOW_MACROS)" \
+  FLOW_PERIOD_PS=$(FLOW_PERIOD_PS) FLOW_RTL="$(FLOW_RTL)" FLOW_RESULTS=$(FLOW_BUILD) \
+  FLOW_REPORTS=$(FLOW_BUILD)/reports TMPDIR=/tmp
+
+# Messages that mean a constraint named nothing, or an endpoint the constraints leave open.
+FLOW_UNMATCHED := STA-03(49|5[0-9]|6[0-9]|70)|STA-0473
+
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-ci flow-clean FORCE
+
+flow: flow-place
+flow-synth: $(FLOW_BUILD)/1_synth.v
+flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
+flow-pdn: $(FLOW_BUILD)/2_pdn.odb
+flow-place: $(FLOW_BUILD)/3_place.odb
+
+# STAMPS
+# Each stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they change.
+define flow_stamp
+	@mkdir -p $(FLOW_BUILD) $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@{ sha256sum $(1); echo "$(FLOW_ENV)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_BUILD)/1_synth.hash: FORCE
+	$(call flow_stamp,$(FLOW_RTL) flow/synth.tcl)
+
+$(FLOW_BUILD)/2_floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_LIB) flow/imd/floorplan.tcl)
+
+$(FLOW_BUILD)/2_pdn.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_LIB) flow/imd/pdn.tcl)
+
+$(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/2_pdn.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_LIB) flow/imd/place.tcl)
+
+# STAGES
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.hash
+	$(FLOW_ENV) yosys -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.hash
+	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_floorplan.log flow/imd/floorplan.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/2_floorplan.log; then rm -f $@; exit 1; fi
+
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_pdn.hash
+	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_pdn.log flow/imd/pdn.tcl
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
+	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_place.log flow/imd/place.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/3_place.log; then rm -f $@; exit 1; fi
+
+# CI
+# Through placement, then the project's floorplan and scan check and the early sign-off run.
+flow-ci: $(FLOW_BUILD)/3_place.odb
+	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+	signoff run signoff/imd.toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff/imd.early
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v

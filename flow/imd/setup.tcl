@@ -1,0 +1,49 @@
+# DESIGN
+set design imd
+set platform $::env(FLOW_PLATFORM)
+set build $::env(FLOW_BUILD)
+set ram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set_thread_count $::env(FLOW_THREADS)
+
+# VIEWS
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set corner_libs [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+             $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
+set func_sdc constraints/imd_func.sdc
+set shift_sdc constraints/imd_shift.sdc
+
+# FLOORPLAN
+set site CoreSite
+set utilization 0.52
+set aspect 1.5
+set core_margin_x [expr {40 * 0.48}]   ;# whole sites from the die edge
+set core_margin_y [expr {5 * 3.78}]    ;# whole rows from the die edge
+set track_x 0.48
+set track_y 0.42
+set halo 30.0
+set channel 60.0
+set pin_face_channel 180.0             ;# room for the registers at a RAM's pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch_tracks 4
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set ram_strap_width 2.2
+set ram_strap_pitch 30.0
+
+# PLACEMENT
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.60
+set max_bin_density 0.70
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
