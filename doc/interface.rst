@@ -338,20 +338,25 @@ ends, so it does not add to the length.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-- ``s_axis_tready`` is low from the assertion until two ``core_clk`` cycles
-  after the release. Both banks, the position counters, the cost sums, the
-  error flag and every pass in flight are cleared.
-- The core side requests a flush of the result FIFO. The fabric side ends a
-  packet that it has started with one beat that carries ``m_axis_tlast``
-  and ``m_axis_tuser`` high (type 15, abort), sends nothing else until the
-  flush is done, clears its read pointer and acknowledges.
-- The core side holds its write pointer at zero and its request high until
-  the acknowledge has come back and the zero pointer has passed the fabric
-  side's synchronizers. The fabric side treats the FIFO as empty while it
-  sees the request.
+- ``s_axis_tready`` is low from the assertion and rises with the third
+  rising edge of ``core_clk`` after the release. Both banks, the position
+  counters, the cost sums, the error flag and every pass in flight are
+  cleared.
+- The core side requests a flush of the result FIFO. A beat that the fabric
+  side already presents on ``m_axis`` stays until it is taken, because the
+  stream rules require it, and a word waiting behind it is dropped. If the
+  last beat taken had ``m_axis_tlast`` low, the fabric side then ends the
+  packet with one beat that carries ``m_axis_tlast`` and ``m_axis_tuser``
+  high (type 15, abort). It sends nothing else until the flush is done,
+  clears its read pointer and acknowledges.
+- The core side holds its write pointer at zero and writes nothing until the
+  flush is done. The fabric side treats the FIFO as empty while it sees the
+  request.
 - Then a one-beat core restart packet (type 4, ``m_axis_tlast`` and
   ``m_axis_tuser`` high) is the first word written, and the sequence number
-  restarts at 0 behind it.
+  restarts at 0 behind it. If a fabric flush comes before the first header
+  after the core reset, the restart packet may have been lost with the FIFO,
+  so it is written again. A receiver can therefore see it twice in a row.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -375,6 +380,30 @@ fabric restart packet, then the core restart packet, then sequence number 0.
 
 A receiver resynchronizes on any beat with ``m_axis_tuser`` high: the next
 beat is a header.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+The request and the acknowledge are levels, each passed through a two-flop
+synchronizer, and they follow four phases:
+
+1. The reset sets the requester's request, and the requester holds its own
+   FIFO pointer at zero.
+2. The receiver sees the request, stops moving its pointer, clears it, and
+   does the work given above for its side. It raises its acknowledge once
+   that work is done and its synchronized copy of the requester's pointer
+   reads zero, so the zero pointer has passed the receiver's synchronizers
+   before the request can drop.
+3. The requester sees the acknowledge and drops its request.
+4. The receiver sees the request drop, drops its acknowledge and goes back
+   to normal work. The flush is done for the requester once it sees the
+   acknowledge drop, and only then does it move its pointer again.
+
+Because the requester does not move its pointer between phases 1 and 4, a
+second reset of the requester during the handshake finds the receiver in a
+consistent state and the handshake simply goes on. The output clock gate is
+kept open while either side has a request, an acknowledge or a restart
+packet pending.
 
 Configuration banks
 -------------------

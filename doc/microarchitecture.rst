@@ -359,7 +359,7 @@ imd_result_store and imd_stream_out
 
   The level map holds two areas per chain, which is enough because the
   scheduler hands out the four areas in rotation and the two chains
-  alternate, so chain A always has even areas and chain B odd ones.
+  alternate, so each chain always keeps areas of one parity.
 - Each area keeps the macroblock index and error flag of the slot in the
   level tag (``slot_index``, ``slot_error``), captured with its level
   writes. On a decision the area is marked decided. Areas are read out in
