@@ -11,7 +11,8 @@ CTRL_MODELS := $(CTRL_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	tests/unit/ctrl_slgcp_model.sv
 CTRL_STREAMS := short:--band=2,2,4,28,400 \
 	steady:--band=6,2,12,20,250:--seed=7 \
-	bands:--band=1,4,4,33,900:--band=3,2,6,12,100:--seed=3:+stall=40
+	bands:--band=1,4,4,33,900:--band=3,2,6,12,100:--seed=3:+stall=40 \
+	gaps:--band=4,4,16,40,2000:--seed=5:+starve=93:+stall=20
 
 $(CTRL_BUILD)/ctrl_imd_tb: $(CTRL_RTL) $(CTRL_MODELS) tests/unit/ctrl_imd_tb.sv
 	mkdir -p $(CTRL_BUILD)

@@ -89,7 +89,21 @@ module ctrl_imd_tb;
   longint source_done [$];
   int  source_beat = 0;
 
-  assign s_axis_tvalid = core_rst_n && (input_next < input_count);
+  // Input gaps: +starve=P drops s_axis_tvalid in about P percent of core cycles.
+  int  starve_percent = 0;
+  logic offer;
+
+  initial begin
+    void'($value$plusargs("starve=%d", starve_percent));
+  end
+
+  always @(posedge core_clk) begin
+    if (!s_axis_tvalid || s_axis_tready) begin
+      offer <= ($urandom_range(99) >= 32'(starve_percent));
+    end
+  end
+
+  assign s_axis_tvalid = core_rst_n && offer && (input_next < input_count);
   assign s_axis_tdata = input_beats[input_next][63:0];
   assign s_axis_tlast = input_beats[input_next][64];
 
@@ -152,6 +166,12 @@ module ctrl_imd_tb;
       @(posedge core_clk);
     end
     repeat (2000) @(posedge core_clk);
+
+    // Idle: with nothing queued and the output drained, every root gate must be closed.
+    if (dut.datapath_enable || dut.neighbour_enable || dut.output_enable) begin
+      mismatches++;
+      $display("root gates open in idle: datapath %b neighbour %b output %b", dut.datapath_enable, dut.neighbour_enable, dut.output_enable);
+    end
     // The first two packets fill both input slots at once, so the mean starts at the second.
     if (source_done.size() > 2) begin
       longint span;
