@@ -43,7 +43,7 @@ package imd_pkg;
   localparam int QUANTIZE_LATENCY = 5;
   localparam int DEQUANTIZE_LATENCY = 4;
   localparam int INVERSE_LATENCY = 18;
-  localparam int RATE_LATENCY = 24;         // first level beat to the pass's rate
+  localparam int RATE_LATENCY = 34;         // first level beat to the pass's rate
   localparam int PREDICT_LATENCY = 11;      // issue beat to residual beat
   localparam int RAM_READ_LATENCY = 3;      // request cycle to data at a wrapper's output
   localparam int RECONSTRUCT_LATENCY = 1;   // inverse transform beat to recon beat

@@ -1,0 +1,242 @@
+// Candidate costs, the mode decision of each block and the picture cost sums.
+module imd_cost
+  import imd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [15:0] config_lambda [2],
+
+  input  logic        rate_valid,
+  input  logic [11:0] rate_bits,
+  input  pass_tag_t   rate_tag,
+
+  input  logic        ssd_valid,
+  input  logic [22:0] ssd,
+  input  pass_tag_t   ssd_tag,
+
+  output logic        pass_best_valid,
+  output logic        pass_best_chain,
+  output logic        pass_best,
+
+  output logic        decision_valid,
+  output logic        decision_chain,
+  output logic [2:0]  decision_block,
+  output logic [2:0]  decision_mode,
+  output logic [29:0] decision_cost,
+  output logic [1:0]  decision_area,
+  output logic        decision_bank,
+  output logic        decision_band_last,
+
+  output logic        picture_valid,
+  output logic [47:0] picture_cost_frame,
+  output logic [47:0] picture_cost_field
+);
+
+  // LAMBDA PRODUCT
+  // lambda * (R + 2) from four rate bits a step, low digit first. Each digit's partial product is
+  // formed a cycle ahead of its add, so the product is in the queue three cycles after the rate. A Cb
+  // pass carries no mode bits, because its Cr pass adds the two for the pair.
+  logic [15:0] lambda;
+  logic [15:0] multiplicand;
+  logic [7:0]  digits;
+  logic [19:0] digit_product;
+  logic [20:0] partial;           // product above the retired digits
+  logic [7:0]  retired;
+  logic [1:0]  step;
+  logic        multiply_busy;
+  pass_tag_t   product_tag;
+  logic [20:0] partial_sum;
+  logic [15:0] factor;
+  logic [3:0]  digit;
+
+  assign lambda = config_lambda[rate_tag.bank];
+  assign factor = multiply_busy ? multiplicand : lambda;
+  assign digit = multiply_busy ? digits[3:0] : rate_bits[3:0];
+  assign partial_sum = partial + 21'(digit_product);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplicand <= '0;
+      digits <= '0;
+      digit_product <= '0;
+      partial <= '0;
+      retired <= '0;
+      step <= '0;
+      multiply_busy <= 1'b0;
+      product_tag <= '0;
+    end else begin
+      if (rate_valid) begin
+        multiplicand <= lambda;
+        digits <= rate_bits[11:4];
+        digit_product <= factor * digit;
+        partial <= (rate_tag.block == BLOCK_CB) ? 21'd0 : 21'({lambda, 1'b0});
+        step <= '0;
+        multiply_busy <= 1'b1;
+        product_tag <= rate_tag;
+      end else if (multiply_busy) begin
+        digits <= digits >> 4;
+        digit_product <= factor * digit;
+        partial <= partial_sum >> 4;
+        retired <= {partial_sum[3:0], retired[7:4]};
+        step <= step + 2'd1;
+        multiply_busy <= (step != 2'd2);
+      end
+    end
+  end
+
+  // The last step writes the queue directly.
+  logic        product_valid;
+  logic [28:0] product;
+
+  assign product_valid = multiply_busy && (step == 2'd2);
+  assign product = {partial_sum, retired};
+
+  // RATE QUEUE
+  // Two entries, enough for an SSD that comes 4 to 35 cycles after the rate of its pass.
+  logic [28:0] queue_product [2];
+  pass_tag_t   queue_tag [2];
+  logic        queue_write;
+  logic        queue_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_product <= '{default: '0};
+      queue_tag <= '{default: '0};
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+    end else begin
+      if (product_valid) begin
+        queue_product[queue_write] <= product;
+        queue_tag[queue_write] <= product_tag;
+        queue_write <= !queue_write;
+      end
+      if (ssd_valid) begin
+        queue_read <= !queue_read;
+      end
+    end
+  end
+
+  // The queue tag only serves this check of the pairing.
+  pairing: assert property (@(posedge clk) disable iff (!rst_n)
+                            !ssd_valid || ((queue_tag[queue_read].chain == ssd_tag.chain)
+                                           && (queue_tag[queue_read].block == ssd_tag.block)
+                                           && (queue_tag[queue_read].mode == ssd_tag.mode)))
+    else $error("SSD of chain %0d block %0d mode %0d met the rate of another pass",
+                ssd_tag.chain, ssd_tag.block, ssd_tag.mode);
+
+  // PASS COST
+  // J of a Cr pass includes the Cb pass of its mode, so the pair is judged as one candidate.
+  logic [29:0] chroma_cost;
+  logic [29:0] pass_cost;
+
+  assign pass_cost = 30'({ssd, 4'd0}) + 30'(queue_product[queue_read])
+                   + ((ssd_tag.block == BLOCK_CR) ? chroma_cost : 30'd0);
+
+  logic        judge_valid;
+  logic [29:0] judge_cost;
+  pass_tag_t   judge_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chroma_cost <= '0;
+      judge_valid <= 1'b0;
+      judge_cost <= '0;
+      judge_tag <= '0;
+    end else begin
+      judge_valid <= ssd_valid && (ssd_tag.block != BLOCK_CB);
+      if (ssd_valid) begin
+        judge_cost <= pass_cost;
+        judge_tag <= ssd_tag;
+        if (ssd_tag.block == BLOCK_CB) begin
+          chroma_cost <= pass_cost;
+        end
+      end
+    end
+  end
+
+  // DECISION
+  // Modes come in increasing order, so a strict compare gives a tie to the lower mode.
+  logic        best_valid;
+  logic [29:0] best_cost;
+  logic [2:0]  best_mode;
+  logic        wins;
+  logic        decision_band_first;
+
+  assign wins = judge_tag.usable && (!best_valid || (judge_cost < best_cost));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_valid <= 1'b0;
+      best_cost <= '0;
+      best_mode <= '0;
+      pass_best_valid <= 1'b0;
+      pass_best_chain <= 1'b0;
+      pass_best <= 1'b0;
+      decision_valid <= 1'b0;
+      decision_chain <= 1'b0;
+      decision_block <= '0;
+      decision_mode <= '0;
+      decision_cost <= '0;
+      decision_area <= '0;
+      decision_bank <= 1'b0;
+      decision_band_first <= 1'b0;
+      decision_band_last <= 1'b0;
+    end else begin
+      pass_best_valid <= judge_valid;
+      decision_valid <= judge_valid && judge_tag.last_pass;
+      if (judge_valid) begin
+        pass_best_chain <= judge_tag.chain;
+        pass_best <= wins;
+        if (judge_tag.last_pass) begin
+          best_valid <= 1'b0;
+        end else if (wins) begin
+          best_valid <= 1'b1;
+          best_cost <= judge_cost;
+          best_mode <= judge_tag.mode;
+        end
+      end
+      if (judge_valid && judge_tag.last_pass) begin
+        decision_chain <= judge_tag.chain;
+        decision_block <= (judge_tag.block == BLOCK_CR) ? BLOCK_CB : judge_tag.block;
+        decision_mode <= wins ? judge_tag.mode : best_mode;
+        decision_cost <= wins ? judge_cost : best_cost;
+        decision_area <= judge_tag.area;
+        decision_bank <= judge_tag.bank;
+        decision_band_first <= judge_tag.band_first;
+        decision_band_last <= judge_tag.band_last;
+      end
+    end
+  end
+
+  // PICTURE SUMS
+  // Y0 of macroblock 0 restarts its chain's sum.
+  logic [47:0] sum_base;
+  logic [47:0] sum_next;
+
+  always_comb begin
+    if (decision_band_first && (decision_block == BLOCK_Y0)) begin
+      sum_base = '0;
+    end else begin
+      sum_base = decision_chain ? picture_cost_field : picture_cost_frame;
+    end
+    sum_next = sum_base + 48'(decision_cost);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_cost_frame <= '0;
+      picture_cost_field <= '0;
+      picture_valid <= 1'b0;
+    end else begin
+      picture_valid <= decision_valid && decision_chain && (decision_block == BLOCK_CB) && decision_band_last;
+      if (decision_valid && !decision_chain) begin
+        picture_cost_frame <= sum_next;
+      end
+      if (decision_valid && decision_chain) begin
+        picture_cost_field <= sum_next;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,450 @@
+// Rate estimate of each mode pass, from its levels in the scan of its structure.
+module imd_rate
+  import imd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        level_valid,
+  input  logic [11:0] level [LANES],
+  input  pass_tag_t   level_tag,
+
+  output logic        rate_valid,
+  output logic [11:0] rate_bits,
+  output pass_tag_t   rate_tag
+);
+
+  // SCAN TABLES
+  // Position 8u + k at each scan index.
+  localparam logic [0:63][5:0] ZIGZAG = '{
+     0,  1,  8, 16,  9,  2,  3, 10,
+    17, 24, 32, 25, 18, 11,  4,  5,
+    12, 19, 26, 33, 40, 48, 41, 34,
+    27, 20, 13,  6,  7, 14, 21, 28,
+    35, 42, 49, 56, 57, 50, 43, 36,
+    29, 22, 15, 23, 30, 37, 44, 51,
+    58, 59, 52, 45, 38, 31, 39, 46,
+    53, 60, 61, 54, 47, 55, 62, 63
+  };
+
+  localparam logic [0:63][5:0] FIELD_SCAN = '{
+     0,  8, 16,  1,  9, 24, 32, 17,
+     2, 25, 40, 48, 56, 33, 10,  3,
+    18, 41, 49, 57, 26, 11,  4, 19,
+    34, 42, 50, 58, 27, 12,  5, 20,
+    35, 43, 51, 59, 28, 13,  6, 21,
+    36, 44, 52, 60, 29, 14, 22, 37,
+    45, 53, 61, 30,  7, 15, 38, 46,
+    54, 62, 23, 31, 39, 47, 55, 63
+  };
+
+  function automatic logic [0:63][5:0] invert(logic [0:63][5:0] scan);
+    logic [0:63][5:0] index;
+    index = '0;
+    for (int n = 0; n < 64; n++) begin
+      index[scan[n]] = 6'(n);
+    end
+    return index;
+  endfunction
+
+  localparam logic [0:63][5:0] ZIGZAG_INDEX = invert(ZIGZAG);
+  localparam logic [0:63][5:0] FIELD_INDEX = invert(FIELD_SCAN);
+
+  // Scan index of the level that a lane carries in a beat of the column order.
+  function automatic logic [5:0] scan_index(logic field, logic [3:0] beat, logic [1:0] lane);
+    logic [5:0] position;
+    position = {beat[0], lane, beat[3:1]};
+    return field ? FIELD_INDEX[position] : ZIGZAG_INDEX[position];
+  endfunction
+
+  // CONTEXT TABLES
+  // Smallest magnitude of contexts 1 to 6.
+  localparam logic signed [11:0] CONTEXT_STEP [6] = '{12'sd1, 12'sd2, 12'sd3, 12'sd5, 12'sd8, 12'sd11};
+  localparam logic [2:0] END_OF_BLOCK [7] = '{3'd1, 3'd2, 3'd2, 3'd3, 3'd3, 3'd4, 3'd4};
+
+  // INPUT ENTRIES
+  // A level is kept as |L| - 1, which the code number uses, and a nonzero flag.
+  typedef struct packed {
+    logic        nonzero;
+    logic [10:0] reduced;
+  } entry_t;
+
+  entry_t entry [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry[lane].nonzero = |level[lane];
+      entry[lane].reduced = level[lane][11] ? ~level[lane][10:0] : level[lane][10:0] - 11'd1;
+    end
+  end
+
+  // DELAY LINE
+  // Sixteen beats deep, so one pass is read out of it while the next one enters.
+  localparam int DEPTH = BEATS;
+
+  entry_t delay [DEPTH][LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < DEPTH; stage++) begin
+        delay[stage] <= '{default: '0};
+      end
+    end else begin
+      delay[0] <= entry;
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        delay[stage] <= delay[stage - 1];
+      end
+    end
+  end
+
+  // HIGHEST INDEX AT EACH CONTEXT STEP
+  // Both scans run down each column in row order, so the highest lane that reaches a step holds the
+  // highest scan index of the beat at that step.
+  logic             first_beat;
+  logic             last_beat;
+  logic [5:0]       beat_index [LANES];
+  logic [LANES-1:0] reach [6];
+  logic [5:0]       step_index [6];
+  logic [5:0]       step_index_next [6];
+  logic [5:0]       beat_top [6];
+  logic [5:0]       running_top [6];
+  logic [5:0]       step_any;
+  logic [5:0]       step_any_next;
+
+  assign first_beat = level_valid && (level_tag.beat == 4'd0);
+  assign last_beat = level_valid && (level_tag.beat == 4'(BEATS - 1));
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_index[lane] = scan_index(level_tag.chain, level_tag.beat, 2'(lane));
+    end
+
+    for (int step = 0; step < 6; step++) begin
+      beat_top[step] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        reach[step][lane] = ($signed(level[lane]) >= CONTEXT_STEP[step]) || ($signed(level[lane]) <= -CONTEXT_STEP[step]);
+        if (reach[step][lane]) begin
+          beat_top[step] = beat_index[lane];
+        end
+      end
+
+      running_top[step] = first_beat ? 6'd0 : step_index[step];
+      step_index_next[step] = (beat_top[step] > running_top[step]) ? beat_top[step] : running_top[step];
+      step_any_next[step] = (!first_beat && step_any[step]) || (|reach[step]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_index <= '{default: '0};
+      step_any <= '0;
+    end else if (level_valid) begin
+      step_index <= step_index_next;
+      step_any <= step_any_next;
+    end
+  end
+
+  // NONZERO MAP AT THE LAST BEAT
+  // Beats 0 to 14 are read from the delay line and beat 15 from the input.
+  logic [63:0] nonzero_position;
+  logic [63:0] nonzero_scan;
+
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      int beat;
+      int lane;
+      beat = 2 * (position % 8) + position / 32;
+      lane = (position / 8) % 4;
+      if (beat == BEATS - 1) begin
+        nonzero_position[position] = entry[lane].nonzero;
+      end else begin
+        nonzero_position[position] = delay[BEATS - 2 - beat][lane].nonzero;
+      end
+    end
+
+    for (int n = 0; n < 64; n++) begin
+      nonzero_scan[n] = level_tag.chain ? nonzero_position[FIELD_SCAN[n]] : nonzero_position[ZIGZAG[n]];
+    end
+  end
+
+  // RUN INTO EACH GROUP
+  // Zeros directly below scan index 8g, down to the nonzero level before them or to index 0.
+  logic [7:0] group_any;
+  logic [2:0] group_top [8];
+  logic [5:0] group_carry_next [8];
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      group_any[group] = |nonzero_scan[8 * group +: 8];
+      group_top[group] = '0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (nonzero_scan[8 * group + bit_index]) begin
+          group_top[group] = 3'(bit_index);
+        end
+      end
+    end
+
+    group_carry_next[0] = '0;
+    for (int group = 1; group < 8; group++) begin
+      group_carry_next[group] = 6'(8 * group);
+      for (int lower = 0; lower < group; lower++) begin
+        if (group_any[lower]) begin
+          group_carry_next[group] = {3'(group - 1 - lower), ~group_top[lower]};
+        end
+      end
+    end
+  end
+
+  // PASS HOLD
+  // Taken at the last beat and read by the scan window while the next pass collects.
+  logic [63:0] hold_nonzero;
+  logic [5:0]  hold_carry [8];
+  logic [5:0]  hold_step_index [6];
+  logic [2:0]  hold_end_of_block;
+  pass_tag_t   hold_tag;
+  logic [2:0]  end_context;
+
+  always_comb begin
+    end_context = '0;
+    for (int step = 0; step < 6; step++) begin
+      end_context = end_context + 3'(step_any_next[step]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_nonzero <= '0;
+      hold_carry <= '{default: '0};
+      hold_step_index <= '{default: '0};
+      hold_end_of_block <= '0;
+      hold_tag <= '0;
+    end else if (last_beat) begin
+      hold_nonzero <= nonzero_scan;
+      hold_carry <= group_carry_next;
+      hold_step_index <= step_index_next;
+      hold_end_of_block <= END_OF_BLOCK[end_context];
+      hold_tag <= level_tag;
+    end
+  end
+
+  // SCAN WINDOW
+  // Eight cycles, two beats a cycle: beat j from the end of the delay line and beat 8 + j from its middle.
+  localparam int TAPS = 1;
+  localparam int WINDOW = BEATS / TAPS;
+  localparam int UNITS = TAPS * LANES;
+
+  logic                       window_active;
+  logic [$clog2(WINDOW)-1:0]  window_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_active <= 1'b0;
+      window_step <= '0;
+    end else if (last_beat) begin
+      window_active <= 1'b1;
+      window_step <= '0;
+    end else if (window_active) begin
+      window_active <= (window_step != $clog2(WINDOW)'(WINDOW - 1));
+      window_step <= window_step + 1'b1;
+    end
+  end
+
+  // Scan index of each unit, looked up one step ahead.
+  logic [5:0] unit_index [UNITS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_index <= '{default: '0};
+    end else begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (last_beat) begin
+            unit_index[tap * LANES + lane] <= scan_index(level_tag.chain, 4'(tap * WINDOW), 2'(lane));
+          end else if (window_active) begin
+            unit_index[tap * LANES + lane] <= scan_index(hold_tag.chain, 4'(tap * WINDOW) + 4'(window_step) + 4'd1,
+                                                         2'(lane));
+          end
+        end
+      end
+    end
+  end
+
+  // CONTEXT AND RUN
+  entry_t     unit_entry [UNITS];
+  logic [2:0] unit_context [UNITS];
+  logic [5:0] unit_run [UNITS];
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int unit;
+        logic [2:0] group;
+        logic [2:0] offset;
+        logic [7:0] below;
+        logic       found;
+        logic [2:0] nearest;
+        logic [2:0] gap;
+
+        unit = tap * LANES + lane;
+        unit_entry[unit] = delay[DEPTH - 1 - tap * WINDOW][lane];
+        group = unit_index[unit][5:3];
+        offset = unit_index[unit][2:0];
+
+        below = hold_nonzero[8 * group +: 8] & ((8'd1 << offset) - 8'd1);
+        found = |below;
+        nearest = '0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          if (below[bit_index]) begin
+            nearest = 3'(bit_index);
+          end
+        end
+        gap = offset - nearest - 3'd1;
+        unit_run[unit] = found ? 6'(gap) : 6'(offset) + hold_carry[group];
+
+        unit_context[unit] = '0;
+        for (int step = 0; step < 6; step++) begin
+          unit_context[unit] = unit_context[unit] + 3'(hold_step_index[step] > unit_index[unit]);
+        end
+      end
+    end
+  end
+
+  logic [10:0]      symbol_reduced [UNITS];
+  logic [5:0]       symbol_run [UNITS];
+  logic [2:0]       symbol_context [UNITS];
+  logic [UNITS-1:0] symbol_present;
+  logic             symbol_valid;
+  logic             symbol_first;
+  logic             symbol_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_reduced <= '{default: '0};
+      symbol_run <= '{default: '0};
+      symbol_context <= '{default: '0};
+      symbol_present <= '0;
+      symbol_valid <= 1'b0;
+      symbol_first <= 1'b0;
+      symbol_last <= 1'b0;
+    end else begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        symbol_reduced[unit] <= unit_entry[unit].reduced;
+        symbol_present[unit] <= window_active && unit_entry[unit].nonzero;
+      end
+      symbol_run <= unit_run;
+      symbol_context <= unit_context;
+      symbol_valid <= window_active;
+      symbol_first <= window_active && (window_step == '0);
+      symbol_last <= window_active && (window_step == $clog2(WINDOW)'(WINDOW - 1));
+    end
+  end
+
+  // SYMBOL LENGTH
+  // The code number plus 2^K has its leading one at bit floor(log2((v >> K) + 1)) + K, so no shift is
+  // needed. A symbol at that bit e takes 2e - K + 2 bits, its sign included.
+  logic [5:0] length_next [UNITS];
+
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      logic [15:0] scaled;
+      logic [15:0] primary;
+      logic [15:0] secondary;
+      logic [15:0] code;
+      logic [1:0]  order;
+
+      scaled = 16'(symbol_reduced[unit]);
+      secondary = '0;
+      case (symbol_context[unit])
+        3'd0: begin
+          primary = scaled << 4;
+          order = 2'd0;
+        end
+        3'd1: begin
+          primary = scaled << 3;
+          order = 2'd0;
+        end
+        3'd2: begin
+          primary = scaled << 2;
+          secondary = scaled << 1;
+          order = 2'd1;
+        end
+        3'd3: begin
+          primary = scaled << 2;
+          order = 2'd1;
+        end
+        3'd4: begin
+          primary = scaled << 1;
+          secondary = scaled;
+          order = 2'd2;
+        end
+        3'd5: begin
+          primary = scaled << 1;
+          order = 2'd2;
+        end
+        default: begin
+          primary = scaled << 1;
+          order = 2'd3;
+        end
+      endcase
+      code = primary + secondary + 16'(symbol_run[unit]) + (16'd1 << order);
+
+      length_next[unit] = '0;
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (code[bit_index]) begin
+          length_next[unit] = 6'(2 * bit_index + 2) - 6'(order);
+        end
+      end
+      if (!symbol_present[unit]) begin
+        length_next[unit] = '0;
+      end
+    end
+  end
+
+  logic [5:0]       length [UNITS];
+  logic             code_valid;
+  logic             code_first;
+  logic             code_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length <= '{default: '0};
+      code_valid <= 1'b0;
+      code_first <= 1'b0;
+      code_last <= 1'b0;
+    end else begin
+      length <= length_next;
+      code_valid <= symbol_valid;
+      code_first <= symbol_first;
+      code_last <= symbol_last;
+    end
+  end
+
+  // PASS SUM
+  logic [11:0] total;
+
+  always_comb begin
+    total = code_first ? 12'(hold_end_of_block) : rate_bits;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      total = total + 12'(length[unit]);
+    end
+  end
+
+  // The tag is taken at the last window step, after the rate of the pass before has left and before
+  // the next pass overwrites the hold.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_bits <= '0;
+      rate_valid <= 1'b0;
+      rate_tag <= '0;
+    end else begin
+      if (code_valid) begin
+        rate_bits <= total;
+      end
+      rate_valid <= code_last;
+      if (window_active && (window_step == $clog2(WINDOW)'(WINDOW - 1))) begin
+        rate_tag <= hold_tag;
+      end
+    end
+  end
+
+endmodule
