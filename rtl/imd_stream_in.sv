@@ -84,6 +84,8 @@ module imd_stream_in
   logic [15:0] bank_last_index [2];
   logic        bank_free;
   logic        config_commit;
+  logic        weight_write;
+  logic [7:0]  weight_group;
 
   // SOURCE STATE
   logic        expect_zero;
@@ -124,6 +126,9 @@ module imd_stream_in
   assign source_accept = pop && at_header && (head_type == TYPE_SOURCE) && !head_last && config_loaded && (expect_zero ? index_zero : (index_zero || index_next));
   assign source_complete = pop && in_source && head_last && source_final;
   assign config_commit = pop && in_config && head_last && config_final;
+
+  // Same as a popped weight beat, written out so that the wide enables stay off the RAM port arbitration.
+  assign weight_write = head_valid && in_config && bank_free;
 
   // Every dropped or discarded packet raises the pending flag, and repeated ones leave it set.
   always_comb begin
@@ -210,7 +215,13 @@ module imd_stream_in
       staged_width <= '0;
       staged_height <= '0;
       staged_last_index <= '0;
+      weight_group <= '0;
     end else begin
+      if (pop && at_header) begin
+        weight_group <= 8'd1;
+      end else if (weight_write) begin
+        weight_group <= {weight_group[6:0], 1'b0};
+      end
       if (pop && at_header && (head_type == TYPE_CONFIG)) begin
         staged_qp <= head_data[13:8];
         staged_lambda <= head_data[31:16];
@@ -236,10 +247,10 @@ module imd_stream_in
         end
       end
     end else begin
-      if (pop && in_config) begin
+      for (int bank = 0; bank < 2; bank++) begin
         for (int position = 0; position < 64; position++) begin
-          if (7'(position / 8) == beat_count - 7'd1) begin
-            weights[load_bank][position] <= head_data[8 * (position % 8) +: 8];
+          if (weight_write && (load_bank == 1'(bank)) && weight_group[position / 8]) begin
+            weights[bank][position] <= head_data[8 * (position % 8) +: 8];
           end
         end
       end

@@ -79,7 +79,16 @@ module imd_stream_out (
   logic [63:0] push_data;
   logic        push_last;
   logic        push_user;
-  logic        output_load;
+  logic        next_valid;
+  logic [63:0] next_data;
+  logic        next_last;
+  logic        next_user;
+  logic        stall_valid;
+  logic [63:0] stall_data;
+  logic        stall_last;
+  logic        stall_user;
+  logic        stall_skid;
+  logic        taken_open;
   logic [2:0]  read_address;
   logic [3:0]  read_binary_next;
 
@@ -264,8 +273,17 @@ module imd_stream_out (
   end
 
   // OUTPUT REGISTER AND SKID
-  // m_axis_tready only selects the load of these registers, to keep its input path short.
-  assign output_load = !m_axis_tvalid || m_axis_tready;
+  // Every register below takes one of two values prepared without m_axis_tready, which only selects between them.
+  assign next_valid = core_request_fabric ? abort_push : (skid_valid || push);
+  assign next_data = core_request_fabric ? ABORT : (skid_valid ? skid_data : push_data);
+  assign next_last = core_request_fabric || (skid_valid ? skid_last : push_last);
+  assign next_user = core_request_fabric || (skid_valid ? skid_user : push_user);
+  assign stall_valid = m_axis_tvalid || next_valid;
+  assign stall_data = m_axis_tvalid ? m_axis_tdata : next_data;
+  assign stall_last = m_axis_tvalid ? m_axis_tlast : next_last;
+  assign stall_user = m_axis_tvalid ? m_axis_tuser : next_user;
+  assign stall_skid = m_axis_tvalid && !core_request_fabric && (skid_valid || push);
+  assign taken_open = m_axis_tvalid ? !m_axis_tlast : packet_open;
 
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -274,41 +292,27 @@ module imd_stream_out (
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
       skid_valid <= 1'b0;
+      packet_open <= 1'b0;
+    end else begin
+      m_axis_tvalid <= m_axis_tready ? next_valid : stall_valid;
+      m_axis_tdata <= m_axis_tready ? next_data : stall_data;
+      m_axis_tlast <= m_axis_tready ? next_last : stall_last;
+      m_axis_tuser <= m_axis_tready ? next_user : stall_user;
+      skid_valid <= m_axis_tready ? 1'b0 : stall_skid;
+      packet_open <= m_axis_tready ? taken_open : packet_open;
+    end
+  end
+
+  // The skid register is a don't-care while empty, so it loads every word offered.
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
       skid_data <= '0;
       skid_last <= 1'b0;
       skid_user <= 1'b0;
-      packet_open <= 1'b0;
-    end else begin
-      if (m_axis_tvalid && m_axis_tready) begin
-        packet_open <= !m_axis_tlast;
-      end
-      if (core_request_fabric) begin
-        skid_valid <= 1'b0;
-        if (output_load) begin
-          m_axis_tvalid <= abort_push;
-          m_axis_tdata <= ABORT;
-          m_axis_tlast <= 1'b1;
-          m_axis_tuser <= 1'b1;
-        end
-      end else if (output_load) begin
-        if (skid_valid) begin
-          m_axis_tvalid <= 1'b1;
-          m_axis_tdata <= skid_data;
-          m_axis_tlast <= skid_last;
-          m_axis_tuser <= skid_user;
-          skid_valid <= 1'b0;
-        end else begin
-          m_axis_tvalid <= push;
-          m_axis_tdata <= push_data;
-          m_axis_tlast <= push_last;
-          m_axis_tuser <= push_user;
-        end
-      end else if (push) begin
-        skid_valid <= 1'b1;
-        skid_data <= push_data;
-        skid_last <= push_last;
-        skid_user <= push_user;
-      end
+    end else if (!skid_valid) begin
+      skid_data <= push_data;
+      skid_last <= push_last;
+      skid_user <= push_user;
     end
   end
 
