@@ -75,3 +75,12 @@ decision of that block and asserts that the count plus ``EDGE_LATENCY`` and
 ``RESTART_LATENCY`` stays within ``LOOP_BUDGET``. A unit that changes its
 latency changes its ``imd_pkg`` entry, and this table is kept in step with
 it.
+
+The SSD needs the source row again, and it is read from ``u_input_ram``
+inside the loop. ``imd_scheduler`` requests row ``y`` of a pass
+``RAM_READ_LATENCY`` cycles before inverse transform beat ``2*y``, so the word
+is on the RAM output in the cycle of that beat and ``imd_reconstruct`` holds
+it for beat ``2*y + 1``. The SSD reads of a block all fall on issue beats of
+one parity (odd at the present latencies), and the block loads for the
+predictor take the other. Blocks begin only on alternate cycles, so the two
+kinds of read keep their parity across stalls and never meet.

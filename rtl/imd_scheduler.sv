@@ -528,6 +528,10 @@ module imd_scheduler
     loop_armed <= 1'b1;
   end
 
+  // One SSD cursor serves every block only while blocks begin further apart than the read delay.
+  ssd_cursor_free: assert property (@(posedge clk) disable iff (!rst_n || !loop_armed) !(block_begin && ssd_pending))
+    else $error("block begins while the SSD reads of the block before are still pending");
+
   for (genvar side = 0; side < 2; side++) begin : g_loop_check
     loop_bound: assert property (@(posedge clk) disable iff (!rst_n || !loop_armed) !loop_open[side] || (loop_count[side] < 8'(LOOP_LIMIT)))
       else $error("chain %0d decision later than the loop budget", side);
