@@ -211,11 +211,20 @@ Predictor
 The predictor keeps one edge set per chain (top 16 samples, left, corner,
 and for chroma the Cr top, left and corner in the top right, second left and
 second corner), the availability from ``block_start`` and the two source
-buffers. Two identical generators turn an edge set and a mode into four
-predicted samples a beat. The first serves the residual, the second repeats
-every pass ``RECON_OFFSET`` cycles later for ``imd_reconstruct``. The tag of
-the residual stream is the issue tag, with ``usable`` as the scheduler set
-it.
+buffers. Two generators turn a pass into four predicted samples a beat. The
+first serves the residual, the second repeats every pass ``RECON_OFFSET``
+cycles later for ``imd_reconstruct``. At its start a generator loads two
+lines from the edge set of its pass, U (17 raw samples that the lanes filter
+three at a time) and V (the left edge, raw or filtered), and both shift once
+a row. The plane mode runs an accumulator instead. The tag of the residual
+stream is the issue tag, with ``usable`` as the scheduler set it.
+
+One setup stage serves both generators. The repeat is set up an odd number
+of cycles after its residual (``RECON_OFFSET`` or ``RECON_OFFSET + 1``,
+whichever is odd, with one more output register in the first case), so the
+two never need the setup in the same cycle as long as every pass starts on a
+cycle of the same parity. The scheduler starts blocks only on one phase of
+its two-cycle count, which gives this, and an assertion checks it.
 
 Each source load of 8 rows goes to the buffer that the load before it did
 not use. A luma or Cb pass reads the buffer of the last Cb or luma load
@@ -309,6 +318,7 @@ block's first issue beat.
   slot between them gives this.
 - Blocks alternate between the chains, and a block's passes follow each
   other with no gap, in the order of the schedule.
+- Issue beat 0 of every pass falls on a cycle of the same parity.
 
 Transform, quantizer and rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

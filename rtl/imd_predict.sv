@@ -40,15 +40,18 @@ module imd_predict
   localparam logic [2:0] FIELD_CORNER_CR = 3'd5;
 
   // Lane select of a pass
-  localparam logic [2:0] SELECT_UPPER = 3'd0;        // U at column x
-  localparam logic [2:0] SELECT_LEFT = 3'd1;         // V at row y
-  localparam logic [2:0] SELECT_MEAN_LEFT = 3'd2;    // U at x and V at y, averaged
-  localparam logic [2:0] SELECT_MEAN_DIAGONAL = 3'd3; // U and V at x + y, averaged
-  localparam logic [2:0] SELECT_REVERSED = 3'd4;     // U at 7 - x, shifted by rows
-  localparam logic [2:0] SELECT_PLANE = 3'd5;
+  localparam logic [2:0] SELECT_RAW = 3'd0;            // U at x
+  localparam logic [2:0] SELECT_FILTERED = 3'd1;       // U filtered around x
+  localparam logic [2:0] SELECT_REVERSED = 3'd2;       // U filtered around 7 - x
+  localparam logic [2:0] SELECT_LEFT = 3'd3;           // V at y
+  localparam logic [2:0] SELECT_MEAN_LEFT = 3'd4;      // mean of the filtered U and V at y
+  localparam logic [2:0] SELECT_MEAN_DIAGONAL = 3'd5;  // mean of the filtered U and V at x + y
+  localparam logic [2:0] SELECT_PLANE = 3'd6;
 
-  // The repeat starts one cycle later than RECON_OFFSET, because the residual has one more stage than the prediction.
-  localparam int REPEAT_DELAY = RECON_OFFSET + 1;
+  // The repeat is set up an odd number of cycles after the residual, so that the two never share a setup cycle.
+  // When RECON_OFFSET + 1 is even, it starts a cycle early and its prediction takes one more register.
+  localparam int REPEAT_EXTRA = ((RECON_OFFSET + 1) % 2 == 0) ? 1 : 0;
+  localparam int REPEAT_DELAY = RECON_OFFSET + 1 - REPEAT_EXTRA;
   localparam int REPEAT_DEPTH = 4;
 
   // EDGE SETS
@@ -167,6 +170,8 @@ module imd_predict
   logic                     pending_buffer;
   logic [SETUP_DELAY-1:0]   setup_pipe;
   logic                     pass_issue;
+  logic                     phase;
+  logic                     residual_phase;
 
   assign pass_issue = issue_valid && (issue_tag.beat == 4'd0);
 
@@ -175,11 +180,15 @@ module imd_predict
       pending_tag <= '0;
       pending_buffer <= 1'b0;
       setup_pipe <= '0;
+      phase <= 1'b0;
+      residual_phase <= 1'b0;
     end else begin
       setup_pipe <= {setup_pipe[SETUP_DELAY-2:0], pass_issue};
+      phase <= !phase;
       if (pass_issue) begin
         pending_tag <= issue_tag;
         pending_buffer <= (issue_tag.block == BLOCK_CR) ? !current_block_buffer : current_block_buffer;
+        residual_phase <= phase;
       end
     end
   end
@@ -191,12 +200,9 @@ module imd_predict
   logic [1:0]               repeat_write;
   logic [1:0]               repeat_read;
   logic [1:0]               generator_start;
-  pass_tag_t                generator_tag [2];
 
   assign generator_start[0] = setup_pipe[SETUP_DELAY-1];
   assign generator_start[1] = repeat_pipe[REPEAT_DELAY-1];
-  assign generator_tag[0] = pending_tag;
-  assign generator_tag[1] = repeat_queue[repeat_read];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,191 +224,203 @@ module imd_predict
     end
   end
 
+  // SETUP EDGES
+  // One setup serves both generators: cycles of the residual's parity set up the residual, the others the repeat.
+  pass_tag_t  tag;
+  logic       chain;
+  logic       chroma;
+  logic       cr;
+  logic       top_available;
+  logic       left_available;
+  logic       corner_available;
+  logic [7:0] top [16];
+  logic [7:0] left [8];
+  logic [7:0] corner;
+  logic [7:0] top_last;
+
+  // The tag is chosen a cycle ahead, so that its select does not reach the edge sets through a mux.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag <= '0;
+    end else begin
+      tag <= (phase != residual_phase) ? pending_tag : repeat_queue[repeat_read];
+    end
+  end
+
+  assign chain = tag.chain;
+  assign chroma = tag.block[2];
+  assign cr = tag.block == BLOCK_CR;
+  assign top_available = set_top[chain];
+  assign left_available = set_left[chain];
+  assign corner_available = top_available && left_available;
+  assign corner = edge_corner[chain][cr];
+  assign top_last = cr ? edge_top[chain][15] : edge_top[chain][7];
+
+  // Chroma has no top right, so T[8..15] repeat T[7] of its own component.
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      top[index] = cr ? edge_top[chain][8 + index] : edge_top[chain][index];
+      top[8 + index] = chroma ? top_last : edge_top[chain][8 + index];
+      left[index] = edge_left[chain][cr][index];
+    end
+  end
+
+  // LEFT FILTER
+  logic [7:0] left_filtered [8];
+  logic [7:0] left_before;
+
+  assign left_before = corner_available ? corner : left[0];
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      left_filtered[index] = 8'((10'((index == 0) ? left_before : left[index - 1]) + {1'b0, left[index], 1'b0}
+                                + 10'((index == 7) ? left[7] : left[index + 1]) + 10'd2) >> 2);
+    end
+  end
+
+  // LINE SETUP
+  // U holds raw samples that the lanes filter in threes, V holds the left edge raw or filtered. Both shift once a row.
+  logic [2:0] select;
+  logic       shift_upper;
+  logic       shift_left;
+  logic [7:0] upper_setup [17];
+  logic [7:0] left_setup [8];
+
+  always_comb begin
+    select = SELECT_RAW;
+    shift_upper = 1'b0;
+    shift_left = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      upper_setup[index] = top[index];
+    end
+    upper_setup[16] = top[15];
+    for (int index = 0; index < 8; index++) begin
+      left_setup[index] = left_filtered[index];
+    end
+
+    case ({chroma, tag.mode})
+      // Horizontal
+      4'b0001, 4'b1001: begin
+        select = SELECT_LEFT;
+        shift_left = 1'b1;
+        left_setup = left;
+      end
+
+      // DC: T[-1..8] around each column, or 128 throughout without a top
+      4'b0010, 4'b1000: begin
+        shift_left = 1'b1;
+        upper_setup[0] = corner_available ? corner : top[0];
+        for (int index = 0; index < 9; index++) begin
+          upper_setup[index + 1] = top[index];
+        end
+        if (!top_available) begin
+          for (int index = 0; index < 17; index++) begin
+            upper_setup[index] = 8'd128;
+          end
+        end
+        if (top_available && left_available) begin
+          select = SELECT_MEAN_LEFT;
+        end else if (left_available) begin
+          select = SELECT_LEFT;
+        end else begin
+          select = SELECT_FILTERED;
+        end
+      end
+
+      // Down left: T[x+y..x+y+2] and lf[x+y+1]
+      4'b0011: begin
+        select = SELECT_MEAN_DIAGONAL;
+        shift_upper = 1'b1;
+        shift_left = 1'b1;
+        for (int index = 0; index < 8; index++) begin
+          left_setup[index] = left_filtered[(index == 7) ? 7 : index + 1];
+        end
+      end
+
+      // Down right: T[7..0], C, L[0..7], filtered around 7 - x + y
+      4'b0100: begin
+        select = SELECT_REVERSED;
+        shift_upper = 1'b1;
+        for (int index = 0; index < 8; index++) begin
+          upper_setup[index] = top[7 - index];
+          upper_setup[9 + index] = left[index];
+        end
+        upper_setup[8] = corner;
+      end
+
+      4'b1011: begin
+        select = SELECT_PLANE;
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // PLANE SETUP
+  // Two stages run freely ahead of the setup cycle, on the tag of the same parity, because a plane pass is never the
+  // first of its block.
+  logic signed [9:0]  top_difference [4];
+  logic signed [9:0]  left_difference [4];
+  logic signed [12:0] top_slope;
+  logic signed [12:0] left_slope;
+  logic [12:0]        plane_base [2];
+  logic signed [11:0] gradient_x;
+  logic signed [11:0] gradient_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 4; index++) begin
+        top_difference[index] <= '0;
+        left_difference[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < 4; index++) begin
+        top_difference[index] <= $signed({2'b00, top[4 + index]})
+                               - $signed({2'b00, (index == 3) ? corner : top[2 - index]});
+        left_difference[index] <= $signed({2'b00, left[4 + index]})
+                                - $signed({2'b00, (index == 3) ? corner : left[2 - index]});
+      end
+    end
+  end
+
+  assign top_slope = 13'(top_difference[0]) + 13'(top_difference[1] <<< 1) + 13'(top_difference[2])
+                   + 13'(top_difference[2] <<< 1) + 13'(top_difference[3] <<< 2);
+  assign left_slope = 13'(left_difference[0]) + 13'(left_difference[1] <<< 1) + 13'(left_difference[2])
+                    + 13'(left_difference[2] <<< 1) + 13'(left_difference[3] <<< 2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gradient_x <= '0;
+      gradient_y <= '0;
+      for (int stage = 0; stage < 2; stage++) begin
+        plane_base[stage] <= '0;
+      end
+    end else begin
+      gradient_x <= 12'((18'(top_slope) + (18'(top_slope) <<< 4) + 18'sd16) >>> 5);
+      gradient_y <= 12'((18'(left_slope) + (18'(left_slope) <<< 4) + 18'sd16) >>> 5);
+      plane_base[0] <= {9'(left[7]) + 9'(top[7]), 4'd0};
+      plane_base[1] <= plane_base[0];
+    end
+  end
+
+  // The plane value runs as a + 16 + b * (x - 3) + c * (y - 3) at lane 0 of each beat.
+  logic signed [15:0] plane_start;
+  logic signed [15:0] gradient_triple;
+  logic signed [15:0] plane_row_step;
+
+  assign gradient_triple = 16'(gradient_x) + 16'(gradient_x <<< 1);
+  assign plane_start = $signed({3'b000, plane_base[1]}) + 16'sd16 - gradient_triple
+                     - 16'(gradient_y) - 16'(gradient_y <<< 1);
+  assign plane_row_step = 16'(gradient_y) - 16'(gradient_x <<< 2);
+
   // GENERATORS
-  // Generator 0 feeds the residual, generator 1 repeats each pass RECON_OFFSET cycles later.
+  // Generator 0 feeds the residual, generator 1 repeats each pass for reconstruction.
   logic       lane_valid [2];
   logic [7:0] lane_prediction [2][LANES];
   pass_tag_t  lane_tag [2];
 
   for (genvar generator = 0; generator < 2; generator++) begin : g_generator
-
-    // PASS EDGES
-    pass_tag_t  tag;
-    logic       chain;
-    logic       chroma;
-    logic       cr;
-    logic       top_available;
-    logic       left_available;
-    logic       corner_available;
-    logic [7:0] top [16];
-    logic [7:0] left [8];
-    logic [7:0] corner;
-    logic [7:0] top_last;
-
-    assign tag = generator_tag[generator];
-    assign chain = tag.chain;
-    assign chroma = tag.block[2];
-    assign cr = tag.block == BLOCK_CR;
-    assign top_available = set_top[chain];
-    assign left_available = set_left[chain];
-    assign corner_available = top_available && left_available;
-    assign corner = edge_corner[chain][cr];
-    assign top_last = cr ? edge_top[chain][15] : edge_top[chain][7];
-
-    // Chroma has no top right, so T[8..15] repeat T[7] of its own component.
-    always_comb begin
-      for (int index = 0; index < 8; index++) begin
-        top[index] = cr ? edge_top[chain][8 + index] : edge_top[chain][index];
-        top[8 + index] = chroma ? top_last : edge_top[chain][8 + index];
-        left[index] = edge_left[chain][cr][index];
-      end
-    end
-
-    // FILTERED EDGES
-    logic [7:0] top_filtered [16];
-    logic [7:0] left_filtered [8];
-    logic [7:0] corner_filtered;
-    logic [7:0] top_before;
-    logic [7:0] left_before;
-
-    assign top_before = corner_available ? corner : top[0];
-    assign left_before = corner_available ? corner : left[0];
-
-    always_comb begin
-      for (int index = 0; index < 16; index++) begin
-        top_filtered[index] = 8'((10'((index == 0) ? top_before : top[index - 1]) + {1'b0, top[index], 1'b0}
-                                 + 10'((index == 15) ? top[15] : top[index + 1]) + 10'd2) >> 2);
-      end
-      for (int index = 0; index < 8; index++) begin
-        left_filtered[index] = 8'((10'((index == 0) ? left_before : left[index - 1]) + {1'b0, left[index], 1'b0}
-                                  + 10'((index == 7) ? left[7] : left[index + 1]) + 10'd2) >> 2);
-      end
-    end
-
-    assign corner_filtered = 8'((10'(top[0]) + {1'b0, corner, 1'b0} + 10'(left[0]) + 10'd2) >> 2);
-
-    // LINE SETUP
-    // Every mode becomes a lane select over two lines, U (15 samples) and V (8 samples), that shift once a row.
-    logic [2:0] select;
-    logic       shift_upper;
-    logic       shift_left;
-    logic [7:0] upper_setup [15];
-    logic [7:0] left_setup [8];
-
-    always_comb begin
-      select = SELECT_UPPER;
-      shift_upper = 1'b0;
-      shift_left = 1'b0;
-      for (int index = 0; index < 15; index++) begin
-        upper_setup[index] = top_filtered[index + 1];
-      end
-      for (int index = 0; index < 8; index++) begin
-        left_setup[index] = left_filtered[index];
-      end
-
-      case ({chroma, tag.mode[1:0]})
-        3'b000, 3'b110: begin
-          for (int index = 0; index < 8; index++) begin
-            upper_setup[index] = top[index];
-          end
-        end
-        3'b001, 3'b101: begin
-          select = SELECT_LEFT;
-          shift_left = 1'b1;
-          for (int index = 0; index < 8; index++) begin
-            left_setup[index] = left[index];
-          end
-        end
-        3'b010, 3'b100: begin
-          shift_left = 1'b1;
-          for (int index = 0; index < 8; index++) begin
-            upper_setup[index] = top_available ? top_filtered[index] : 8'd128;
-          end
-          if (top_available && left_available) begin
-            select = SELECT_MEAN_LEFT;
-          end else if (left_available) begin
-            select = SELECT_LEFT;
-          end
-        end
-        3'b011: begin
-          select = SELECT_MEAN_DIAGONAL;
-          shift_upper = 1'b1;
-          shift_left = 1'b1;
-          for (int index = 0; index < 8; index++) begin
-            left_setup[index] = left_filtered[(index == 7) ? 7 : index + 1];
-          end
-        end
-        3'b111: begin
-          select = SELECT_PLANE;
-        end
-        default: begin
-        end
-      endcase
-
-      // Luma mode 4 reads the line tf[6..0], cf, lf[0..6] from position 7 - x, one place further each row.
-      if (!chroma && tag.mode[2]) begin
-        select = SELECT_REVERSED;
-        shift_upper = 1'b1;
-        shift_left = 1'b0;
-        for (int index = 0; index < 7; index++) begin
-          upper_setup[index] = top_filtered[6 - index];
-          upper_setup[8 + index] = left_filtered[index];
-        end
-        upper_setup[7] = corner_filtered;
-      end
-    end
-
-    // PLANE SETUP
-    // Two stages run freely on the held tag ahead of the start, because a plane pass is never the first of its block.
-    logic signed [9:0]  top_difference [4];
-    logic signed [9:0]  left_difference [4];
-    logic signed [12:0] top_slope;
-    logic signed [12:0] left_slope;
-    logic signed [12:0] top_slope_held;
-    logic signed [12:0] left_slope_held;
-    logic [12:0]        plane_base;
-    logic [12:0]        plane_base_held;
-    logic signed [11:0] gradient_x;
-    logic signed [11:0] gradient_y;
-
-    always_comb begin
-      for (int index = 0; index < 4; index++) begin
-        top_difference[index] = $signed({2'b00, top[4 + index]})
-                              - $signed({2'b00, (index == 3) ? corner : top[2 - index]});
-        left_difference[index] = $signed({2'b00, left[4 + index]})
-                               - $signed({2'b00, (index == 3) ? corner : left[2 - index]});
-      end
-      top_slope = 13'(top_difference[0]) + 13'(top_difference[1] <<< 1) + 13'(top_difference[2])
-                + 13'(top_difference[2] <<< 1) + 13'(top_difference[3] <<< 2);
-      left_slope = 13'(left_difference[0]) + 13'(left_difference[1] <<< 1) + 13'(left_difference[2])
-                 + 13'(left_difference[2] <<< 1) + 13'(left_difference[3] <<< 2);
-    end
-
-    assign plane_base = {9'(left[7]) + 9'(top[7]), 4'd0};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        top_slope_held <= '0;
-        left_slope_held <= '0;
-        plane_base_held <= '0;
-        gradient_x <= '0;
-        gradient_y <= '0;
-      end else begin
-        top_slope_held <= top_slope;
-        left_slope_held <= left_slope;
-        plane_base_held <= plane_base;
-        gradient_x <= 12'((18'(top_slope_held) + (18'(top_slope_held) <<< 4) + 18'sd16) >>> 5);
-        gradient_y <= 12'((18'(left_slope_held) + (18'(left_slope_held) <<< 4) + 18'sd16) >>> 5);
-      end
-    end
-
-    // The plane accumulator holds a + 16 + b * (x - 3) + c * (y - 3) at lane 0 of the beat.
-    logic signed [15:0] plane_start;
-    logic signed [15:0] gradient_triple;
-
-    assign gradient_triple = 16'(gradient_x) + 16'(gradient_x <<< 1);
-    assign plane_start = $signed({3'b000, plane_base_held}) + 16'sd16 - gradient_triple
-                       - 16'(gradient_y) - 16'(gradient_y <<< 1);
 
     // PASS STATE
     logic               active;
@@ -411,12 +429,12 @@ module imd_predict
     logic [2:0]         run_select;
     logic               run_shift_upper;
     logic               run_shift_left;
-    logic [7:0]         upper [15];
+    logic [7:0]         upper [17];
     logic [7:0]         left_line [8];
     logic signed [15:0] plane_value;
     logic signed [11:0] plane_step;
     logic signed [15:0] plane_step_triple;
-    logic signed [15:0] plane_row_step;
+    logic signed [15:0] plane_step_row;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -429,8 +447,8 @@ module imd_predict
         plane_value <= '0;
         plane_step <= '0;
         plane_step_triple <= '0;
-        plane_row_step <= '0;
-        for (int index = 0; index < 15; index++) begin
+        plane_step_row <= '0;
+        for (int index = 0; index < 17; index++) begin
           upper[index] <= '0;
         end
         for (int index = 0; index < 8; index++) begin
@@ -446,7 +464,7 @@ module imd_predict
         plane_value <= plane_start;
         plane_step <= gradient_x;
         plane_step_triple <= gradient_triple;
-        plane_row_step <= 16'(gradient_y) - 16'(gradient_x <<< 2);
+        plane_step_row <= plane_row_step;
         upper <= upper_setup;
         left_line <= left_setup;
       end else if (active) begin
@@ -455,9 +473,9 @@ module imd_predict
           active <= 1'b0;
         end
         if (beat[0]) begin
-          plane_value <= plane_value + plane_row_step;
+          plane_value <= plane_value + plane_step_row;
           if (run_shift_upper) begin
-            for (int index = 0; index < 14; index++) begin
+            for (int index = 0; index < 16; index++) begin
               upper[index] <= upper[index + 1];
             end
           end
@@ -473,8 +491,9 @@ module imd_predict
     end
 
     // LANES
-    logic [7:0]         lane_upper [LANES];
-    logic [7:0]         lane_reversed [LANES];
+    // Lane l reads U from position 4h + l, or 7 - 4h - l for down right, with h the half row of the beat.
+    logic [7:0]         tap [LANES][3];
+    logic [7:0]         lane_filtered [LANES];
     logic [7:0]         lane_left [LANES];
     logic [8:0]         lane_sum [LANES];
     logic signed [15:0] lane_plane [LANES];
@@ -483,10 +502,18 @@ module imd_predict
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_upper[lane] = beat[0] ? upper[4 + lane] : upper[lane];
-        lane_reversed[lane] = beat[0] ? upper[3 - lane] : upper[7 - lane];
-        lane_left[lane] = beat[0] ? left_line[4 + lane] : left_line[lane];
-        lane_sum[lane] = 9'(lane_upper[lane]) + 9'((run_select == SELECT_MEAN_DIAGONAL) ? lane_left[lane] : left_line[0]);
+        for (int offset = 0; offset < 3; offset++) begin
+          if (run_select == SELECT_REVERSED) begin
+            tap[lane][offset] = beat[0] ? upper[3 - lane + offset] : upper[7 - lane + offset];
+          end else begin
+            tap[lane][offset] = beat[0] ? upper[4 + lane + offset] : upper[lane + offset];
+          end
+        end
+        lane_filtered[lane] = 8'((10'(tap[lane][0]) + {1'b0, tap[lane][1], 1'b0} + 10'(tap[lane][2]) + 10'd2) >> 2);
+        lane_left[lane] = (run_select == SELECT_MEAN_DIAGONAL) ? (beat[0] ? left_line[4 + lane] : left_line[lane])
+                                                               : left_line[0];
+        lane_sum[lane] = 9'(lane_filtered[lane]) + 9'(lane_left[lane]);
+
         case (lane)
           0: lane_plane[lane] = plane_value;
           1: lane_plane[lane] = plane_value + 16'(plane_step);
@@ -494,10 +521,11 @@ module imd_predict
           default: lane_plane[lane] = plane_value + plane_step_triple;
         endcase
         lane_plane_scaled[lane] = 11'(lane_plane[lane] >>> 5);
+
         case (run_select)
+          SELECT_FILTERED, SELECT_REVERSED: lane_value[lane] = lane_filtered[lane];
           SELECT_LEFT: lane_value[lane] = left_line[0];
           SELECT_MEAN_LEFT, SELECT_MEAN_DIAGONAL: lane_value[lane] = lane_sum[lane][8:1];
-          SELECT_REVERSED: lane_value[lane] = lane_reversed[lane];
           SELECT_PLANE: begin
             if (lane_plane_scaled[lane] < 0) begin
               lane_value[lane] = 8'd0;
@@ -507,7 +535,7 @@ module imd_predict
               lane_value[lane] = lane_plane_scaled[lane][7:0];
             end
           end
-          default: lane_value[lane] = lane_upper[lane];
+          default: lane_value[lane] = tap[lane][0];
         endcase
       end
     end
@@ -573,11 +601,27 @@ module imd_predict
     end
   end
 
-  assign recon_prediction = lane_prediction[1];
+  // REPEATED PREDICTION
+  if (REPEAT_EXTRA == 1) begin : g_repeat_register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          recon_prediction[lane] <= '0;
+        end
+      end else begin
+        recon_prediction <= lane_prediction[1];
+      end
+    end
+  end else begin : g_repeat_direct
+    assign recon_prediction = lane_prediction[1];
+  end
 
   // CHECKS
   repeat_room: assert property (@(posedge clk) disable iff (!rst_n)
                                 !generator_start[0] || generator_start[1] || (repeat_write + 2'd1 != repeat_read))
     else $error("repeat queue full");
+  setup_parity: assert property (@(posedge clk) disable iff (!rst_n)
+                                 !generator_start[1] || (phase != residual_phase))
+    else $error("repeat setup on the residual's cycle parity");
 
 endmodule

@@ -19,7 +19,7 @@ PRED_RUNS := basic:--seed=1 \
 
 $(PRED_BUILD)/pred_tb: $(PRED_RTL) $(PRED_BENCH)
 	mkdir -p $(PRED_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module pred_tb \
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module pred_tb \
 		-Mdir $(PRED_BUILD)/obj -o ../pred_tb $(PRED_RTL) $(PRED_BENCH)
 
 unit-pred: $(PRED_BUILD)/pred_tb

@@ -144,7 +144,7 @@ class Schedule:
             length = 8 * BEATS if number >= 8 else 5 * BEATS
             cycle += length
             if number == 9 and index in gap_after:
-                cycle += BEATS + 2 + rng.randrange(40)
+                cycle += BEATS + 2 + 2 * rng.randrange(20)
         end = cycle
 
         # Source loads: LOAD phase, last pass of the block before, Cb0 for Cr.
