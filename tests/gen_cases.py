@@ -133,7 +133,8 @@ def single_level_block():
 # CASES
 
 def case_workload(rng):
-    width, height = 12, 2
+    # 26 pairs, so the sequence number wraps
+    width, height = 13, 2
     pairs = make_band(width, height, rng)
     beats = model.null_packet() + model.config_packet(30, 1100, width, height, FLAT)
     return beats + band_packets(width, height, pairs)
