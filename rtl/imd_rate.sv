@@ -79,19 +79,18 @@ module imd_rate
   end
 
   // DELAY LINE
-  // Sixteen beats deep, so one pass is read out of it while the next one enters.
-  localparam int DEPTH = BEATS;
-
-  entry_t delay [DEPTH][LANES];
+  // One pass deep. A pass is read out of its last stage while the next pass enters, so the line
+  // serves as both level buffers.
+  entry_t delay [BEATS][LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < DEPTH; stage++) begin
+      for (int stage = 0; stage < BEATS; stage++) begin
         delay[stage] <= '{default: '0};
       end
     end else begin
       delay[0] <= entry;
-      for (int stage = 1; stage < DEPTH; stage++) begin
+      for (int stage = 1; stage < BEATS; stage++) begin
         delay[stage] <= delay[stage - 1];
       end
     end
@@ -104,10 +103,10 @@ module imd_rate
   logic             last_beat;
   logic [5:0]       beat_index [LANES];
   logic [LANES-1:0] reach [6];
-  logic [5:0]       step_index [6];
-  logic [5:0]       step_index_next [6];
   logic [5:0]       beat_top [6];
   logic [5:0]       running_top [6];
+  logic [5:0]       step_index [6];
+  logic [5:0]       step_index_next [6];
   logic [5:0]       step_any;
   logic [5:0]       step_any_next;
 
@@ -122,7 +121,8 @@ module imd_rate
     for (int step = 0; step < 6; step++) begin
       beat_top[step] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        reach[step][lane] = ($signed(level[lane]) >= CONTEXT_STEP[step]) || ($signed(level[lane]) <= -CONTEXT_STEP[step]);
+        reach[step][lane] = ($signed(level[lane]) >= CONTEXT_STEP[step])
+                            || ($signed(level[lane]) <= -CONTEXT_STEP[step]);
         if (reach[step][lane]) begin
           beat_top[step] = beat_index[lane];
         end
@@ -228,13 +228,12 @@ module imd_rate
   end
 
   // SCAN WINDOW
-  // Eight cycles, two beats a cycle: beat j from the end of the delay line and beat 8 + j from its middle.
-  localparam int TAPS = 1;
-  localparam int WINDOW = BEATS / TAPS;
-  localparam int UNITS = TAPS * LANES;
+  // Sixteen cycles, one beat of the held pass a cycle from the end of the delay line.
+  logic       window_active;
+  logic [3:0] window_step;
+  logic       window_last;
 
-  logic                       window_active;
-  logic [$clog2(WINDOW)-1:0]  window_step;
+  assign window_last = window_active && (window_step == 4'(BEATS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,75 +243,68 @@ module imd_rate
       window_active <= 1'b1;
       window_step <= '0;
     end else if (window_active) begin
-      window_active <= (window_step != $clog2(WINDOW)'(WINDOW - 1));
-      window_step <= window_step + 1'b1;
+      window_active <= !window_last;
+      window_step <= window_step + 4'd1;
     end
   end
 
-  // Scan index of each unit, looked up one step ahead.
-  logic [5:0] unit_index [UNITS];
+  // The scan index of each lane is looked up a step ahead, to keep the table off the run path.
+  logic [5:0] lane_index [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unit_index <= '{default: '0};
+      lane_index <= '{default: '0};
     end else begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (last_beat) begin
-            unit_index[tap * LANES + lane] <= scan_index(level_tag.chain, 4'(tap * WINDOW), 2'(lane));
-          end else if (window_active) begin
-            unit_index[tap * LANES + lane] <= scan_index(hold_tag.chain, 4'(tap * WINDOW) + 4'(window_step) + 4'd1,
-                                                         2'(lane));
-          end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (last_beat) begin
+          lane_index[lane] <= scan_index(level_tag.chain, 4'd0, 2'(lane));
+        end else if (window_active) begin
+          lane_index[lane] <= scan_index(hold_tag.chain, window_step + 4'd1, 2'(lane));
         end
       end
     end
   end
 
   // CONTEXT AND RUN
-  entry_t     unit_entry [UNITS];
-  logic [2:0] unit_context [UNITS];
-  logic [5:0] unit_run [UNITS];
+  entry_t     lane_entry [LANES];
+  logic [2:0] lane_context [LANES];
+  logic [5:0] lane_run [LANES];
 
   always_comb begin
-    for (int tap = 0; tap < TAPS; tap++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        int unit;
-        logic [2:0] group;
-        logic [2:0] offset;
-        logic [7:0] below;
-        logic       found;
-        logic [2:0] nearest;
-        logic [2:0] gap;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] group;
+      logic [2:0] offset;
+      logic [7:0] below;
+      logic       found;
+      logic [2:0] nearest;
+      logic [2:0] gap;
 
-        unit = tap * LANES + lane;
-        unit_entry[unit] = delay[DEPTH - 1 - tap * WINDOW][lane];
-        group = unit_index[unit][5:3];
-        offset = unit_index[unit][2:0];
+      lane_entry[lane] = delay[BEATS - 1][lane];
+      group = lane_index[lane][5:3];
+      offset = lane_index[lane][2:0];
 
-        below = hold_nonzero[8 * group +: 8] & ((8'd1 << offset) - 8'd1);
-        found = |below;
-        nearest = '0;
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-          if (below[bit_index]) begin
-            nearest = 3'(bit_index);
-          end
+      below = hold_nonzero[8 * group +: 8] & ((8'd1 << offset) - 8'd1);
+      found = |below;
+      nearest = '0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (below[bit_index]) begin
+          nearest = 3'(bit_index);
         end
-        gap = offset - nearest - 3'd1;
-        unit_run[unit] = found ? 6'(gap) : 6'(offset) + hold_carry[group];
+      end
+      gap = offset - nearest - 3'd1;
+      lane_run[lane] = found ? 6'(gap) : 6'(offset) + hold_carry[group];
 
-        unit_context[unit] = '0;
-        for (int step = 0; step < 6; step++) begin
-          unit_context[unit] = unit_context[unit] + 3'(hold_step_index[step] > unit_index[unit]);
-        end
+      lane_context[lane] = '0;
+      for (int step = 0; step < 6; step++) begin
+        lane_context[lane] = lane_context[lane] + 3'(hold_step_index[step] > lane_index[lane]);
       end
     end
   end
 
-  logic [10:0]      symbol_reduced [UNITS];
-  logic [5:0]       symbol_run [UNITS];
-  logic [2:0]       symbol_context [UNITS];
-  logic [UNITS-1:0] symbol_present;
+  logic [10:0]      symbol_reduced [LANES];
+  logic [5:0]       symbol_run [LANES];
+  logic [2:0]       symbol_context [LANES];
+  logic [LANES-1:0] symbol_present;
   logic             symbol_valid;
   logic             symbol_first;
   logic             symbol_last;
@@ -327,34 +319,34 @@ module imd_rate
       symbol_first <= 1'b0;
       symbol_last <= 1'b0;
     end else begin
-      for (int unit = 0; unit < UNITS; unit++) begin
-        symbol_reduced[unit] <= unit_entry[unit].reduced;
-        symbol_present[unit] <= window_active && unit_entry[unit].nonzero;
+      for (int lane = 0; lane < LANES; lane++) begin
+        symbol_reduced[lane] <= lane_entry[lane].reduced;
+        symbol_present[lane] <= window_active && lane_entry[lane].nonzero;
       end
-      symbol_run <= unit_run;
-      symbol_context <= unit_context;
+      symbol_run <= lane_run;
+      symbol_context <= lane_context;
       symbol_valid <= window_active;
-      symbol_first <= window_active && (window_step == '0);
-      symbol_last <= window_active && (window_step == $clog2(WINDOW)'(WINDOW - 1));
+      symbol_first <= window_active && (window_step == 4'd0);
+      symbol_last <= window_last;
     end
   end
 
   // SYMBOL LENGTH
   // The code number plus 2^K has its leading one at bit floor(log2((v >> K) + 1)) + K, so no shift is
-  // needed. A symbol at that bit e takes 2e - K + 2 bits, its sign included.
-  logic [5:0] length_next [UNITS];
+  // needed. A symbol whose leading one is at bit e takes 2e - K + 2 bits, its sign included.
+  logic [5:0] length_next [LANES];
 
   always_comb begin
-    for (int unit = 0; unit < UNITS; unit++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [15:0] scaled;
       logic [15:0] primary;
       logic [15:0] secondary;
       logic [15:0] code;
       logic [1:0]  order;
 
-      scaled = 16'(symbol_reduced[unit]);
+      scaled = 16'(symbol_reduced[lane]);
       secondary = '0;
-      case (symbol_context[unit])
+      case (symbol_context[lane])
         3'd0: begin
           primary = scaled << 4;
           order = 2'd0;
@@ -386,36 +378,36 @@ module imd_rate
           order = 2'd3;
         end
       endcase
-      code = primary + secondary + 16'(symbol_run[unit]) + (16'd1 << order);
+      code = primary + secondary + 16'(symbol_run[lane]) + (16'd1 << order);
 
-      length_next[unit] = '0;
+      length_next[lane] = '0;
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         if (code[bit_index]) begin
-          length_next[unit] = 6'(2 * bit_index + 2) - 6'(order);
+          length_next[lane] = 6'(2 * bit_index + 2) - 6'(order);
         end
       end
-      if (!symbol_present[unit]) begin
-        length_next[unit] = '0;
+      if (!symbol_present[lane]) begin
+        length_next[lane] = '0;
       end
     end
   end
 
-  logic [5:0]       length [UNITS];
-  logic             code_valid;
-  logic             code_first;
-  logic             code_last;
+  logic [5:0] length [LANES];
+  logic       length_valid;
+  logic       length_first;
+  logic       length_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= '{default: '0};
-      code_valid <= 1'b0;
-      code_first <= 1'b0;
-      code_last <= 1'b0;
+      length_valid <= 1'b0;
+      length_first <= 1'b0;
+      length_last <= 1'b0;
     end else begin
       length <= length_next;
-      code_valid <= symbol_valid;
-      code_first <= symbol_first;
-      code_last <= symbol_last;
+      length_valid <= symbol_valid;
+      length_first <= symbol_first;
+      length_last <= symbol_last;
     end
   end
 
@@ -423,9 +415,9 @@ module imd_rate
   logic [11:0] total;
 
   always_comb begin
-    total = code_first ? 12'(hold_end_of_block) : rate_bits;
-    for (int unit = 0; unit < UNITS; unit++) begin
-      total = total + 12'(length[unit]);
+    total = length_first ? 12'(hold_end_of_block) : rate_bits;
+    for (int lane = 0; lane < LANES; lane++) begin
+      total = total + 12'(length[lane]);
     end
   end
 
@@ -437,11 +429,11 @@ module imd_rate
       rate_valid <= 1'b0;
       rate_tag <= '0;
     end else begin
-      if (code_valid) begin
+      if (length_valid) begin
         rate_bits <= total;
       end
-      rate_valid <= code_last;
-      if (window_active && (window_step == $clog2(WINDOW)'(WINDOW - 1))) begin
+      rate_valid <= length_last;
+      if (window_last) begin
         rate_tag <= hold_tag;
       end
     end
