@@ -54,6 +54,13 @@ module imd_predict
   localparam int REPEAT_DELAY = RECON_OFFSET + 1 - REPEAT_EXTRA;
   localparam int REPEAT_DEPTH = 4;
 
+  // What the setup needs of a pass
+  typedef struct packed {
+    logic       chain;
+    logic [2:0] block;
+    logic [2:0] mode;
+  } pass_kind_t;
+
   // EDGE SETS
   // Chroma keeps Cb in top[0..7], left[0] and corner[0], and Cr in top[8..15], left[1] and corner[1].
   logic [7:0] edge_top [2][16];
@@ -196,7 +203,7 @@ module imd_predict
   // REPEAT QUEUE
   // Holds the tags of passes whose prediction is still to be repeated for reconstruction.
   logic [REPEAT_DELAY-1:0]  repeat_pipe;
-  pass_tag_t                repeat_queue [REPEAT_DEPTH];
+  pass_kind_t               repeat_queue [REPEAT_DEPTH];
   logic [1:0]               repeat_write;
   logic [1:0]               repeat_read;
   logic [1:0]               generator_start;
@@ -215,7 +222,7 @@ module imd_predict
     end else begin
       repeat_pipe <= {repeat_pipe[REPEAT_DELAY-2:0], generator_start[0]};
       if (generator_start[0]) begin
-        repeat_queue[repeat_write] <= pending_tag;
+        repeat_queue[repeat_write] <= {pending_tag.chain, pending_tag.block, pending_tag.mode};
         repeat_write <= repeat_write + 2'd1;
       end
       if (generator_start[1]) begin
@@ -226,7 +233,7 @@ module imd_predict
 
   // SETUP EDGES
   // One setup serves both generators: cycles of the residual's parity set up the residual, the others the repeat.
-  pass_tag_t  tag;
+  pass_kind_t tag;
   logic       chain;
   logic       chroma;
   logic       cr;
@@ -243,7 +250,8 @@ module imd_predict
     if (!rst_n) begin
       tag <= '0;
     end else begin
-      tag <= (phase != residual_phase) ? pending_tag : repeat_queue[repeat_read];
+      tag <= (phase != residual_phase) ? {pending_tag.chain, pending_tag.block, pending_tag.mode}
+                                       : repeat_queue[repeat_read];
     end
   end
 
@@ -416,16 +424,15 @@ module imd_predict
 
   // GENERATORS
   // Generator 0 feeds the residual, generator 1 repeats each pass for reconstruction.
-  logic       lane_valid [2];
+  logic       generator_active [2];
+  logic [3:0] generator_beat [2];
   logic [7:0] lane_prediction [2][LANES];
-  pass_tag_t  lane_tag [2];
 
   for (genvar generator = 0; generator < 2; generator++) begin : g_generator
 
     // PASS STATE
     logic               active;
     logic [3:0]         beat;
-    pass_tag_t          run_tag;
     logic [2:0]         run_select;
     logic               run_shift_upper;
     logic               run_shift_left;
@@ -440,7 +447,6 @@ module imd_predict
       if (!rst_n) begin
         active <= 1'b0;
         beat <= '0;
-        run_tag <= '0;
         run_select <= '0;
         run_shift_upper <= 1'b0;
         run_shift_left <= 1'b0;
@@ -457,7 +463,6 @@ module imd_predict
       end else if (generator_start[generator]) begin
         active <= 1'b1;
         beat <= '0;
-        run_tag <= tag;
         run_select <= select;
         run_shift_upper <= shift_upper;
         run_shift_left <= shift_left;
@@ -489,6 +494,9 @@ module imd_predict
         end
       end
     end
+
+    assign generator_active[generator] = active;
+    assign generator_beat[generator] = beat;
 
     // LANES
     // Lane l reads U from position 4h + l, or 7 - 4h - l for down right, with h the half row of the beat.
@@ -542,15 +550,10 @@ module imd_predict
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_valid[generator] <= 1'b0;
-        lane_tag[generator] <= '0;
         for (int lane = 0; lane < LANES; lane++) begin
           lane_prediction[generator][lane] <= '0;
         end
       end else begin
-        lane_valid[generator] <= active;
-        lane_tag[generator] <= run_tag;
-        lane_tag[generator].beat <= beat;
         for (int lane = 0; lane < LANES; lane++) begin
           lane_prediction[generator][lane] <= lane_value[lane];
         end
@@ -560,28 +563,38 @@ module imd_predict
   end
 
   // RESIDUAL
+  pass_tag_t   run_tag;
   logic        run_buffer;
+  logic        lane_valid;
+  pass_tag_t   lane_tag;
   logic        lane_buffer;
   logic [63:0] source_row;
   logic [7:0]  source_sample [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_tag <= '0;
       run_buffer <= 1'b0;
+      lane_valid <= 1'b0;
+      lane_tag <= '0;
       lane_buffer <= 1'b0;
     end else begin
       if (generator_start[0]) begin
+        run_tag <= pending_tag;
         run_buffer <= pending_buffer;
       end
+      lane_valid <= generator_active[0];
+      lane_tag <= run_tag;
+      lane_tag.beat <= generator_beat[0];
       lane_buffer <= run_buffer;
     end
   end
 
-  assign source_row = source[lane_buffer][lane_tag[0].beat[3:1]];
+  assign source_row = source[lane_buffer][lane_tag.beat[3:1]];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      source_sample[lane] = lane_tag[0].beat[0] ? source_row[32 + 8*lane +: 8] : source_row[8*lane +: 8];
+      source_sample[lane] = lane_tag.beat[0] ? source_row[32 + 8*lane +: 8] : source_row[8*lane +: 8];
     end
   end
 
@@ -593,8 +606,8 @@ module imd_predict
         residual[lane] <= '0;
       end
     end else begin
-      residual_valid <= lane_valid[0];
-      residual_tag <= lane_tag[0];
+      residual_valid <= lane_valid;
+      residual_tag <= lane_tag;
       for (int lane = 0; lane < LANES; lane++) begin
         residual[lane] <= $signed({1'b0, source_sample[lane]}) - $signed({1'b0, lane_prediction[0][lane]});
       end

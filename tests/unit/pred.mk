@@ -6,13 +6,13 @@ PRED_BUILD := build/pred
 PRED_RTL := rtl/imd_pkg.sv rtl/imd_neighbour.sv rtl/imd_predict.sv
 PRED_BENCH := tests/unit/pred_ram_model.sv tests/unit/pred_tb.sv
 
-# Runs as name:options. The loop run puts each luma decision 2 cycles inside its bound, the stall run makes the
-# winner writes meet the next block's edge reads.
+# Runs as name:options. The loop run puts every decision at the latest cycle that the timing rules allow, and the
+# stall run makes the winner writes meet the next block's edge reads.
 PRED_RUNS := basic:--seed=1 \
 	parity:--parity=1,--seed=2 \
 	gaps:--gaps,--seed=3 \
 	early:--best-delay=1,--seed=4 \
-	loop:--recon-delay=30,--best-delay=8,--seed=5 \
+	loop:--recon-delay=28,--best-delay=8,--seed=5 \
 	stall:--recon-delay=19,--seed=6 \
 	column:--width=1,--height=6,--pairs=6,--seed=7 \
 	wide:--width=120,--height=2,--pairs=124,--seed=8
@@ -22,7 +22,19 @@ $(PRED_BUILD)/pred_tb: $(PRED_RTL) $(PRED_BENCH)
 	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module pred_tb \
 		-Mdir $(PRED_BUILD)/obj -o ../pred_tb $(PRED_RTL) $(PRED_BENCH)
 
-unit-pred: $(PRED_BUILD)/pred_tb
+# The same bench on a package whose RECON_OFFSET is one cycle longer, for the other parity of the repeat
+$(PRED_BUILD)/offset/imd_pkg.sv: rtl/imd_pkg.sv
+	mkdir -p $(PRED_BUILD)/offset
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		sys.stdout.write(re.sub(r'(FORWARD_LATENCY = )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 1), text))" \
+		rtl/imd_pkg.sv > $@
+
+$(PRED_BUILD)/pred_tb_offset: $(PRED_BUILD)/offset/imd_pkg.sv $(PRED_RTL) $(PRED_BENCH)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module pred_tb \
+		-Mdir $(PRED_BUILD)/offset/obj -o ../../pred_tb_offset $(PRED_BUILD)/offset/imd_pkg.sv \
+		$(filter-out rtl/imd_pkg.sv,$(PRED_RTL)) $(PRED_BENCH)
+
+unit-pred: $(PRED_BUILD)/pred_tb $(PRED_BUILD)/pred_tb_offset
 	set -e; for run in $(PRED_RUNS); do \
 		name=$${run%%:*}; options=$$(echo $${run#*:} | tr ',' ' '); \
 		python3 tests/unit/pred_vectors.py --output $(PRED_BUILD)/$$name.vec $$options; \
@@ -30,6 +42,11 @@ unit-pred: $(PRED_BUILD)/pred_tb
 		echo "$$name: $$(head -n 1 $(PRED_BUILD)/$$name.log)"; \
 		grep -q '^PRED PASS' $(PRED_BUILD)/$$name.log; \
 	done
+	python3 tests/unit/pred_vectors.py --output $(PRED_BUILD)/offset.vec --package $(PRED_BUILD)/offset/imd_pkg.sv \
+		--gaps --seed=9
+	$(PRED_BUILD)/pred_tb_offset +vectors=$(PRED_BUILD)/offset.vec > $(PRED_BUILD)/offset.log
+	echo "offset: $$(head -n 1 $(PRED_BUILD)/offset.log)"
+	grep -q '^PRED PASS' $(PRED_BUILD)/offset.log
 
 # Both units through the flow's synthesis script, for their cell counts
 unit-pred-synth:

@@ -22,8 +22,8 @@ BLOCK_Y0, BLOCK_Y1, BLOCK_Y2, BLOCK_Y3, BLOCK_CB, BLOCK_CR = range(6)
 BEATS = 16
 
 
-def package_latencies():
-    text = open(os.path.join(ROOT, "rtl", "imd_pkg.sv")).read()
+def package_latencies(package):
+    text = open(package).read()
     values = dict(re.findall(r"localparam int (\w+) = (\d+);", text))
     offset = sum(int(values[name]) for name in
                  ("FORWARD_LATENCY", "QUANTIZE_LATENCY", "DEQUANTIZE_LATENCY", "INVERSE_LATENCY"))
@@ -88,7 +88,7 @@ class Schedule:
     def __init__(self, args, rng):
         self.args = args
         self.rng = rng
-        self.predict_latency, self.recon_offset, self.reconstruct_latency = package_latencies()
+        self.predict_latency, self.recon_offset, self.reconstruct_latency = package_latencies(args.package)
         self.inputs = {}
         self.expected = {}
         self.pictures = (Picture(), Picture())
@@ -277,6 +277,8 @@ def main():
     parser.add_argument("--best-delay", type=int, default=6,
                         help="cycles from a candidate's last recon beat to pass_best")
     parser.add_argument("--gaps", action="store_true")
+    parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "imd_pkg.sv"),
+                        help="package whose latencies the RTL was built with")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
