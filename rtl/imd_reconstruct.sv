@@ -65,13 +65,24 @@ module imd_reconstruct
     end
   end
 
+  // SSD TAG
+  // The tag is taken once, at the last recon beat of a pass, and stays for the SSD that follows. Passes are 16 beats apart, so it is not overwritten in time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ssd_tag <= '0;
+    end else if (recon_valid && (recon_tag.beat == 4'(BEATS - 1))) begin
+      ssd_tag <= recon_tag;
+    end
+  end
+
   // ABSOLUTE DIFFERENCE
   logic [7:0]  source_sample [LANES];
   logic [8:0]  difference [LANES];
   logic [7:0]  magnitude [LANES];
   logic [7:0]  magnitude_q [LANES];
   logic        magnitude_valid;
-  pass_tag_t   magnitude_tag;
+  logic        magnitude_first;
+  logic        magnitude_last;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -84,13 +95,15 @@ module imd_reconstruct
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
-      magnitude_tag <= '0;
+      magnitude_first <= 1'b0;
+      magnitude_last <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         magnitude_q[lane] <= '0;
       end
     end else begin
       magnitude_valid <= recon_valid;
-      magnitude_tag <= recon_tag;
+      magnitude_first <= recon_tag.beat == '0;
+      magnitude_last <= recon_tag.beat == 4'(BEATS - 1);
       for (int lane = 0; lane < LANES; lane++) begin
         magnitude_q[lane] <= magnitude[lane];
       end
@@ -100,18 +113,21 @@ module imd_reconstruct
   // SQUARES
   logic [15:0] square [LANES];
   logic        square_valid;
-  pass_tag_t   square_tag;
+  logic        square_first;
+  logic        square_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
-      square_tag <= '0;
+      square_first <= 1'b0;
+      square_last <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         square[lane] <= '0;
       end
     end else begin
       square_valid <= magnitude_valid;
-      square_tag <= magnitude_tag;
+      square_first <= magnitude_first;
+      square_last <= magnitude_last;
       for (int lane = 0; lane < LANES; lane++) begin
         square[lane] <= magnitude_q[lane] * magnitude_q[lane];
       end
@@ -121,18 +137,21 @@ module imd_reconstruct
   // PAIR SUMS
   logic [16:0] pair_sum [LANES / 2];
   logic        pair_valid;
-  pass_tag_t   pair_tag;
+  logic        pair_first;
+  logic        pair_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-      pair_tag <= '0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
       for (int pair = 0; pair < LANES / 2; pair++) begin
         pair_sum[pair] <= '0;
       end
     end else begin
       pair_valid <= square_valid;
-      pair_tag <= square_tag;
+      pair_first <= square_first;
+      pair_last <= square_last;
       for (int pair = 0; pair < LANES / 2; pair++) begin
         pair_sum[pair] <= square[2 * pair] + square[2 * pair + 1];
       end
@@ -148,19 +167,17 @@ module imd_reconstruct
     for (int pair = 0; pair < LANES / 2; pair++) begin
       beat_sum = beat_sum + 23'(pair_sum[pair]);
     end
-    running = (pair_tag.beat == '0) ? 23'd0 : ssd;
+    running = pair_first ? 23'd0 : ssd;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ssd <= '0;
       ssd_valid <= 1'b0;
-      ssd_tag <= '0;
     end else begin
-      ssd_valid <= pair_valid && (pair_tag.beat == 4'(BEATS - 1));
+      ssd_valid <= pair_valid && pair_last;
       if (pair_valid) begin
         ssd <= running + beat_sum;
-        ssd_tag <= pair_tag;
       end
     end
   end
