@@ -116,8 +116,8 @@ imd_scheduler
 imd_neighbour and imd_predict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The neighbour store keeps every edge of a chain in that chain's two above-row
-RAMs, not in flops. Besides the rows of the macroblock row above, the RAMs
+The neighbour store keeps the edges of a chain in that chain's two above-row
+RAMs rather than in flops. Besides the rows of the macroblock row above, the RAMs
 hold the bottom rows of Y0 and Y1 of the current macroblock and the right
 columns that the next block or macroblock needs, in words that the band
 never reaches (a band is at most 120 macroblocks wide). A right column word
@@ -203,7 +203,9 @@ pending when the pair is judged. When ``pass_best_valid`` and ``pass_best``
 are high, the pending edges are written to the chain's RAM words of that
 block (two words for luma, four for chroma). The last candidate written is
 the winner, so no other copy is kept. A write waits in a cycle where an edge
-read uses the same RAM.
+read uses the same RAM. The macroblock column of the written words is kept
+per input slot (``tag.slot``), so a chroma decision that comes after the
+chain's next ``block_start`` still finds its own column.
 
 Predictor
 ^^^^^^^^^
@@ -313,8 +315,8 @@ block's first issue beat.
   ``RESTART_LATENCY`` (5 cycles before the first residual beat) are inside
   this bound.
 - The edge set of a chain is in use until the repeat of its last pass is
-  set up, ``RECON_OFFSET + 8`` cycles after that pass's issue beat 0, so the
-  chain's next ``block_start`` must come later than that. The other chain's
+  set up, at most ``RECON_OFFSET + 9`` cycles after that pass's issue beat
+  0, so the chain's next ``block_start`` must come later than that. The other chain's
   slot between them gives this.
 - Blocks alternate between the chains, and a block's passes follow each
   other with no gap, in the order of the schedule.
