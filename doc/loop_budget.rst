@@ -40,12 +40,12 @@ the same latency as its first.
      - 50
    * - rate (from the first level beat at cycle 8)
      - ``RATE_LATENCY``
-     - 24
-     - 32
+     - 34
+     - 42
    * - lambda multiply (after the rate, beside the SSD)
      - inside ``COST_LATENCY``
      - 2
-     - 34
+     - 44
    * - 16 SSD plus the product, compare, decision
      - ``COST_LATENCY``
      - 2
@@ -60,8 +60,9 @@ the same latency as its first.
      - 57
 
 The critical path runs through the transforms, the reconstruction and the
-SSD. The rate and the lambda multiply finish 16 cycles before the SSD, so
-they add nothing. The loop closes at cycle 57 against the bound of 64
+SSD. The rate and the lambda multiply finish 6 cycles before the SSD, so
+they add nothing. The rate may grow by those 6 cycles before it enters the
+loop. The loop closes at cycle 57 against the bound of 64
 (``LOOP_BUDGET``), which leaves 7 cycles of margin. The next block of the
 chain starts its first residual beat at cycle 81, after the other chain's
 luma slot, so the datapath never waits on the loop.
