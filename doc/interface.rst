@@ -354,9 +354,7 @@ Core reset alone
   request.
 - Then a one-beat core restart packet (type 4, ``m_axis_tlast`` and
   ``m_axis_tuser`` high) is the first word written, and the sequence number
-  restarts at 0 behind it. If a fabric flush comes before the first header
-  after the core reset, the restart packet may have been lost with the FIFO,
-  so it is written again. A receiver can therefore see it twice in a row.
+  restarts at 0 behind it.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -365,9 +363,11 @@ Fabric reset alone
   fabric side clears its read pointer and requests a flush.
 - The core side stops writing, clears its write pointer on its own clock and
   acknowledges. Words in the FIFO are lost. The packet that was being
-  written starts again from its header once the flush is done, and later
-  packets follow it. The sequence number does not restart, so a receiver
-  sees the lost packets as a gap.
+  written starts again from its header once the flush is done, with the
+  sequence number it had, and later packets follow it. The sequence number
+  does not restart, so a receiver sees the lost packets as a gap. A core
+  restart packet still in the FIFO or the output registers is lost in the
+  same way, and its restart of the count then shows only as a gap.
 - The first beat after a fabric reset is a one-beat fabric restart packet
   (type 5, ``m_axis_tlast`` and ``m_axis_tuser`` high), whether or not a
   packet was open.

@@ -40,7 +40,7 @@ module imd_stream_out (
   logic [3:0]  write_binary;
   logic [3:0]  write_gray;
   logic [7:0]  sequence_number;
-  logic        sequence_started;
+  logic        writing_packet;
   logic        restart_pending;
   logic        flush_seen;
   logic        core_request;
@@ -156,7 +156,7 @@ module imd_stream_out (
       write_binary <= '0;
       write_gray <= '0;
       sequence_number <= '0;
-      sequence_started <= 1'b0;
+      writing_packet <= 1'b0;
       restart_pending <= 1'b1;
       flush_seen <= 1'b0;
       memory_last <= '0;
@@ -178,14 +178,21 @@ module imd_stream_out (
         write_binary <= write_binary + 4'd1;
         write_gray <= (write_binary + 4'd1) ^ ((write_binary + 4'd1) >> 1);
       end
-      // A fabric flush before the first header may have taken the restart packet with it, so it is written again.
       if (restart_write) begin
         restart_pending <= 1'b0;
-      end else if (fabric_request_core && !sequence_started) begin
-        restart_pending <= 1'b1;
-      end else if (result_valid && result_header) begin
-        sequence_number <= sequence_number + 8'd1;
-        sequence_started <= 1'b1;
+      end
+
+      // A packet cut by a fabric flush comes again with the number it had.
+      if (fabric_request_core) begin
+        writing_packet <= 1'b0;
+        if (writing_packet) begin
+          sequence_number <= sequence_number - 8'd1;
+        end
+      end else if (result_valid) begin
+        writing_packet <= !result_last;
+        if (result_header) begin
+          sequence_number <= sequence_number + 8'd1;
+        end
       end
     end
   end

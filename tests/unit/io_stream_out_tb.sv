@@ -208,15 +208,21 @@ module io_stream_out_tb;
   bit fabric_reset_before = 1'b0;
   logic [65:0] held_beat;
 
-  bit restart_repeat = 1'b0;
+  int restarts_lost = 0;
+  int sequence_offset = 0;
+  bit offset_valid = 1'b0;
 
-  // A fabric reset may take the core restart packet with it, and the core side then sends it again.
+  // A fabric reset takes a core restart packet still in the FIFO or the output registers with it.
   always @(negedge fabric_port_rst_n) begin
     if (($time > debug_from) && ($time < debug_to)) begin
       $display("%0t fabric reset", $time);
     end
-    restart_repeat <= sequence_zero || restart_repeat;
-    sequence_zero <= 1'b0;
+    if (core_restart_due && !dut.restart_pending) begin
+      core_restart_due = 1'b0;
+      offset_valid = 1'b0;
+      restarts_lost++;
+    end
+    sequence_zero = 1'b0;
     in_packet <= 1'b0;
     fabric_restart_due <= 1'b1;
     gap_allowed <= 1'b1;
@@ -227,6 +233,7 @@ module io_stream_out_tb;
       $display("%0t core reset", $time);
     end
     core_restart_due <= 1'b1;
+    offset_valid <= 1'b0;
     gap_allowed <= 1'b1;
     beats_after_core_reset <= 0;
   end
@@ -270,12 +277,12 @@ module io_stream_out_tb;
         end
         in_packet = 1'b0;
       end else if (data == 64'h400) begin
-        if (!(core_restart_due || restart_repeat) || in_packet) begin
+        if (!core_restart_due || in_packet) begin
           fail("core restart unexpected or inside a packet");
         end
-        restart_repeat = 1'b0;
         core_restart_due = 1'b0;
         sequence_zero = 1'b1;
+        offset_valid = 1'b0;
       end else begin
         fail($sformatf("unknown marked beat %h", data));
       end
@@ -295,10 +302,16 @@ module io_stream_out_tb;
         fail($sformatf("sequence %0d after %0d", sequence_number, last_sequence));
       end
       sequence_zero = 1'b0;
-      restart_repeat = 1'b0;
       last_sequence = sequence_number;
       current_id = int'(data[35:20]);
       current_length = int'(data[63:36]);
+      // Within one core reset the number tracks the packet, also for a packet sent again after a fabric reset.
+      if (!offset_valid) begin
+        sequence_offset = (current_id - sequence_number) & 255;
+        offset_valid = 1'b1;
+      end else if (((current_id - sequence_number) & 255) != sequence_offset) begin
+        fail($sformatf("packet %0d carries sequence %0d", current_id, sequence_number));
+      end
       if (current_id <= last_complete) begin
         fail($sformatf("packet %0d repeated after %0d", current_id, last_complete));
       end else if (!gap_allowed && (current_id != last_complete + 1)) begin
@@ -502,7 +515,7 @@ module io_stream_out_tb;
       fail("output still busy when idle");
     end
 
-    $display("delivered %0d packets", delivered);
+    $display("delivered %0d packets, %0d core restart packets lost to a fabric reset", delivered, restarts_lost);
     if (errors == 0) begin
       $display("IO STREAM_OUT PASS");
     end else begin
