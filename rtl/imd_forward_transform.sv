@@ -13,72 +13,114 @@ module imd_forward_transform
 );
 
   // ROW PASS
-  // The first beat of a row is held, and the row is transformed as its second beat arrives.
-  logic signed [8:0]  row_low [4];
-  logic signed [9:0]  row_even [4];
-  logic signed [9:0]  row_odd [4];
-  logic signed [10:0] row_even_sum [2];
-  logic signed [10:0] row_even_diff [2];
-  logic signed [15:0] row_sum [8];
-  logic signed [12:0] row_coeff [8];
+  // The butterfly of a row is registered as its second beat arrives. The row is then transformed
+  // in two phases on one datapath, outputs 0 to 3 and then outputs 4 to 7, the second phase
+  // feeding the odd part with permuted and negated differences.
+  logic signed [8:0] row_low [4];
+  logic signed [9:0] row_even [4];
+  logic signed [9:0] row_odd [4];
+  logic signed [9:0] row_odd_negative [2];
+  logic              row_first;    // outputs 0 to 3 of the row this cycle
+  logic              row_second;   // outputs 4 to 7 of the row this cycle
+  logic [2:0]        row_line;
+  logic              row_turn;
+  logic              write_turn;   // direction of the pass being written
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       row_low <= '{default: '0};
-    else if (in_valid && !in_tag.beat[0])
-      row_low <= in_data;
+      row_even <= '{default: '0};
+      row_odd <= '{default: '0};
+      row_odd_negative <= '{default: '0};
+      row_first <= 1'b0;
+      row_second <= 1'b0;
+      row_line <= '0;
+      row_turn <= 1'b0;
+    end else begin
+      if (in_valid && !in_tag.beat[0])
+        row_low <= in_data;
+      if (in_valid && in_tag.beat[0]) begin
+        for (int x = 0; x < 4; x++) begin
+          row_even[x] <= row_low[x] + in_data[3 - x];
+          row_odd[x] <= row_low[x] - in_data[3 - x];
+        end
+        row_odd_negative[0] <= in_data[3] - row_low[0];
+        row_odd_negative[1] <= in_data[2] - row_low[1];
+        row_line <= in_tag.beat[3:1];
+        row_turn <= write_turn;
+      end
+      row_first <= in_valid && in_tag.beat[0];
+      row_second <= row_first;
+    end
+
+  logic signed [10:0] row_even_outer;
+  logic signed [10:0] row_even_inner;
+  logic signed [11:0] row_dc;
+  logic signed [10:0] row_ac [2];
+  logic signed [9:0]  row_term [8];
+  logic signed [15:0] row_sum [4];
+  logic signed [12:0] row_coeff [4];
 
   always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      row_even[x] = row_low[x] + in_data[3 - x];
-      row_odd[x] = row_low[x] - in_data[3 - x];
-    end
+    // even part: outputs 0 and 2, or 4 and 6
+    row_even_outer = row_even[0] + row_even[3];
+    row_even_inner = row_even[1] + row_even[2];
+    row_dc = row_second ? row_even_outer - row_even_inner : row_even_outer + row_even_inner;
+    row_ac[0] = row_second ? row_even[2] - row_even[1] : row_even[0] - row_even[3];
+    row_ac[1] = row_second ? row_even[0] - row_even[3] : row_even[1] - row_even[2];
 
-    for (int x = 0; x < 2; x++) begin
-      row_even_sum[x] = row_even[x] + row_even[3 - x];
-      row_even_diff[x] = row_even[x] - row_even[3 - x];
-    end
+    // odd part: outputs 1 and 3, or 5 and 7
+    row_term[0] = row_second ? row_odd_negative[1] : row_odd[0];
+    row_term[1] = row_second ? row_odd[3] : row_odd[1];
+    row_term[2] = row_second ? row_odd[0] : row_odd[2];
+    row_term[3] = row_second ? row_odd[2] : row_odd[3];
+    row_term[4] = row_second ? row_odd[2] : row_odd[0];
+    row_term[5] = row_second ? row_odd_negative[0] : row_odd[1];
+    row_term[6] = row_second ? row_odd[3] : row_odd[2];
+    row_term[7] = row_second ? row_odd[1] : row_odd[3];
 
-    row_sum[0] = 8 * (row_even_sum[0] + row_even_sum[1]) + 2;
-    row_sum[4] = 8 * (row_even_sum[0] - row_even_sum[1]) + 2;
-    row_sum[2] = 10 * row_even_diff[0] + 4 * row_even_diff[1] + 2;
-    row_sum[6] = 4 * row_even_diff[0] - 10 * row_even_diff[1] + 2;
-    row_sum[1] = 10 * row_odd[0] + 9 * row_odd[1] + 6 * row_odd[2] + 2 * row_odd[3] + 2;
-    row_sum[3] = 9 * row_odd[0] - 2 * row_odd[1] - 10 * row_odd[2] - 6 * row_odd[3] + 2;
-    row_sum[5] = 6 * row_odd[0] - 10 * row_odd[1] + 2 * row_odd[2] + 9 * row_odd[3] + 2;
-    row_sum[7] = 2 * row_odd[0] - 6 * row_odd[1] + 9 * row_odd[2] - 10 * row_odd[3] + 2;
+    row_sum[0] = (row_dc <<< 3) + 2;
+    row_sum[2] = (row_ac[0] <<< 3) + (row_ac[0] <<< 1) + (row_ac[1] <<< 2) + 2;
+    row_sum[1] = (row_term[0] <<< 3) + (row_term[0] <<< 1) + (row_term[1] <<< 3) + row_term[1]
+               + (row_term[2] <<< 2) + (row_term[2] <<< 1) + (row_term[3] <<< 1) + 2;
+    row_sum[3] = (row_term[4] <<< 3) + row_term[4] - (row_term[5] <<< 1) - (row_term[6] <<< 3)
+               - (row_term[6] <<< 1) - (row_term[7] <<< 2) - (row_term[7] <<< 1) + 2;
 
-    for (int k = 0; k < 8; k++)
-      row_coeff[k] = row_sum[k][14:2];
+    for (int l = 0; l < 4; l++)
+      row_coeff[l] = row_sum[l][14:2];
   end
 
   // TRANSPOSE
   // Each pass is written across the lines that the pass before it has already read, so the
   // write direction alternates: rows go to store[y][k] on one turn and to store[k][y] on the next.
   logic signed [12:0] store [8][8];
-  logic               write_turn;
-  logic [2:0]         write_line;
-
-  assign write_line = in_tag.beat[3:1];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       store <= '{default: '{default: '0}};
       write_turn <= 1'b0;
-    end else if (in_valid && in_tag.beat[0]) begin
-      for (int i = 0; i < 8; i++)
-        if (write_turn)
-          store[i][write_line] <= row_coeff[i];
-        else
-          store[write_line][i] <= row_coeff[i];
-      if (write_line == 3'd7)
+    end else begin
+      if (row_first)
+        for (int l = 0; l < 4; l++)
+          if (row_turn)
+            store[l][row_line] <= row_coeff[l];
+          else
+            store[row_line][l] <= row_coeff[l];
+      if (row_second)
+        for (int l = 0; l < 4; l++)
+          if (row_turn)
+            store[4 + l][row_line] <= row_coeff[l];
+          else
+            store[row_line][4 + l] <= row_coeff[l];
+      if (in_valid && in_tag.beat == 4'd15)
         write_turn <= !write_turn;
     end
 
   // READ CONTROL
   logic       drain_active;
   logic [3:0] drain_beat;
-  logic       read_turn;
+  logic [7:0] read_straight;  // one-hot line, store[i][line] read as word i
+  logic [7:0] read_turned;    // one-hot line, store[line][i] read as word i
   pass_tag_t  drain_tag;
   logic       pass_written;
 
@@ -88,31 +130,49 @@ module imd_forward_transform
     if (!rst_n) begin
       drain_active <= 1'b0;
       drain_beat <= '0;
-      read_turn <= 1'b0;
+      read_straight <= '0;
+      read_turned <= '0;
       drain_tag <= '0;
     end else if (pass_written) begin
       drain_active <= 1'b1;
       drain_beat <= '0;
-      read_turn <= write_turn;
+      read_straight <= write_turn ? 8'd0 : 8'd1;
+      read_turned <= write_turn ? 8'd1 : 8'd0;
       drain_tag <= in_tag;
     end else if (drain_active) begin
       drain_beat <= drain_beat + 4'd1;
       if (drain_beat == 4'd15)
         drain_active <= 1'b0;
+      if (!drain_beat[0]) begin
+        read_straight <= {read_straight[6:0], read_straight[7]};
+        read_turned <= {read_turned[6:0], read_turned[7]};
+      end
     end
 
   // COLUMN READ
+  // The line is selected by registered one-hot vectors, so that the select of this wide read
+  // comes straight from flops.
   logic signed [12:0] column [8];
-  logic [2:0]         read_line;
+  logic signed [12:0] column_read [8];
 
-  assign read_line = drain_beat[3:1];
+  // The first read of a pass takes row 7 of column 0 from the row pass, in the cycle in which
+  // it is written.
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      column_read[y] = '0;
+      for (int k = 0; k < 8; k++)
+        column_read[y] = column_read[y] | ({13{read_straight[k]}} & store[y][k])
+                       | ({13{read_turned[k]}} & store[k][y]);
+    end
+    if (row_first && row_line == 3'd7)
+      column_read[7] = row_coeff[0];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       column <= '{default: '0};
     else if (drain_active && !drain_beat[0])
-      for (int y = 0; y < 8; y++)
-        column[y] <= read_turn ? store[read_line][y] : store[y][read_line];
+      column <= column_read;
 
   logic      column_valid;
   logic      column_half;
@@ -131,35 +191,54 @@ module imd_forward_transform
     end
 
   // COLUMN PASS
+  // The same two-phase datapath as the row pass, on the column held in column.
   logic signed [13:0] column_even [4];
   logic signed [13:0] column_odd [4];
-  logic signed [14:0] column_even_sum [2];
-  logic signed [14:0] column_even_diff [2];
-  logic signed [19:0] column_sum [8];
-  logic signed [13:0] coeff [8];
+  logic signed [13:0] column_odd_negative [2];
+  logic signed [14:0] column_even_outer;
+  logic signed [14:0] column_even_inner;
+  logic signed [15:0] column_dc;
+  logic signed [14:0] column_ac [2];
+  logic signed [13:0] column_term [8];
+  logic signed [19:0] column_sum [4];
+  logic signed [13:0] coeff [4];
 
   always_comb begin
     for (int y = 0; y < 4; y++) begin
       column_even[y] = column[y] + column[7 - y];
       column_odd[y] = column[y] - column[7 - y];
     end
+    column_odd_negative[0] = column[7] - column[0];
+    column_odd_negative[1] = column[6] - column[1];
 
-    for (int y = 0; y < 2; y++) begin
-      column_even_sum[y] = column_even[y] + column_even[3 - y];
-      column_even_diff[y] = column_even[y] - column_even[3 - y];
-    end
+    // even part: outputs 0 and 2, or 4 and 6
+    column_even_outer = column_even[0] + column_even[3];
+    column_even_inner = column_even[1] + column_even[2];
+    column_dc = column_half ? column_even_outer - column_even_inner : column_even_outer + column_even_inner;
+    column_ac[0] = column_half ? column_even[2] - column_even[1] : column_even[0] - column_even[3];
+    column_ac[1] = column_half ? column_even[0] - column_even[3] : column_even[1] - column_even[2];
 
-    column_sum[0] = 8 * (column_even_sum[0] + column_even_sum[1]) + 16;
-    column_sum[4] = 8 * (column_even_sum[0] - column_even_sum[1]) + 16;
-    column_sum[2] = 10 * column_even_diff[0] + 4 * column_even_diff[1] + 16;
-    column_sum[6] = 4 * column_even_diff[0] - 10 * column_even_diff[1] + 16;
-    column_sum[1] = 10 * column_odd[0] + 9 * column_odd[1] + 6 * column_odd[2] + 2 * column_odd[3] + 16;
-    column_sum[3] = 9 * column_odd[0] - 2 * column_odd[1] - 10 * column_odd[2] - 6 * column_odd[3] + 16;
-    column_sum[5] = 6 * column_odd[0] - 10 * column_odd[1] + 2 * column_odd[2] + 9 * column_odd[3] + 16;
-    column_sum[7] = 2 * column_odd[0] - 6 * column_odd[1] + 9 * column_odd[2] - 10 * column_odd[3] + 16;
+    // odd part: outputs 1 and 3, or 5 and 7
+    column_term[0] = column_half ? column_odd_negative[1] : column_odd[0];
+    column_term[1] = column_half ? column_odd[3] : column_odd[1];
+    column_term[2] = column_half ? column_odd[0] : column_odd[2];
+    column_term[3] = column_half ? column_odd[2] : column_odd[3];
+    column_term[4] = column_half ? column_odd[2] : column_odd[0];
+    column_term[5] = column_half ? column_odd_negative[0] : column_odd[1];
+    column_term[6] = column_half ? column_odd[3] : column_odd[2];
+    column_term[7] = column_half ? column_odd[1] : column_odd[3];
 
-    for (int u = 0; u < 8; u++)
-      coeff[u] = column_sum[u][18:5];
+    column_sum[0] = (column_dc <<< 3) + 16;
+    column_sum[2] = (column_ac[0] <<< 3) + (column_ac[0] <<< 1) + (column_ac[1] <<< 2) + 16;
+    column_sum[1] = (column_term[0] <<< 3) + (column_term[0] <<< 1) + (column_term[1] <<< 3)
+                  + column_term[1] + (column_term[2] <<< 2) + (column_term[2] <<< 1)
+                  + (column_term[3] <<< 1) + 16;
+    column_sum[3] = (column_term[4] <<< 3) + column_term[4] - (column_term[5] <<< 1)
+                  - (column_term[6] <<< 3) - (column_term[6] <<< 1) - (column_term[7] <<< 2)
+                  - (column_term[7] <<< 1) + 16;
+
+    for (int l = 0; l < 4; l++)
+      coeff[l] = column_sum[l][18:5];
   end
 
   // OUTPUT
@@ -171,8 +250,7 @@ module imd_forward_transform
     end else begin
       out_valid <= column_valid;
       out_tag <= column_tag;
-      for (int l = 0; l < LANES; l++)
-        out_data[l] <= column_half ? coeff[4 + l] : coeff[l];
+      out_data <= coeff;
     end
 
 endmodule

@@ -13,78 +13,148 @@ module imd_inverse_transform
 );
 
   // COLUMN PASS
-  // The low half of a column is held, and the column is transformed as its high half arrives.
+  // A column is transformed in two phases on one datapath, outputs 0, 1, 6 and 7 as its high half
+  // arrives and outputs 2 to 5 in the cycle after, from the high half held in column_high. Each
+  // output pair y and 7 - y needs one odd sum only, so both phases share the odd part. Its second
+  // phase takes some inputs inverted, and the constant term makes up the missing ones. The even
+  // and odd sums are registered before the final butterfly.
   logic signed [14:0] column_low [4];
-  logic signed [15:0] column_even_sum;
-  logic signed [15:0] column_even_diff;
-  logic signed [19:0] column_even_low;
-  logic signed [19:0] column_even_high;
-  logic signed [19:0] column_even [4];
-  logic signed [19:0] column_odd [4];
-  logic signed [20:0] column_sum [8];
-  logic signed [15:0] vertical [8];
+  logic signed [14:0] column_high [4];
+  logic               column_pending;  // second phase of the column in this cycle
+  logic [2:0]         column_line;
+  logic               column_turn;
+  logic               write_turn;      // direction of the pass being written
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       column_low <= '{default: '0};
-    else if (in_valid && !in_tag.beat[0])
-      column_low <= in_data;
-
-  always_comb begin
-    column_even_sum = column_low[0] + in_data[0];
-    column_even_diff = column_low[0] - in_data[0];
-    column_even_low = 10 * column_low[2] + 4 * in_data[2];
-    column_even_high = 4 * column_low[2] - 10 * in_data[2];
-
-    column_even[0] = 8 * column_even_sum + column_even_low;
-    column_even[3] = 8 * column_even_sum - column_even_low;
-    column_even[1] = 8 * column_even_diff + column_even_high;
-    column_even[2] = 8 * column_even_diff - column_even_high;
-
-    column_odd[0] = 10 * column_low[1] + 9 * column_low[3] + 6 * in_data[1] + 2 * in_data[3];
-    column_odd[1] = 9 * column_low[1] - 2 * column_low[3] - 10 * in_data[1] - 6 * in_data[3];
-    column_odd[2] = 6 * column_low[1] - 10 * column_low[3] + 2 * in_data[1] + 9 * in_data[3];
-    column_odd[3] = 2 * column_low[1] - 6 * column_low[3] + 9 * in_data[1] - 10 * in_data[3];
-
-    for (int y = 0; y < 4; y++) begin
-      column_sum[y] = column_even[y] + column_odd[y] + 4;
-      column_sum[7 - y] = column_even[y] - column_odd[y] + 4;
+      column_high <= '{default: '0};
+      column_pending <= 1'b0;
+      column_line <= '0;
+      column_turn <= 1'b0;
+    end else begin
+      if (in_valid && !in_tag.beat[0])
+        column_low <= in_data;
+      if (in_valid && in_tag.beat[0])
+        column_high <= in_data;
+      column_pending <= in_valid && in_tag.beat[0];
+      column_line <= in_tag.beat[3:1];
+      column_turn <= write_turn;
     end
 
-    for (int y = 0; y < 8; y++)
-      if (column_sum[y][20:19] != {2{column_sum[y][18]}})
-        vertical[y] = column_sum[y][20] ? -16'sd32768 : 16'sd32767;
+  logic signed [14:0] column [8];
+  logic signed [19:0] column_dc [2];
+  logic signed [19:0] column_ac [2];
+  logic signed [20:0] column_even [2];
+  logic signed [14:0] column_term [8];
+  logic signed [20:0] column_odd [2];
+  logic signed [21:0] column_sum [4];
+  logic signed [15:0] vertical [4];
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      column[u] = column_low[u];
+      column[4 + u] = column_pending ? column_high[u] : in_data[u];
+    end
+
+    // even part: outputs 0 and 1, or 3 and 2
+    column_dc[0] = (column[0] <<< 3) + (column[4] <<< 3);
+    column_dc[1] = (column[0] <<< 3) - (column[4] <<< 3);
+    column_ac[0] = (column[2] <<< 3) + (column[2] <<< 1) + (column[6] <<< 2);
+    column_ac[1] = (column[2] <<< 2) - (column[6] <<< 3) - (column[6] <<< 1);
+    column_even[0] = column_pending ? column_dc[0] - column_ac[0] : column_dc[0] + column_ac[0];
+    column_even[1] = column_pending ? column_dc[1] - column_ac[1] : column_dc[1] + column_ac[1];
+
+    // odd part: outputs 0 and 1, or 3 and 2
+    column_term[0] = column_pending ? ~column[7] : column[1];
+    column_term[1] = column_pending ? column[5] : column[3];
+    column_term[2] = column_pending ? ~column[3] : column[5];
+    column_term[3] = column_pending ? column[1] : column[7];
+    column_term[4] = column_pending ? column[7] : column[1];
+    column_term[5] = column_pending ? ~column[5] : column[3];
+    column_term[6] = column_pending ? column[3] : column[5];
+    column_term[7] = column_pending ? ~column[1] : column[7];
+
+    column_odd[0] = (column_term[0] <<< 3) + (column_term[0] <<< 1) + (column_term[1] <<< 3)
+                  + column_term[1] + (column_term[2] <<< 2) + (column_term[2] <<< 1)
+                  + (column_term[3] <<< 1) + (column_pending ? 16 : 0);
+    column_odd[1] = (column_term[4] <<< 3) + column_term[4] - (column_term[5] <<< 1)
+                  - (column_term[6] <<< 3) - (column_term[6] <<< 1) - (column_term[7] <<< 2)
+                  - (column_term[7] <<< 1) - (column_pending ? 8 : 0);
+  end
+
+  logic signed [20:0] staged_even [2];
+  logic signed [20:0] staged_odd [2];
+  logic               staged_first;   // outputs 0, 1, 6 and 7 of the column this cycle
+  logic               staged_second;  // outputs 2 to 5 of the column this cycle
+  logic [2:0]         staged_line;
+  logic               staged_turn;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      staged_even <= '{default: '0};
+      staged_odd <= '{default: '0};
+      staged_first <= 1'b0;
+      staged_second <= 1'b0;
+      staged_line <= '0;
+      staged_turn <= 1'b0;
+    end else begin
+      staged_even <= column_even;
+      staged_odd <= column_odd;
+      staged_first <= in_valid && in_tag.beat[0];
+      staged_second <= column_pending;
+      staged_line <= column_pending ? column_line : in_tag.beat[3:1];
+      staged_turn <= column_pending ? column_turn : write_turn;
+    end
+
+  always_comb begin
+    column_sum[0] = staged_even[0] + staged_odd[0] + 4;
+    column_sum[1] = staged_even[0] - staged_odd[0] + 4;
+    column_sum[2] = staged_even[1] + staged_odd[1] + 4;
+    column_sum[3] = staged_even[1] - staged_odd[1] + 4;
+
+    for (int i = 0; i < 4; i++)
+      if (column_sum[i][21:19] != {3{column_sum[i][18]}})
+        vertical[i] = column_sum[i][21] ? -16'sd32768 : 16'sd32767;
       else
-        vertical[y] = column_sum[y][18:3];
+        vertical[i] = column_sum[i][18:3];
   end
 
   // TRANSPOSE
   // Each pass is written across the lines that the pass before it has already read, so the
   // write direction alternates: columns go to store[k][y] on one turn and to store[y][k] on the next.
-  logic signed [15:0] store [8][8];
-  logic               write_turn;
-  logic [2:0]         write_line;
+  // The first phase writes rows 0, 7, 1 and 6 of a column, the second rows 3, 4, 2 and 5.
+  localparam int FIRST_ROW [4] = '{0, 7, 1, 6};
+  localparam int SECOND_ROW [4] = '{3, 4, 2, 5};
 
-  assign write_line = in_tag.beat[3:1];
+  logic signed [15:0] store [8][8];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       store <= '{default: '{default: '0}};
       write_turn <= 1'b0;
-    end else if (in_valid && in_tag.beat[0]) begin
-      for (int i = 0; i < 8; i++)
-        if (write_turn)
-          store[i][write_line] <= vertical[i];
-        else
-          store[write_line][i] <= vertical[i];
-      if (write_line == 3'd7)
+    end else begin
+      if (staged_first)
+        for (int i = 0; i < 4; i++)
+          if (staged_turn)
+            store[FIRST_ROW[i]][staged_line] <= vertical[i];
+          else
+            store[staged_line][FIRST_ROW[i]] <= vertical[i];
+      if (staged_second)
+        for (int i = 0; i < 4; i++)
+          if (staged_turn)
+            store[SECOND_ROW[i]][staged_line] <= vertical[i];
+          else
+            store[staged_line][SECOND_ROW[i]] <= vertical[i];
+      if (in_valid && in_tag.beat == 4'd15)
         write_turn <= !write_turn;
     end
 
   // READ CONTROL
   logic       drain_active;
   logic [3:0] drain_beat;
-  logic       read_turn;
+  logic [7:0] read_straight;  // one-hot line, store[i][line] read as word i
+  logic [7:0] read_turned;    // one-hot line, store[line][i] read as word i
   pass_tag_t  drain_tag;
   logic       pass_written;
 
@@ -94,31 +164,49 @@ module imd_inverse_transform
     if (!rst_n) begin
       drain_active <= 1'b0;
       drain_beat <= '0;
-      read_turn <= 1'b0;
+      read_straight <= '0;
+      read_turned <= '0;
       drain_tag <= '0;
     end else if (pass_written) begin
       drain_active <= 1'b1;
       drain_beat <= '0;
-      read_turn <= write_turn;
+      read_straight <= write_turn ? 8'd0 : 8'd1;
+      read_turned <= write_turn ? 8'd1 : 8'd0;
       drain_tag <= in_tag;
     end else if (drain_active) begin
       drain_beat <= drain_beat + 4'd1;
       if (drain_beat == 4'd15)
         drain_active <= 1'b0;
+      if (!drain_beat[0]) begin
+        read_straight <= {read_straight[6:0], read_straight[7]};
+        read_turned <= {read_turned[6:0], read_turned[7]};
+      end
     end
 
   // ROW READ
+  // The line is selected by registered one-hot vectors, so that the select of this wide read
+  // comes straight from flops.
   logic signed [15:0] row [8];
-  logic [2:0]         read_line;
+  logic signed [15:0] row_read [8];
 
-  assign read_line = drain_beat[3:1];
+  // The first read of a pass takes row 0 of column 7 from the column pass, in the cycle in which
+  // it is written.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      row_read[k] = '0;
+      for (int y = 0; y < 8; y++)
+        row_read[k] = row_read[k] | ({16{read_straight[y]}} & store[k][y])
+                    | ({16{read_turned[y]}} & store[y][k]);
+    end
+    if (staged_first && staged_line == 3'd7)
+      row_read[7] = vertical[0];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       row <= '{default: '0};
     else if (drain_active && !drain_beat[0])
-      for (int k = 0; k < 8; k++)
-        row[k] <= read_turn ? store[read_line][k] : store[k][read_line];
+      row <= row_read;
 
   logic      row_valid;
   logic      row_half;
@@ -137,26 +225,32 @@ module imd_inverse_transform
     end
 
   // ROW PASS
-  logic signed [19:0] row_even_low;
-  logic signed [19:0] row_even_high;
+  logic signed [19:0] row_ac [2];
+  logic signed [19:0] row_dc [2];
   logic signed [20:0] row_even [4];
   logic signed [20:0] row_odd [4];
   logic signed [21:0] row_sum [8];
   logic signed [8:0]  residual [8];
 
   always_comb begin
-    row_even_low = 10 * row[2] + 4 * row[6];
-    row_even_high = 4 * row[2] - 10 * row[6];
+    row_dc[0] = (row[0] <<< 3) + (row[4] <<< 3);
+    row_dc[1] = (row[0] <<< 3) - (row[4] <<< 3);
+    row_ac[0] = (row[2] <<< 3) + (row[2] <<< 1) + (row[6] <<< 2);
+    row_ac[1] = (row[2] <<< 2) - (row[6] <<< 3) - (row[6] <<< 1);
 
-    row_even[0] = 8 * (row[0] + row[4]) + row_even_low;
-    row_even[3] = 8 * (row[0] + row[4]) - row_even_low;
-    row_even[1] = 8 * (row[0] - row[4]) + row_even_high;
-    row_even[2] = 8 * (row[0] - row[4]) - row_even_high;
+    row_even[0] = row_dc[0] + row_ac[0];
+    row_even[3] = row_dc[0] - row_ac[0];
+    row_even[1] = row_dc[1] + row_ac[1];
+    row_even[2] = row_dc[1] - row_ac[1];
 
-    row_odd[0] = 10 * row[1] + 9 * row[3] + 6 * row[5] + 2 * row[7];
-    row_odd[1] = 9 * row[1] - 2 * row[3] - 10 * row[5] - 6 * row[7];
-    row_odd[2] = 6 * row[1] - 10 * row[3] + 2 * row[5] + 9 * row[7];
-    row_odd[3] = 2 * row[1] - 6 * row[3] + 9 * row[5] - 10 * row[7];
+    row_odd[0] = (row[1] <<< 3) + (row[1] <<< 1) + (row[3] <<< 3) + row[3] + (row[5] <<< 2)
+               + (row[5] <<< 1) + (row[7] <<< 1);
+    row_odd[1] = (row[1] <<< 3) + row[1] - (row[3] <<< 1) - (row[5] <<< 3) - (row[5] <<< 1)
+               - (row[7] <<< 2) - (row[7] <<< 1);
+    row_odd[2] = (row[1] <<< 2) + (row[1] <<< 1) - (row[3] <<< 3) - (row[3] <<< 1)
+               + (row[5] <<< 1) + (row[7] <<< 3) + row[7];
+    row_odd[3] = (row[1] <<< 1) - (row[3] <<< 2) - (row[3] <<< 1) + (row[5] <<< 3) + row[5]
+               - (row[7] <<< 3) - (row[7] <<< 1);
 
     for (int x = 0; x < 4; x++) begin
       row_sum[x] = row_even[x] + row_odd[x] + 128;

@@ -69,42 +69,79 @@ module imd_quantize
       exponent_1 <= qp[5:3];
     end
 
+  // CARRY-SAVE REDUCTION
+  // Each multiply is two stages: partial products reduced to a sum row and a carry row, then
+  // their carry-propagate sum. Rows beyond those in use are zero and vanish in synthesis.
+  typedef logic [31:0] product_rows_t [16];
+  typedef struct packed {
+    logic [31:0] sum;
+    logic [31:0] carry;
+  } carry_save_t;
+
+  localparam int LEVEL_ROWS [7] = '{16, 11, 8, 6, 4, 3, 2};
+
+  function automatic carry_save_t carry_save(input product_rows_t rows);
+    product_rows_t current;
+    product_rows_t next;
+    int            groups;
+
+    current = rows;
+    for (int level = 0; level < 6; level++) begin
+      groups = LEVEL_ROWS[level] / 3;
+      next = '{default: '0};
+      for (int g = 0; g < 5; g++)
+        if (g < groups) begin
+          next[2 * g] = current[3 * g] ^ current[3 * g + 1] ^ current[3 * g + 2];
+          next[2 * g + 1] = ((current[3 * g] & current[3 * g + 1])
+                             | (current[3 * g] & current[3 * g + 2])
+                             | (current[3 * g + 1] & current[3 * g + 2])) << 1;
+        end
+      for (int r = 0; r < 2; r++)
+        if (3 * groups + r < LEVEL_ROWS[level])
+          next[2 * groups + r] = current[3 * groups + r];
+      current = next;
+    end
+    return '{sum: current[0], carry: current[1]};
+  endfunction
+
   // STAGES 2 AND 3: M1 = |F| * R >> 8
-  // Each multiply is split over two stages: partial products on the reciprocal's halves, then their sum.
-  logic [19:0] product_low_2 [LANES];
-  logic [18:0] product_high_2 [LANES];
+  product_rows_t first_rows [LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      first_rows[l] = '{default: '0};
+      for (int i = 0; i < 13; i++)
+        first_rows[l][i] = reciprocal_1[l][i] ? 32'(magnitude_1[l]) << i : 32'd0;
+    end
+
+  carry_save_t first_product_2 [LANES];
   logic [13:0] step_2 [LANES];
   logic        negative_2 [LANES];
   logic [2:0]  exponent_2;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      product_low_2 <= '{default: '0};
-      product_high_2 <= '{default: '0};
+      first_product_2 <= '{default: '0};
       step_2 <= '{default: '0};
       negative_2 <= '{default: '0};
       exponent_2 <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        product_low_2[l] <= magnitude_1[l] * reciprocal_1[l][6:0];
-        product_high_2[l] <= magnitude_1[l] * reciprocal_1[l][12:7];
-      end
+      for (int l = 0; l < LANES; l++)
+        first_product_2[l] <= carry_save(first_rows[l]);
       step_2 <= step_1;
       negative_2 <= negative_1;
       exponent_2 <= exponent_1;
     end
 
-  // The low partial product's seven low bits cannot carry past the shift, so they are dropped
-  // before the sum.
+  logic [25:0] first_product [LANES];
   logic [16:0] scaled_3 [LANES];
   logic [13:0] step_3 [LANES];
   logic        negative_3 [LANES];
   logic [2:0]  exponent_3;
-  logic [19:0] product_3 [LANES];
 
   always_comb
     for (int l = 0; l < LANES; l++)
-      product_3[l] = product_high_2[l] + product_low_2[l][19:7];
+      first_product[l] = first_product_2[l].sum[25:0] + first_product_2[l].carry[25:0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -114,14 +151,14 @@ module imd_quantize
       exponent_3 <= '0;
     end else begin
       for (int l = 0; l < LANES; l++)
-        scaled_3[l] <= product_3[l][17:1];
+        scaled_3[l] <= first_product[l][24:8];
       step_3 <= step_2;
       negative_3 <= negative_2;
       exponent_3 <= exponent_2;
     end
 
   // STAGES 4 AND 5: M2 = M1 * QS, ROUNDING, SHIFT, CLIP
-  // The rounding term floor(2^s / 3) enters with the low partial product.
+  // The rounding term floor(2^s / 3) enters the reduction as one more row.
   logic [21:0] rounding;
 
   always_comb
@@ -136,34 +173,40 @@ module imd_quantize
       default: rounding = 22'd1398101;
     endcase
 
-  logic [24:0] product_low_4 [LANES];
-  logic [23:0] product_high_4 [LANES];
+  product_rows_t second_rows [LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      second_rows[l] = '{default: '0};
+      for (int i = 0; i < 14; i++)
+        second_rows[l][i] = step_3[l][i] ? 32'(scaled_3[l]) << i : 32'd0;
+      second_rows[l][14] = 32'(rounding);
+    end
+
+  carry_save_t second_product_4 [LANES];
   logic        negative_4 [LANES];
   logic [2:0]  exponent_4;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      product_low_4 <= '{default: '0};
-      product_high_4 <= '{default: '0};
+      second_product_4 <= '{default: '0};
       negative_4 <= '{default: '0};
       exponent_4 <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        product_low_4[l] <= scaled_3[l] * step_3[l][6:0] + rounding;
-        product_high_4[l] <= scaled_3[l] * step_3[l][13:7];
-      end
+      for (int l = 0; l < LANES; l++)
+        second_product_4[l] <= carry_save(second_rows[l]);
       negative_4 <= negative_3;
       exponent_4 <= exponent_3;
     end
 
-  logic [23:0] total [LANES];
+  logic [30:0] total [LANES];
   logic [15:0] shifted [LANES];
   logic [10:0] level [LANES];
 
   always_comb
     for (int l = 0; l < LANES; l++) begin
-      total[l] = product_high_4[l] + product_low_4[l][24:7];
-      shifted[l] = total[l][23:8] >> exponent_4;
+      total[l] = second_product_4[l].sum[30:0] + second_product_4[l].carry[30:0];
+      shifted[l] = total[l][30:15] >> exponent_4;
       level[l] = shifted[l] > 16'd2047 ? 11'd2047 : shifted[l][10:0];
     end
 
