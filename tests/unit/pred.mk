@@ -7,7 +7,8 @@ PRED_RTL := rtl/imd_pkg.sv rtl/imd_neighbour.sv rtl/imd_predict.sv
 PRED_BENCH := tests/unit/pred_ram_model.sv tests/unit/pred_tb.sv
 
 # Runs as name:options. The loop run puts every decision at the latest cycle that the timing rules allow, and the
-# stall run makes the winner writes meet the next block's edge reads.
+# stall run makes the winner writes meet the next block's edge reads. The reset run starts a new band after a core
+# reset in mid-traffic, on the RAM contents that the first band left.
 PRED_RUNS := basic:--seed=1 \
 	parity:--parity=1,--seed=2 \
 	gaps:--gaps,--seed=3 \
@@ -15,7 +16,8 @@ PRED_RUNS := basic:--seed=1 \
 	loop:--recon-delay=28,--best-delay=8,--seed=5 \
 	stall:--recon-delay=19,--seed=6 \
 	column:--width=1,--height=6,--pairs=6,--seed=7 \
-	wide:--width=120,--height=2,--pairs=124,--seed=8
+	wide:--width=120,--height=2,--pairs=124,--seed=8 \
+	reset:--reset-after=7,--pairs=12,--seed=10
 
 $(PRED_BUILD)/pred_tb: $(PRED_RTL) $(PRED_BENCH)
 	mkdir -p $(PRED_BUILD)

@@ -141,7 +141,7 @@ module pred_tb;
   int          prediction_checks;
   int          write_stalls;
   string       path;
-  logic [63:0] field [25];
+  logic [63:0] field [26];
   logic [35:0] want_residual;
   logic [31:0] want_prediction;
 
@@ -198,11 +198,12 @@ module pred_tb;
     cycle = 0;
     while (!$feof(file)) begin
       @(negedge clk);
-      count = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      count = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                       field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8],
                       field[9], field[10], field[11], field[12], field[13], field[14], field[15], field[16],
-                      field[17], field[18], field[19], field[20], field[21], field[22], field[23], field[24]);
-      if (count != 25) begin
+                      field[17], field[18], field[19], field[20], field[21], field[22], field[23], field[24],
+                      field[25]);
+      if (count != 26) begin
         break;
       end
       block_start = field[0][0];
@@ -228,7 +229,11 @@ module pred_tb;
       pass_best = field[18][0];
       want_residual = field[22][35:0];
       want_prediction = field[24][31:0];
-      compare();
+      // No output is checked in a cycle that asserts the reset, because it clears the outputs within the cycle.
+      rst_n = !field[25][0];
+      if (rst_n) begin
+        compare();
+      end
       cycle++;
     end
     $fclose(file);

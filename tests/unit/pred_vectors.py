@@ -119,11 +119,25 @@ class Schedule:
 
     def run(self):
         args = self.args
+        if not args.reset_after:
+            return self.band(4, args.pairs)[0]
+
+        # A core reset in pass 2 of Y1 of the frame chain, then a new band on the RAM contents left behind.
+        _, starts = self.band(4, args.reset_after + 1)
+        reset = starts[10 * args.reset_after + 2] + 2 * BEATS + 5
+        for table in (self.inputs, self.expected):
+            for cycle in [cycle for cycle in table if cycle >= reset]:
+                del table[cycle]
+        for cycle in range(reset, reset + 3):
+            self.drive(cycle, reset=1)
+        self.pictures = (Picture(), Picture())
+        return self.band(reset + 8, args.pairs)[0]
+
+    def band(self, cycle, pairs):
+        args = self.args
         rng = self.rng
         width = args.width
-        pairs = args.pairs
         half = width * args.height // 2
-        cycle = 4
         sources = []
         for index in range(pairs):
             sources.append([self.random_macroblock() for _ in range(2)])
@@ -145,7 +159,7 @@ class Schedule:
             cycle += length
             if number == 9 and index in gap_after:
                 cycle += BEATS + 2 + 2 * rng.randrange(20)
-        end = cycle
+        end = cycle + self.predict_latency + self.recon_offset + 80 + args.recon_delay
 
         # Source loads: LOAD phase, last pass of the block before, Cb0 for Cr.
         for position, (index, number) in enumerate(blocks):
@@ -176,7 +190,7 @@ class Schedule:
                 row, column = (index % half) // width, (index % half) % width
             source = sources[index][chain]
             self.block(starts[position], index, number, chain, field, row, column, source)
-        return end + self.predict_latency + self.recon_offset + 80 + args.recon_delay
+        return end, starts
 
     def random_macroblock(self):
         rng = self.rng
@@ -277,6 +291,8 @@ def main():
     parser.add_argument("--best-delay", type=int, default=6,
                         help="cycles from a candidate's last recon beat to pass_best")
     parser.add_argument("--gaps", action="store_true")
+    parser.add_argument("--reset-after", type=int, default=0,
+                        help="pairs before a core reset in the middle of the next pair")
     parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "imd_pkg.sv"),
                         help="package whose latencies the RTL was built with")
     args = parser.parse_args()
@@ -288,7 +304,7 @@ def main():
     zero_inputs = dict(block_start=0, block_chain=0, block_code=0, block_column=0, avail_top=0,
                        avail_left=0, avail_top_right=0, issue_valid=0, issue_tag=0, load_valid=0,
                        load_row=0, load_cr=0, src_data=0, recon_valid=0, recon=[0] * 4, recon_tag=0,
-                       pass_best_valid=0, pass_best_chain=0, pass_best=0)
+                       pass_best_valid=0, pass_best_chain=0, pass_best=0, reset=0)
     zero_expected = dict(residual_valid=0, residual_tag=0, residual_check=0, residual=[0] * 4,
                          prediction_check=0, prediction=[0] * 4)
     with open(args.output, "w") as output:
@@ -306,7 +322,7 @@ def main():
                       line["src_data"], line["recon_valid"], recon, line["recon_tag"],
                       line["pass_best_valid"], line["pass_best_chain"], line["pass_best"],
                       want["residual_valid"], want["residual_tag"], want["residual_check"], residual,
-                      want["prediction_check"], prediction]
+                      want["prediction_check"], prediction, line["reset"]]
             output.write(" ".join("%x" % value for value in fields) + "\n")
     print("pred vectors: %d cycles, %d passes, %d usable passes checked, %d block, mode and availability cases" %
           (cycles, schedule.passes, schedule.checked, len(schedule.cases)))
