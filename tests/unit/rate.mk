@@ -5,6 +5,8 @@ unit: unit-rate
 RATE_BUILD := build/rate
 RATE_SEEDS ?= 1 2 3
 RATE_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style
+RATE_LATENCY := $(shell sed -n 's/.*int RATE_LATENCY = \([0-9]*\);.*/\1/p' rtl/imd_pkg.sv)
+RATE_COST_LATENCY := $(shell sed -n 's/.*int COST_LATENCY = \([0-9]*\);.*/\1/p' rtl/imd_pkg.sv)
 
 $(RATE_BUILD)/rate_tb: rtl/imd_pkg.sv rtl/imd_rate.sv tests/unit/rate_tb.sv
 	mkdir -p $(RATE_BUILD)
@@ -16,7 +18,8 @@ $(RATE_BUILD)/rate_cost_tb: rtl/imd_pkg.sv rtl/imd_cost.sv tests/unit/rate_cost_
 
 unit-rate: $(RATE_BUILD)/rate_tb $(RATE_BUILD)/rate_cost_tb
 	set -e; for seed in $(RATE_SEEDS); do \
-		python3 tests/unit/rate_vectors.py --prefix $(RATE_BUILD)/seed$$seed --seed $$seed; \
+		python3 tests/unit/rate_vectors.py --prefix $(RATE_BUILD)/seed$$seed --seed $$seed \
+			--rate-latency $(RATE_LATENCY) --cost-latency $(RATE_COST_LATENCY); \
 		$(RATE_BUILD)/rate_tb +prefix=$(RATE_BUILD)/seed$${seed}_rate | tee $(RATE_BUILD)/seed$${seed}_rate.log; \
 		grep -q '^RATE PASS' $(RATE_BUILD)/seed$${seed}_rate.log; \
 		$(RATE_BUILD)/rate_cost_tb +prefix=$(RATE_BUILD)/seed$${seed}_cost | tee $(RATE_BUILD)/seed$${seed}_cost.log; \

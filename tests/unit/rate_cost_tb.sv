@@ -3,7 +3,7 @@ module rate_cost_tb;
   import imd_pkg::*;
 
   localparam int TAG_BITS = $bits(pass_tag_t);
-  localparam int STIMULUS_BITS = 1 + TAG_BITS + 12 + 1 + TAG_BITS + 23 + 32;
+  localparam int STIMULUS_BITS = 1 + 1 + TAG_BITS + 12 + 1 + TAG_BITS + 23 + 32;
   localparam int BEST_BITS = 20 + 2;
   localparam int DECISION_BITS = 20 + 41;
   localparam int PICTURE_BITS = 20 + 96;
@@ -75,8 +75,11 @@ module rate_cost_tb;
   logic running;
   int   cycle;
 
+  logic reset_request;
+
   task automatic apply(input logic [STIMULUS_BITS-1:0] line);
-    {rate_valid, rate_tag, rate_bits, ssd_valid, ssd_tag, ssd, config_lambda[0], config_lambda[1]} <= line;
+    {reset_request, rate_valid, rate_tag, rate_bits, ssd_valid, ssd_tag, ssd, config_lambda[0],
+     config_lambda[1]} <= line;
   endtask
 
   initial begin
@@ -89,6 +92,13 @@ module rate_cost_tb;
     @(negedge clk);
     apply(stimulus[0]);
     running = 1'b1;
+  end
+
+  // A reset line of the vectors holds rst_n low for its whole cycle.
+  always @(negedge clk) begin
+    if (running) begin
+      rst_n <= !reset_request;
+    end
   end
 
   // CHECKS

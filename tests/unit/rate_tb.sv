@@ -3,8 +3,8 @@ module rate_tb;
   import imd_pkg::*;
 
   localparam int TAG_BITS = $bits(pass_tag_t);
-  localparam int STIMULUS_BITS = 1 + TAG_BITS + 12 * LANES;
-  localparam int EXPECTED_BITS = TAG_BITS + 12;
+  localparam int STIMULUS_BITS = 2 + TAG_BITS + 12 * LANES;    // reset, valid, tag, levels
+  localparam int EXPECTED_BITS = 20 + TAG_BITS + 12;            // first beat cycle, tag, rate
 
   logic        clk;
   logic        rst_n;
@@ -52,9 +52,12 @@ module rate_tb;
   logic running;
   int   cycle;
 
+  logic reset_request;
+
   task automatic apply(input logic [STIMULUS_BITS-1:0] line);
-    level_valid <= line[STIMULUS_BITS-1];
-    level_tag <= line[STIMULUS_BITS-2 -: TAG_BITS];
+    reset_request <= line[STIMULUS_BITS-1];
+    level_valid <= line[STIMULUS_BITS-2];
+    level_tag <= line[STIMULUS_BITS-3 -: TAG_BITS];
     for (int lane = 0; lane < LANES; lane++) begin
       level[lane] <= line[12 * (LANES - 1 - lane) +: 12];
     end
@@ -72,29 +75,31 @@ module rate_tb;
     running = 1'b1;
   end
 
+  // A reset line of the vectors holds rst_n low for its whole cycle.
+  always @(negedge clk) begin
+    if (running) begin
+      rst_n <= !reset_request;
+    end
+  end
+
   // CHECKS
-  int first_beat_cycle [$];
   int received;
   int errors;
 
   always @(posedge clk) begin
     if (running) begin
-      if (level_valid && (level_tag.beat == 4'd0)) begin
-        first_beat_cycle.push_back(cycle);
-      end
-
       if (rate_valid) begin
-        if (received >= passes || first_beat_cycle.size() == 0) begin
+        if (received >= passes) begin
           $display("ERROR cycle %0d: rate %0d with no pass outstanding", cycle, rate_bits);
           errors++;
         end else begin
-          int start;
           logic [EXPECTED_BITS-1:0] want;
-          start = first_beat_cycle.pop_front();
+          int start;
           want = expected[received];
-          if ((rate_bits != want[11:0]) || (rate_tag != want[EXPECTED_BITS-1 -: TAG_BITS])) begin
+          start = int'(want[EXPECTED_BITS-1 -: 20]);
+          if ((rate_bits != want[11:0]) || (rate_tag != want[11 + TAG_BITS -: TAG_BITS])) begin
             $display("ERROR pass %0d: rate %0d tag %h, expected %0d tag %h", received, rate_bits,
-                     rate_tag, want[11:0], want[EXPECTED_BITS-1 -: TAG_BITS]);
+                     rate_tag, want[11:0], want[11 + TAG_BITS -: TAG_BITS]);
             errors++;
           end
           if (cycle - start != RATE_LATENCY) begin

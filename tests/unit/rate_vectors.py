@@ -148,7 +148,7 @@ def rate_cases(rng, count):
     return cases
 
 
-def write_rate(prefix, seed, count):
+def write_rate(prefix, seed, count, latency):
     rng = random.Random(seed)
     cases = rate_cases(rng, count)
 
@@ -159,30 +159,56 @@ def write_rate(prefix, seed, count):
 
     stimulus = []
     expected = []
+    resets = 0
+
+    def idle(reset, count):
+        for _ in range(count):
+            junk = [rng.randint(0, 4095) for _ in range(LANES)]
+            stimulus.append(hex_line([(reset, 1), (0, 1), (rng.randint(0, (1 << TAG_BITS) - 1), TAG_BITS)]
+                                     + [(value, 12) for value in junk]))
+
+    def feed(field, levels, beats):
+        tag = {"chain": field, "block": rng.randint(0, 5), "mode": rng.randint(0, 4),
+               "usable": rng.randint(0, 1), "bank": rng.randint(0, 1), "slot": rng.randint(0, 1),
+               "area": rng.randint(0, 3), "last_pass": rng.randint(0, 1),
+               "band_first": rng.randint(0, 1), "band_last": rng.randint(0, 1)}
+        start = len(stimulus)
+        for beat in range(beats):
+            tag["beat"] = beat
+            k = beat >> 1
+            lanes = [levels[8 * (4 * (beat & 1) + lane) + k] & 0xFFF for lane in range(LANES)]
+            stimulus.append(hex_line([(0, 1), (1, 1), (pack_tag(tag), TAG_BITS)] + [(value, 12) for value in lanes]))
+        tag["beat"] = BEATS - 1
+        return start, tag
+
     for number, (field, levels, name) in enumerate(cases):
         bits = rate(levels, bool(field))
         check = model_rate(levels, bool(field))
         if bits != check:
             raise SystemExit("rate of case %d (%s) is %d here and %d in the model" % (number, name, bits, check))
-        tag = {"chain": field, "block": rng.randint(0, 5), "mode": rng.randint(0, 4),
-               "usable": rng.randint(0, 1), "bank": rng.randint(0, 1), "slot": rng.randint(0, 1),
-               "area": rng.randint(0, 3), "last_pass": rng.randint(0, 1),
-               "band_first": rng.randint(0, 1), "band_last": rng.randint(0, 1)}
-        # Mostly back to back, sometimes with a gap of idle cycles carrying junk.
+
+        # Mostly back to back, sometimes with idle cycles carrying junk.
         if rng.random() < 0.2:
-            for _ in range(rng.randint(1, 20)):
-                junk = [rng.randint(0, 4095) for _ in range(LANES)]
-                stimulus.append(hex_line([(0, 1), (rng.randint(0, (1 << TAG_BITS) - 1), TAG_BITS)]
-                                         + [(value, 12) for value in junk]))
-        for beat in range(BEATS):
-            tag["beat"] = beat
-            k = beat >> 1
-            lanes = [levels[8 * (4 * (beat & 1) + lane) + k] & 0xFFF for lane in range(LANES)]
-            stimulus.append(hex_line([(1, 1), (pack_tag(tag), TAG_BITS)] + [(value, 12) for value in lanes]))
-        tag["beat"] = BEATS - 1
-        expected.append(hex_line([(pack_tag(tag), TAG_BITS), (bits, 12)]))
-    for _ in range(64):
-        stimulus.append(hex_line([(0, 1), (0, TAG_BITS)] + [(0, 12)] * LANES))
+            idle(0, rng.randint(1, 20))
+
+        # Now and then a core reset cuts an extra pass, or its scan, and the next pass comes in the
+        # first cycle after the release. The pass before has given its rate by then.
+        if rng.random() < 0.05:
+            idle(0, latency)
+            cut_field = rng.randint(0, 1)
+            cut_levels = sparse_levels(rng, 0.3, 2047)
+            beats = BEATS if rng.random() < 0.5 else rng.randint(1, BEATS - 1)
+            start, tag = feed(cut_field, cut_levels, beats)
+            idle(0, rng.randint(0, latency - BEATS + 2))
+            if beats == BEATS and len(stimulus) > start + latency:
+                expected.append(hex_line([(start, 20), (pack_tag(tag), TAG_BITS),
+                                          (rate(cut_levels, bool(cut_field)), 12)]))
+            idle(1, rng.randint(1, 4))
+            resets += 1
+
+        start, tag = feed(field, levels, BEATS)
+        expected.append(hex_line([(start, 20), (pack_tag(tag), TAG_BITS), (bits, 12)]))
+    idle(0, 64)
 
     with open(prefix + "_stimulus.hex", "w") as handle:
         handle.write("\n".join(stimulus) + "\n")
@@ -190,8 +216,8 @@ def write_rate(prefix, seed, count):
         handle.write("\n".join(expected) + "\n")
     with open(prefix + "_counts.txt", "w") as handle:
         handle.write("%d %d\n" % (len(stimulus), len(expected)))
-    print("rate: %d passes, %d cycles, review case %d bits field against %d frame"
-          % (len(cases), len(stimulus), field_bits, frame_bits))
+    print("rate: %d passes, %d cycles, %d core resets, review case %d bits field against %d frame"
+          % (len(expected), len(stimulus), resets, field_bits, frame_bits))
 
 
 # COST CASES
@@ -306,13 +332,14 @@ def judge(passes, lambdas):
     return events
 
 
-def write_cost(prefix, seed):
+def write_cost(prefix, seed, latency):
     rng = random.Random(seed)
     bands = [
         {"size": 3, "complete": True, "styles": ["plain"], "lambdas": (16, 1000), "ssd_delay": 14},
         {"size": 2, "complete": True, "styles": ["tie"], "lambdas": (16, 48), "ssd_delay": 14},
         {"size": 2, "complete": True, "styles": ["unusable", "plain"], "lambdas": (0, 65535), "ssd_delay": 4},
         {"size": 3, "complete": False, "styles": ["plain"], "lambdas": (300, 7), "ssd_delay": 35},
+        {"size": 2, "complete": True, "styles": ["plain"], "lambdas": (77, 9), "ssd_delay": 11, "cut": True},
         {"size": 2, "complete": True, "styles": ["extreme"], "lambdas": (65535, 0), "ssd_delay": 20},
         {"size": 4, "complete": True, "styles": ["plain", "tie", "unusable"], "lambdas": (5000, 123),
          "ssd_delay": 17},
@@ -321,10 +348,14 @@ def write_cost(prefix, seed):
 
     cycles = {}
     stimulus_events = {}
+    resets = set()
     expected = {"best": [], "decision": [], "picture": []}
     time = 10
     for band in bands:
         passes = band_passes(rng, band, band["lambdas"])
+        # A cut band stops at a core reset between the rate and the SSD of its last pass.
+        if band.get("cut"):
+            passes = passes[:rng.randint(5, len(passes) - 1)]
         events = judge(passes, band["lambdas"])
         starts = []
         for entry in passes:
@@ -339,12 +370,22 @@ def write_cost(prefix, seed):
             # A gap after a macroblock pair, as the scheduler leaves between pairs.
             if entry["chain"] == 1 and entry["last_pass"] and entry["block"] == BLOCK_CR:
                 time += rng.randint(0, 40)
-        for kind, number, values in events:
-            expected[kind].append((starts[number] + band["ssd_delay"], values))
         band_end = time + band["ssd_delay"] + 8
+        reset = band_end
+        if band.get("cut"):
+            reset = starts[-1] + rng.randint(1, band["ssd_delay"])
+            for cycle in range(reset, starts[-1] + band["ssd_delay"] + 1):
+                stimulus_events.get(cycle, {}).pop("ssd", None)
+            band_end = reset + rng.randint(1, 4)
+            resets.update(range(reset, band_end))
+        for kind, number, values in events:
+            ssd_cycle = starts[number] + band["ssd_delay"]
+            if ssd_cycle + latency + (kind == "picture") < reset:
+                expected[kind].append((ssd_cycle, values))
         for cycle in range(starts[0] - 1, band_end):
             cycles[cycle] = band["lambdas"]
-        time = band_end + 4
+        # After a reset the next band comes in the first cycle after the release.
+        time = band_end if band.get("cut") else band_end + 4
     total = time + 16
 
     stimulus = []
@@ -354,7 +395,7 @@ def write_cost(prefix, seed):
         event = stimulus_events.get(cycle, {})
         rate_tag, bits = event.get("rate", (rng.randint(0, (1 << TAG_BITS) - 1), rng.randint(0, 4095)))
         ssd_tag, ssd = event.get("ssd", (rng.randint(0, (1 << TAG_BITS) - 1), rng.randint(0, (1 << 23) - 1)))
-        stimulus.append(hex_line([(int("rate" in event), 1), (rate_tag, TAG_BITS), (bits, 12),
+        stimulus.append(hex_line([(int(cycle in resets), 1), (int("rate" in event), 1), (rate_tag, TAG_BITS), (bits, 12),
                                   (int("ssd" in event), 1), (ssd_tag, TAG_BITS), (ssd, 23),
                                   (lambdas[0], 16), (lambdas[1], 16)]))
 
@@ -374,8 +415,8 @@ def write_cost(prefix, seed):
     with open(prefix + "_counts.txt", "w") as handle:
         handle.write("%d %d %d %d\n" % (total, len(expected["best"]), len(expected["decision"]),
                                         len(expected["picture"])))
-    print("cost: %d cycles, %d candidates, %d decisions, %d picture results"
-          % (total, len(expected["best"]), len(expected["decision"]), len(expected["picture"])))
+    print("cost: %d cycles, %d core reset cycles, %d candidates, %d decisions, %d picture results"
+          % (total, len(resets), len(expected["best"]), len(expected["decision"]), len(expected["picture"])))
 
 
 def main():
@@ -383,9 +424,11 @@ def main():
     parser.add_argument("--prefix", required=True, help="output path prefix")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=600, help="random rate blocks")
+    parser.add_argument("--rate-latency", type=int, required=True, help="RATE_LATENCY of imd_pkg")
+    parser.add_argument("--cost-latency", type=int, required=True, help="COST_LATENCY of imd_pkg")
     options = parser.parse_args()
-    write_rate(options.prefix + "_rate", options.seed, options.random)
-    write_cost(options.prefix + "_cost", options.seed)
+    write_rate(options.prefix + "_rate", options.seed, options.random, options.rate_latency)
+    write_cost(options.prefix + "_cost", options.seed, options.cost_latency)
 
 
 if __name__ == "__main__":
