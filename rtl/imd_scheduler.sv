@@ -166,9 +166,6 @@ module imd_scheduler
             end
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
@@ -245,7 +242,7 @@ module imd_scheduler
   always_comb begin
     avail_top = !top_row;
     avail_left = !left_column;
-    avail_top_right = !top_row;
+    avail_top_right = 1'b0;
     if (!chroma) begin
       case (luma_block)
         2'd0: begin
@@ -262,11 +259,8 @@ module imd_scheduler
         default: begin
           avail_top = 1'b1;
           avail_left = 1'b1;
-          avail_top_right = 1'b0;
         end
       endcase
-    end else begin
-      avail_top_right = 1'b0;
     end
   end
 
@@ -527,6 +521,9 @@ module imd_scheduler
   always @(posedge rst_n) begin
     loop_armed <= 1'b1;
   end
+
+  read_parity: assert property (@(posedge clk) disable iff (!rst_n || !loop_armed) !(ssd_read && block_load))
+    else $error("SSD read and block load in one cycle");
 
   // One SSD cursor serves every block only while blocks begin further apart than the read delay.
   ssd_cursor_free: assert property (@(posedge clk) disable iff (!rst_n || !loop_armed) !(block_begin && ssd_pending))
