@@ -443,7 +443,8 @@ module imd_neighbour
 
   // WINNER WRITES
   // Each best-so-far candidate overwrites the words of its block, so the last one written is the winner.
-  // The column is kept per input slot, because a late chroma decision can come after the chain's next block has started.
+  // The column is kept per input slot, because a late chroma decision can come after the chain's next block has
+  // started.
   logic       write_active;
   logic [1:0] write_step;
   logic       write_chain;

@@ -128,7 +128,8 @@ module imd_predict
   end
 
   // SOURCE BUFFERS
-  // Loads alternate between the two buffers. A block reads the buffer of the last luma or Cb load, and its Cr passes the other one.
+  // Loads alternate between the two buffers. A block reads the buffer of the last luma or Cb load, and its Cr passes
+  // the other one.
   logic [63:0] source [2][8];
   logic        load_buffer;
   logic        load_target;
@@ -245,7 +246,7 @@ module imd_predict
   logic [7:0] corner;
   logic [7:0] top_last;
 
-  // The tag is chosen a cycle ahead, so that its select does not reach the edge sets through a mux.
+  // Chosen a cycle ahead, so that the parity select stays off the edge set muxes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;

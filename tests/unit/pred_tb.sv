@@ -238,8 +238,8 @@ module pred_tb;
     end
     $fclose(file);
     if (errors == 0 && residual_checks > 0 && prediction_checks > 0) begin
-      $display("PRED PASS %0d cycles, %0d residual beats and %0d prediction beats checked, %0d write stalls", cycle,
-               residual_checks, prediction_checks, write_stalls);
+      $display("PRED PASS %0d cycles, %0d residual beats and %0d prediction beats checked, %0d write stalls",
+               cycle, residual_checks, prediction_checks, write_stalls);
     end else begin
       $display("PRED FAIL %0d errors in %0d cycles (%0d residual, %0d prediction beats checked)", errors, cycle,
                residual_checks, prediction_checks);
