@@ -523,6 +523,31 @@ module io_stream_in_tb;
     settle();
     $display("reset: %0d accepted, %0d dropped", accepted_packets, dropped_packets);
 
+    // A tlast beat waiting through a reset is taken in the first cycle after it and ends the drop
+    for (int trial = 0; trial < 4; trial++) begin
+      int count_before;
+      @(negedge clk);
+      s_axis_tdata = {$urandom(), $urandom()};
+      s_axis_tlast = 1'b1;
+      s_axis_tvalid = 1'b1;
+      beat_taken = 1'b0;
+      core_reset(3 + trial);
+      count_before = taken_beats;
+      while (!s_axis_tready) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+      if (!beat_taken || (taken_beats != count_before + 1)) begin
+        fail("beat waiting through the reset not taken in the first cycle");
+      end
+      send_config(2, 2);
+      next_index = 0;
+      send_band(2);
+      settle();
+    end
+    $display("first cycle: %0d accepted, %0d dropped", accepted_packets, dropped_packets);
+
     // Third configuration waits for the older bank
     pair_hold = 400;
     send_config(4, 2);
