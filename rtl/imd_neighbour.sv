@@ -417,8 +417,10 @@ module imd_neighbour
       if (recon_tag.beat == 4'(BEATS - 1)) begin
         pending_block <= recon_tag.block;
         pending_slot <= recon_tag.slot;
-        pending_right[1] <= pending_right[0];
-        pending_bottom[1] <= pending_bottom[0];
+        for (int index = 0; index < 8; index++) begin
+          pending_right[1][index] <= pending_right[0][index];
+          pending_bottom[1][index] <= pending_bottom[0][index];
+        end
         for (int index = 0; index < 7; index++) begin
           pending_right[0][index] <= capture_right[index];
         end
@@ -483,32 +485,23 @@ module imd_neighbour
     end
   end
 
-  logic [7:0] write_samples [8];
+  logic       write_right;
+  logic       write_older;
+
+  // Chroma writes Cb right, Cb bottom, Cr right, Cr bottom; luma writes its right column, then its bottom row.
+  assign write_right = !write_step[0];
+  assign write_older = write_chroma && !write_step[1];
 
   always_comb begin
-    write_address = '0;
-    write_samples = pending_bottom[0];
     if (write_chroma) begin
       case (write_step)
-        2'd0: begin
-          write_address = WORD_CB_RIGHT;
-          write_samples = pending_right[1];
-        end
-        2'd1: begin
-          write_address = {1'b0, write_column};
-          write_samples = pending_bottom[1];
-        end
-        2'd2: begin
-          write_address = WORD_CR_RIGHT;
-          write_samples = pending_right[0];
-        end
-        default: begin
-          write_address = {1'b1, write_column};
-        end
+        2'd0: write_address = WORD_CB_RIGHT;
+        2'd1: write_address = {1'b0, write_column};
+        2'd2: write_address = WORD_CR_RIGHT;
+        default: write_address = {1'b1, write_column};
       endcase
-    end else if (!write_step[0]) begin
+    end else if (write_right) begin
       write_address = write_code[1] ? WORD_LOWER_RIGHT : WORD_UPPER_RIGHT;
-      write_samples = pending_right[0];
     end else begin
       case (write_code[1:0])
         2'd0: write_address = WORD_Y0_BOTTOM;
@@ -518,7 +511,12 @@ module imd_neighbour
       endcase
     end
     for (int index = 0; index < 8; index++) begin
-      write_word[8*index +: 8] = write_samples[index];
+      case ({write_older, write_right})
+        2'b00: write_word[8*index +: 8] = pending_bottom[0][index];
+        2'b01: write_word[8*index +: 8] = pending_right[0][index];
+        2'b10: write_word[8*index +: 8] = pending_bottom[1][index];
+        default: write_word[8*index +: 8] = pending_right[1][index];
+      endcase
     end
   end
 

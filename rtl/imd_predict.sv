@@ -312,7 +312,9 @@ module imd_predict
       4'b0001, 4'b1001: begin
         select = SELECT_LEFT;
         shift_left = 1'b1;
-        left_setup = left;
+        for (int index = 0; index < 8; index++) begin
+          left_setup[index] = left[index];
+        end
       end
 
       // DC: T[-1..8] around each column, or 128 throughout without a top
@@ -471,8 +473,12 @@ module imd_predict
         plane_step <= gradient_x;
         plane_step_triple <= gradient_triple;
         plane_step_row <= plane_row_step;
-        upper <= upper_setup;
-        left_line <= left_setup;
+        for (int index = 0; index < 17; index++) begin
+          upper[index] <= upper_setup[index];
+        end
+        for (int index = 0; index < 8; index++) begin
+          left_line[index] <= left_setup[index];
+        end
       end else if (active) begin
         beat <= beat + 4'd1;
         if (beat == 4'(BEATS - 1)) begin
@@ -623,11 +629,17 @@ module imd_predict
           recon_prediction[lane] <= '0;
         end
       end else begin
-        recon_prediction <= lane_prediction[1];
+        for (int lane = 0; lane < LANES; lane++) begin
+          recon_prediction[lane] <= lane_prediction[1][lane];
+        end
       end
     end
   end else begin : g_repeat_direct
-    assign recon_prediction = lane_prediction[1];
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        recon_prediction[lane] = lane_prediction[1][lane];
+      end
+    end
   end
 
   // CHECKS

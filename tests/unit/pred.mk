@@ -36,7 +36,12 @@ $(PRED_BUILD)/pred_tb_offset: $(PRED_BUILD)/offset/imd_pkg.sv $(PRED_RTL) $(PRED
 		-Mdir $(PRED_BUILD)/offset/obj -o ../../pred_tb_offset $(PRED_BUILD)/offset/imd_pkg.sv \
 		$(filter-out rtl/imd_pkg.sv,$(PRED_RTL)) $(PRED_BENCH)
 
-unit-pred: $(PRED_BUILD)/pred_tb $(PRED_BUILD)/pred_tb_offset
+# Four-state run in Icarus, with every RAM word unknown until written
+$(PRED_BUILD)/pred_tb.vvp: $(PRED_RTL) $(PRED_BENCH)
+	mkdir -p $(PRED_BUILD)
+	iverilog -g2012 -gno-assertions -o $@ $(PRED_RTL) $(PRED_BENCH)
+
+unit-pred: $(PRED_BUILD)/pred_tb $(PRED_BUILD)/pred_tb_offset $(PRED_BUILD)/pred_tb.vvp
 	set -e; for run in $(PRED_RUNS); do \
 		name=$${run%%:*}; options=$$(echo $${run#*:} | tr ',' ' '); \
 		python3 tests/unit/pred_vectors.py --output $(PRED_BUILD)/$$name.vec $$options; \
@@ -49,6 +54,10 @@ unit-pred: $(PRED_BUILD)/pred_tb $(PRED_BUILD)/pred_tb_offset
 	$(PRED_BUILD)/pred_tb_offset +vectors=$(PRED_BUILD)/offset.vec > $(PRED_BUILD)/offset.log
 	echo "offset: $$(head -n 1 $(PRED_BUILD)/offset.log)"
 	grep -q '^PRED PASS' $(PRED_BUILD)/offset.log
+
+	vvp -n $(PRED_BUILD)/pred_tb.vvp +vectors=$(PRED_BUILD)/basic.vec +unknown_ram > $(PRED_BUILD)/four_state.log
+	echo "four-state: $$(head -n 1 $(PRED_BUILD)/four_state.log)"
+	grep -q '^PRED PASS' $(PRED_BUILD)/four_state.log
 
 # Both units through the flow's synthesis script, for their cell counts
 unit-pred-synth:

@@ -15,10 +15,13 @@ module pred_ram_model (
   logic [63:0] write_data_q;
   logic [63:0] array_out;
 
-  // Unwritten words hold a pattern, so a read of an unavailable edge is never 0 by chance.
+  // Unwritten words hold a pattern, so a read of an unavailable edge is never 0 by chance. A four-state run
+  // leaves them unknown instead.
   initial begin
-    for (int word = 0; word < 256; word++) begin
-      memory[word] = {8{8'h5a ^ 8'(word)}};
+    if (!$test$plusargs("unknown_ram")) begin
+      for (int word = 0; word < 256; word++) begin
+        memory[word] = {8{8'h5a ^ 8'(word)}};
+      end
     end
   end
 

@@ -124,13 +124,6 @@ module pred_tb;
     .recon_prediction (recon_prediction)
   );
 
-  // Winner writes held back by an edge read on the same RAM
-  always @(posedge clk) begin
-    if (rst_n && u_neighbour.write_active && u_neighbour.write_blocked) begin
-      write_stalls++;
-    end
-  end
-
   // PLAYBACK
   // Each vector line is one cycle: inputs driven and outputs checked at the falling edge.
   int          file;
@@ -145,6 +138,13 @@ module pred_tb;
   logic [35:0] want_residual;
   logic [31:0] want_prediction;
 
+  // Winner writes held back by an edge read on the same RAM
+  always @(posedge clk) begin
+    if (rst_n && u_neighbour.write_active && u_neighbour.write_blocked) begin
+      write_stalls++;
+    end
+  end
+
   task automatic compare();
     if (residual_valid !== field[19][0]) begin
       errors++;
@@ -152,6 +152,17 @@ module pred_tb;
     end else if (field[19][0] && (residual_tag !== field[20][$bits(pass_tag_t)-1:0])) begin
       errors++;
       if (errors < 20) $display("cycle %0d: residual tag %h, expected %h", cycle, residual_tag, field[20][18:0]);
+    end
+    // Even a pass that cannot win must carry known values.
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (residual_valid && $isunknown(residual[lane])) begin
+        errors++;
+        if (errors < 20) $display("cycle %0d: lane %0d residual unknown", cycle, lane);
+      end
+      if (field[23][0] && $isunknown(recon_prediction[lane])) begin
+        errors++;
+        if (errors < 20) $display("cycle %0d: lane %0d prediction unknown", cycle, lane);
+      end
     end
     if (field[21][0]) begin
       residual_checks++;
