@@ -72,15 +72,18 @@ module ctrl_imd_tb;
   end
 
   // RESETS
-  // Both resets fall after time zero so that every asynchronous reset sees its edge.
+  // The synchronizer outputs must rise before the resets fall, or the asynchronous resets of the gated flops see no edge.
+  logic started = 1'b0;
+
   initial begin
-    #1;
+    repeat (10) @(posedge fabric_clk);
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     repeat (5) @(posedge fabric_clk);
     fabric_rst_n = 1'b1;
     @(posedge core_clk);
     core_rst_n = 1'b1;
+    started = 1'b1;
   end
 
   // INPUT DRIVER
@@ -103,7 +106,7 @@ module ctrl_imd_tb;
     end
   end
 
-  assign s_axis_tvalid = core_rst_n && offer && (input_next < input_count);
+  assign s_axis_tvalid = started && offer && (input_next < input_count);
   assign s_axis_tdata = input_beats[input_next][63:0];
   assign s_axis_tlast = input_beats[input_next][64];
 
@@ -141,7 +144,7 @@ module ctrl_imd_tb;
   end
 
   always @(posedge fabric_clk) begin
-    if (fabric_rst_n && m_axis_tvalid && m_axis_tready) begin
+    if (started && m_axis_tvalid && m_axis_tready) begin
       if (output_next >= output_count) begin
         mismatches++;
         $display("extra beat %0d: %h last %b user %b", output_next, m_axis_tdata, m_axis_tlast, m_axis_tuser);
@@ -161,7 +164,7 @@ module ctrl_imd_tb;
   initial begin
     longint limit;
     limit = 64'(input_count) * 40 + 20000;
-    wait (core_rst_n);
+    wait (started);
     while ((output_next < output_count) && (core_cycle < limit)) begin
       @(posedge core_clk);
     end
