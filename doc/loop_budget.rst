@@ -75,7 +75,8 @@ comes a full chroma slot later, so chroma has 48 more cycles in hand.
 decision of that block and asserts that the count plus ``EDGE_LATENCY`` and
 ``RESTART_LATENCY`` stays within ``LOOP_BUDGET``. A unit that changes its
 latency changes its ``imd_pkg`` entry, and this table is kept in step with
-it.
+it. The integration run of the top (``make unit-ctrl``) sees every decision
+52 cycles after the block's last residual beat, as the table gives.
 
 The SSD needs the source row again, and it is read from ``u_input_ram``
 inside the loop. ``imd_scheduler`` requests row ``y`` of a pass
