@@ -34,9 +34,9 @@ module imd_cost
 );
 
   // LAMBDA PRODUCT
-  // lambda * (R + 2) from four rate bits a step, low digit first. Each digit's partial product is
-  // formed a cycle ahead of its add, so the product is in the queue three cycles after the rate. A Cb
-  // pass carries no mode bits, because its Cr pass adds the two for the pair.
+  // lambda * (R + 2) is formed four rate bits a step, low digit first, because the rates come 16
+  // cycles apart. Each digit's partial product is registered a cycle ahead of its add, and the last add
+  // writes the queue. A Cb pass carries no mode bits, because its Cr pass adds the two for the pair.
   logic [15:0] lambda;
   logic [15:0] multiplicand;
   logic [7:0]  digits;

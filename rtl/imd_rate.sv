@@ -121,8 +121,8 @@ module imd_rate
     for (int step = 0; step < 6; step++) begin
       beat_top[step] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        reach[step][lane] = ($signed(level[lane]) >= CONTEXT_STEP[step])
-                            || ($signed(level[lane]) <= -CONTEXT_STEP[step]);
+        reach[step][lane] = (signed'(level[lane]) >= CONTEXT_STEP[step])
+                            || (signed'(level[lane]) <= -CONTEXT_STEP[step]);
         if (reach[step][lane]) begin
           beat_top[step] = beat_index[lane];
         end
