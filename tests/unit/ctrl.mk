@@ -12,7 +12,9 @@ CTRL_MODELS := $(CTRL_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 CTRL_STREAMS := short:--band=2,2,4,28,400 \
 	steady:--band=6,2,12,20,250:--seed=7 \
 	bands:--band=1,4,4,33,900:--band=3,2,6,12,100:--seed=3:+stall=40 \
-	gaps:--band=4,4,16,40,2000:--seed=5:+starve=93:+stall=20
+	gaps:--band=4,4,16,40,2000:--seed=5:+starve=93:+stall=20 \
+	wide:--band=120,2,124,30,600:--seed=11 \
+	tall:--band=1,68,68,45,3000:--seed=13:+stall=10
 
 $(CTRL_BUILD)/ctrl_imd_tb: $(CTRL_RTL) $(CTRL_MODELS) tests/unit/ctrl_imd_tb.sv
 	mkdir -p $(CTRL_BUILD)

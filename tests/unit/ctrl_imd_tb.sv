@@ -3,7 +3,7 @@ module ctrl_imd_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int DEPTH = 32768;
+  localparam int DEPTH = 65536;
 
   logic        core_clk = 1'b0;
   logic        fabric_clk = 1'b0;
