@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Write an input stream for imd and the output that the reference model expects.
-
-The input file holds one beat a line (bit 64 s_axis_tlast, bits 63..0
-s_axis_tdata) and the output file one beat a line (bit 65 m_axis_tuser,
-bit 64 m_axis_tlast, bits 63..0 m_axis_tdata), as hex.
-"""
-
 import argparse
 import os
 import random
@@ -55,6 +48,7 @@ def main():
         engine.feed(tdata, tlast)
     expected = engine.take_output()
 
+    # One beat a line in hex: tlast above tdata, and tuser above tlast for the output
     with open(args.prefix + ".in.hex", "w") as handle:
         for tdata, tlast in beats:
             handle.write(f"{int(tlast) << 64 | tdata:017x}\n")
