@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Cycle vectors for the neighbour store and predictor bench.
-
-The script plays the scheduler, the reconstruction and the cost unit around
-imd_neighbour and imd_predict. Candidate reconstructions and best flags are
-random, the winners build each chain's picture, and the expected prediction
-of every usable pass comes from the reference model's stage functions.
-"""
+"""Cycle vectors for the neighbour store and predictor bench, with predictions from the reference model."""
 
 import argparse
 import os
