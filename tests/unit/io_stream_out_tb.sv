@@ -185,6 +185,50 @@ module io_stream_out_tb;
     end
   end
 
+  // SYNCHRONIZER RESOLUTION
+  // A first stage whose input changed since the last edge keeps its old bit on some edges, as a metastable flop that resolves late would.
+  int unsigned late_percent = 25;
+  logic [5:0] fabric_inputs_last = '0;
+  logic [5:0] core_inputs_last = '0;
+
+  always @(posedge fabric_clk) begin
+    logic [5:0] inputs;
+    logic [5:0] stage_before;
+    logic [5:0] stage_after;
+    inputs = {dut.u_core_ack_sync.d, dut.u_core_request_sync.d, dut.u_write_pointer_sync.d};
+    stage_before = {dut.u_core_ack_sync.sync_stage1, dut.u_core_request_sync.sync_stage1, dut.u_write_pointer_sync.sync_stage1};
+    #1;
+    stage_after = {dut.u_core_ack_sync.sync_stage1, dut.u_core_request_sync.sync_stage1, dut.u_write_pointer_sync.sync_stage1};
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      if ((inputs[bit_index] != fabric_inputs_last[bit_index]) && ($urandom_range(0, 99) < late_percent)) begin
+        stage_after[bit_index] = stage_before[bit_index];
+      end
+    end
+    dut.u_write_pointer_sync.sync_stage1 = stage_after[3:0];
+    dut.u_core_request_sync.sync_stage1 = stage_after[4];
+    dut.u_core_ack_sync.sync_stage1 = stage_after[5];
+    fabric_inputs_last = inputs;
+  end
+
+  always @(posedge core_clk) begin
+    logic [5:0] inputs;
+    logic [5:0] stage_before;
+    logic [5:0] stage_after;
+    inputs = {dut.u_fabric_ack_sync.d, dut.u_fabric_request_sync.d, dut.u_read_pointer_sync.d};
+    stage_before = {dut.u_fabric_ack_sync.sync_stage1, dut.u_fabric_request_sync.sync_stage1, dut.u_read_pointer_sync.sync_stage1};
+    #1;
+    stage_after = {dut.u_fabric_ack_sync.sync_stage1, dut.u_fabric_request_sync.sync_stage1, dut.u_read_pointer_sync.sync_stage1};
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      if ((inputs[bit_index] != core_inputs_last[bit_index]) && ($urandom_range(0, 99) < late_percent)) begin
+        stage_after[bit_index] = stage_before[bit_index];
+      end
+    end
+    dut.u_read_pointer_sync.sync_stage1 = stage_after[3:0];
+    dut.u_fabric_request_sync.sync_stage1 = stage_after[4];
+    dut.u_fabric_ack_sync.sync_stage1 = stage_after[5];
+    core_inputs_last = inputs;
+  end
+
   // BACK PRESSURE
   always @(posedge fabric_clk) begin
     m_axis_tready <= $urandom_range(0, 99) < ready_percent;
@@ -416,6 +460,7 @@ module io_stream_out_tb;
     void'($value$plusargs("fabric_ps=%d", fabric_ps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("late=%d", late_percent));
     void'($value$plusargs("debug_from=%d", debug_from));
     void'($value$plusargs("debug_to=%d", debug_to));
     void'($urandom(seed));
