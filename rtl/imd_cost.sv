@@ -85,6 +85,10 @@ module imd_cost
     end
   end
 
+  rate_spacing: assert property (@(posedge clk) disable iff (!rst_n) rate_valid |-> !multiply_busy)
+    else $error("rate of chain %0d block %0d mode %0d came while a product was formed",
+                rate_tag.chain, rate_tag.block, rate_tag.mode);
+
   // The last step writes the queue directly.
   logic        product_valid;
   logic [28:0] product;

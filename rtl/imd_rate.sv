@@ -144,6 +144,12 @@ module imd_rate
     end
   end
 
+  // The nonzero map below reads beats 0 to 14 from fixed stages of the delay line.
+  beats_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+                                   (level_valid && (level_tag.beat != 4'd0))
+                                   |-> ($past(level_valid) && ($past(level_tag.beat) == level_tag.beat - 4'd1)))
+    else $error("level beat %0d does not follow the beat before it", level_tag.beat);
+
   // NONZERO MAP AT THE LAST BEAT
   // Beats 0 to 14 are read from the delay line and beat 15 from the input.
   logic [63:0] nonzero_position;
