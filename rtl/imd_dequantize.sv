@@ -52,7 +52,53 @@ module imd_dequantize
       exponent_1 <= qp[5:3];
     end
 
+  // CARRY-SAVE REDUCTION
+  // Partial products are reduced to a sum row and a carry row. Rows beyond those in use are zero
+  // and vanish in synthesis.
+  typedef logic [31:0] product_rows_t [16];
+  typedef struct packed {
+    logic [31:0] sum;
+    logic [31:0] carry;
+  } carry_save_t;
+
+  localparam int LEVEL_ROWS [7] = '{16, 11, 8, 6, 4, 3, 2};
+
+  function automatic carry_save_t carry_save(input product_rows_t rows);
+    product_rows_t current;
+    product_rows_t next;
+    int            groups;
+
+    current = rows;
+    for (int level = 0; level < 6; level++) begin
+      groups = LEVEL_ROWS[level] / 3;
+      next = '{default: '0};
+      for (int g = 0; g < 5; g++)
+        if (g < groups) begin
+          next[2 * g] = current[3 * g] ^ current[3 * g + 1] ^ current[3 * g + 2];
+          next[2 * g + 1] = ((current[3 * g] & current[3 * g + 1])
+                             | (current[3 * g] & current[3 * g + 2])
+                             | (current[3 * g + 1] & current[3 * g + 2])) << 1;
+        end
+      for (int r = 0; r < 2; r++)
+        if (3 * groups + r < LEVEL_ROWS[level])
+          next[2 * groups + r] = current[3 * groups + r];
+      current = next;
+    end
+    return '{sum: current[0], carry: current[1]};
+  endfunction
+
   // STAGE 2: |L| * W
+  product_rows_t weight_rows [LANES];
+  carry_save_t   weight_product [LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      weight_rows[l] = '{default: '0};
+      for (int i = 0; i < 8; i++)
+        weight_rows[l][i] = weight_1[l][i] ? 32'(magnitude_1[l]) << i : 32'd0;
+      weight_product[l] = carry_save(weight_rows[l]);
+    end
+
   logic [18:0] weighted_2 [LANES];
   logic        negative_2 [LANES];
   logic [8:0]  scale_2;
@@ -66,7 +112,7 @@ module imd_dequantize
       exponent_2 <= '0;
     end else begin
       for (int l = 0; l < LANES; l++)
-        weighted_2[l] <= magnitude_1[l] * weight_1[l];
+        weighted_2[l] <= weight_product[l].sum[18:0] + weight_product[l].carry[18:0];
       negative_2 <= negative_1;
       scale_2 <= scale_1;
       exponent_2 <= exponent_1;
@@ -74,36 +120,41 @@ module imd_dequantize
 
   // STAGES 3 AND 4: TIMES DQ, ROUNDING, SHIFT, CLIP
   // The product is shifted right by 10 - e rather than left by e and then right by 10, so the
-  // rounding term becomes 2^(9 - e). It enters with the low partial product, whose three low
-  // bits are then dropped because the shift is at least three.
-  logic [21:0] product_low_3 [LANES];
-  logic [24:0] product_high_3 [LANES];
+  // rounding term becomes 2^(9 - e). It enters the reduction as one more row.
+  product_rows_t scale_rows [LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      scale_rows[l] = '{default: '0};
+      for (int i = 0; i < 9; i++)
+        scale_rows[l][i] = scale_2[i] ? 32'(weighted_2[l]) << i : 32'd0;
+      scale_rows[l][9] = 32'd512 >> exponent_2;
+    end
+
+  carry_save_t scale_product_3 [LANES];
   logic        negative_3 [LANES];
   logic [2:0]  exponent_3;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      product_low_3 <= '{default: '0};
-      product_high_3 <= '{default: '0};
+      scale_product_3 <= '{default: '0};
       negative_3 <= '{default: '0};
       exponent_3 <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        product_low_3[l] <= weighted_2[l] * scale_2[2:0] + (22'd512 >> exponent_2);
-        product_high_3[l] <= weighted_2[l] * scale_2[8:3];
-      end
+      for (int l = 0; l < LANES; l++)
+        scale_product_3[l] <= carry_save(scale_rows[l]);
       negative_3 <= negative_2;
       exponent_3 <= exponent_2;
     end
 
-  logic [24:0] total [LANES];
+  logic [27:0] total [LANES];
   logic [24:0] shifted [LANES];
   logic [13:0] coeff [LANES];
 
   always_comb
     for (int l = 0; l < LANES; l++) begin
-      total[l] = product_high_3[l] + product_low_3[l][21:3];
-      shifted[l] = total[l] >> (3'd7 - exponent_3);
+      total[l] = scale_product_3[l].sum[27:0] + scale_product_3[l].carry[27:0];
+      shifted[l] = 25'(total[l] >> (4'd10 - exponent_3));
       coeff[l] = shifted[l][24:14] != '0 ? 14'd16383 : shifted[l][13:0];
     end
 

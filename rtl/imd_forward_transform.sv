@@ -14,11 +14,12 @@ module imd_forward_transform
 
   // ROW PASS
   // The butterfly of a row is registered as its second beat arrives. The row is then transformed
-  // in two phases on one datapath, outputs 0 to 3 and then outputs 4 to 7, the second phase
-  // feeding the odd part with permuted and negated differences.
+  // in two phases on one datapath, outputs 0 to 3 and then outputs 4 to 7. The odd part takes
+  // its four terms from registers that are loaded in the order of the first phase and reloaded,
+  // permuted and partly negated, for the second, so that no phase select sits in its path.
   logic signed [8:0] row_low [4];
   logic signed [9:0] row_even [4];
-  logic signed [9:0] row_odd [4];
+  logic signed [9:0] row_term [8];
   logic signed [9:0] row_odd_negative [2];
   logic              row_first;    // outputs 0 to 3 of the row this cycle
   logic              row_second;   // outputs 4 to 7 of the row this cycle
@@ -30,7 +31,7 @@ module imd_forward_transform
     if (!rst_n) begin
       row_low <= '{default: '0};
       row_even <= '{default: '0};
-      row_odd <= '{default: '0};
+      row_term <= '{default: '0};
       row_odd_negative <= '{default: '0};
       row_first <= 1'b0;
       row_second <= 1'b0;
@@ -39,16 +40,21 @@ module imd_forward_transform
     end else begin
       if (in_valid && !in_tag.beat[0])
         row_low <= in_data;
+
       if (in_valid && in_tag.beat[0]) begin
         for (int x = 0; x < 4; x++) begin
           row_even[x] <= row_low[x] + in_data[3 - x];
-          row_odd[x] <= row_low[x] - in_data[3 - x];
+          row_term[x] <= row_low[x] - in_data[3 - x];
+          row_term[4 + x] <= row_low[x] - in_data[3 - x];
         end
         row_odd_negative[0] <= in_data[3] - row_low[0];
         row_odd_negative[1] <= in_data[2] - row_low[1];
         row_line <= in_tag.beat[3:1];
         row_turn <= write_turn;
-      end
+      end else if (row_first)
+        row_term <= '{row_odd_negative[1], row_term[3], row_term[0], row_term[2],
+                      row_term[2], row_odd_negative[0], row_term[3], row_term[1]};
+
       row_first <= in_valid && in_tag.beat[0];
       row_second <= row_first;
     end
@@ -57,7 +63,6 @@ module imd_forward_transform
   logic signed [10:0] row_even_inner;
   logic signed [11:0] row_dc;
   logic signed [10:0] row_ac [2];
-  logic signed [9:0]  row_term [8];
   logic signed [15:0] row_sum [4];
   logic signed [12:0] row_coeff [4];
 
@@ -69,18 +74,10 @@ module imd_forward_transform
     row_ac[0] = row_second ? row_even[2] - row_even[1] : row_even[0] - row_even[3];
     row_ac[1] = row_second ? row_even[0] - row_even[3] : row_even[1] - row_even[2];
 
-    // odd part: outputs 1 and 3, or 5 and 7
-    row_term[0] = row_second ? row_odd_negative[1] : row_odd[0];
-    row_term[1] = row_second ? row_odd[3] : row_odd[1];
-    row_term[2] = row_second ? row_odd[0] : row_odd[2];
-    row_term[3] = row_second ? row_odd[2] : row_odd[3];
-    row_term[4] = row_second ? row_odd[2] : row_odd[0];
-    row_term[5] = row_second ? row_odd_negative[0] : row_odd[1];
-    row_term[6] = row_second ? row_odd[3] : row_odd[2];
-    row_term[7] = row_second ? row_odd[1] : row_odd[3];
-
     row_sum[0] = (row_dc <<< 3) + 2;
     row_sum[2] = (row_ac[0] <<< 3) + (row_ac[0] <<< 1) + (row_ac[1] <<< 2) + 2;
+
+    // odd part: outputs 1 and 3, or 5 and 7
     row_sum[1] = (row_term[0] <<< 3) + (row_term[0] <<< 1) + (row_term[1] <<< 3) + row_term[1]
                + (row_term[2] <<< 2) + (row_term[2] <<< 1) + (row_term[3] <<< 1) + 2;
     row_sum[3] = (row_term[4] <<< 3) + row_term[4] - (row_term[5] <<< 1) - (row_term[6] <<< 3)
@@ -151,12 +148,10 @@ module imd_forward_transform
 
   // COLUMN READ
   // The line is selected by registered one-hot vectors, so that the select of this wide read
-  // comes straight from flops.
-  logic signed [12:0] column [8];
+  // comes straight from flops. The first read of a pass takes row 7 of column 0 from the row
+  // pass, in the cycle in which it is written.
   logic signed [12:0] column_read [8];
 
-  // The first read of a pass takes row 7 of column 0 from the row pass, in the cycle in which
-  // it is written.
   always_comb begin
     for (int y = 0; y < 8; y++) begin
       column_read[y] = '0;
@@ -167,12 +162,6 @@ module imd_forward_transform
     if (row_first && row_line == 3'd7)
       column_read[7] = row_coeff[0];
   end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      column <= '{default: '0};
-    else if (drain_active && !drain_beat[0])
-      column <= column_read;
 
   logic      column_valid;
   logic      column_half;
@@ -191,45 +180,48 @@ module imd_forward_transform
     end
 
   // COLUMN PASS
-  // The same two-phase datapath as the row pass, on the column held in column.
+  // The same two-phase datapath as the row pass, with its butterfly registered at the read.
   logic signed [13:0] column_even [4];
-  logic signed [13:0] column_odd [4];
+  logic signed [13:0] column_term [8];
   logic signed [13:0] column_odd_negative [2];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      column_even <= '{default: '0};
+      column_term <= '{default: '0};
+      column_odd_negative <= '{default: '0};
+    end else if (drain_active && !drain_beat[0]) begin
+      for (int y = 0; y < 4; y++) begin
+        column_even[y] <= column_read[y] + column_read[7 - y];
+        column_term[y] <= column_read[y] - column_read[7 - y];
+        column_term[4 + y] <= column_read[y] - column_read[7 - y];
+      end
+      column_odd_negative[0] <= column_read[7] - column_read[0];
+      column_odd_negative[1] <= column_read[6] - column_read[1];
+    end else if (column_valid && !column_half)
+      column_term <= '{column_odd_negative[1], column_term[3], column_term[0], column_term[2],
+                       column_term[2], column_odd_negative[0], column_term[3], column_term[1]};
+
   logic signed [14:0] column_even_outer;
   logic signed [14:0] column_even_inner;
   logic signed [15:0] column_dc;
   logic signed [14:0] column_ac [2];
-  logic signed [13:0] column_term [8];
   logic signed [19:0] column_sum [4];
   logic signed [13:0] coeff [4];
 
   always_comb begin
-    for (int y = 0; y < 4; y++) begin
-      column_even[y] = column[y] + column[7 - y];
-      column_odd[y] = column[y] - column[7 - y];
-    end
-    column_odd_negative[0] = column[7] - column[0];
-    column_odd_negative[1] = column[6] - column[1];
-
     // even part: outputs 0 and 2, or 4 and 6
     column_even_outer = column_even[0] + column_even[3];
     column_even_inner = column_even[1] + column_even[2];
-    column_dc = column_half ? column_even_outer - column_even_inner : column_even_outer + column_even_inner;
+    column_dc = column_half ? column_even_outer - column_even_inner
+                            : column_even_outer + column_even_inner;
     column_ac[0] = column_half ? column_even[2] - column_even[1] : column_even[0] - column_even[3];
     column_ac[1] = column_half ? column_even[0] - column_even[3] : column_even[1] - column_even[2];
 
-    // odd part: outputs 1 and 3, or 5 and 7
-    column_term[0] = column_half ? column_odd_negative[1] : column_odd[0];
-    column_term[1] = column_half ? column_odd[3] : column_odd[1];
-    column_term[2] = column_half ? column_odd[0] : column_odd[2];
-    column_term[3] = column_half ? column_odd[2] : column_odd[3];
-    column_term[4] = column_half ? column_odd[2] : column_odd[0];
-    column_term[5] = column_half ? column_odd_negative[0] : column_odd[1];
-    column_term[6] = column_half ? column_odd[3] : column_odd[2];
-    column_term[7] = column_half ? column_odd[1] : column_odd[3];
-
     column_sum[0] = (column_dc <<< 3) + 16;
     column_sum[2] = (column_ac[0] <<< 3) + (column_ac[0] <<< 1) + (column_ac[1] <<< 2) + 16;
+
+    // odd part: outputs 1 and 3, or 5 and 7
     column_sum[1] = (column_term[0] <<< 3) + (column_term[0] <<< 1) + (column_term[1] <<< 3)
                   + column_term[1] + (column_term[2] <<< 2) + (column_term[2] <<< 1)
                   + (column_term[3] <<< 1) + 16;

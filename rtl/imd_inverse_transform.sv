@@ -58,8 +58,8 @@ module imd_inverse_transform
     end
 
     // even part: outputs 0 and 1, or 3 and 2
-    column_dc[0] = (column[0] <<< 3) + (column[4] <<< 3);
-    column_dc[1] = (column[0] <<< 3) - (column[4] <<< 3);
+    column_dc[0] = (column[0] <<< 3) + (column[4] <<< 3) + 4;
+    column_dc[1] = (column[0] <<< 3) - (column[4] <<< 3) + 4;
     column_ac[0] = (column[2] <<< 3) + (column[2] <<< 1) + (column[6] <<< 2);
     column_ac[1] = (column[2] <<< 2) - (column[6] <<< 3) - (column[6] <<< 1);
     column_even[0] = column_pending ? column_dc[0] - column_ac[0] : column_dc[0] + column_ac[0];
@@ -108,10 +108,10 @@ module imd_inverse_transform
     end
 
   always_comb begin
-    column_sum[0] = staged_even[0] + staged_odd[0] + 4;
-    column_sum[1] = staged_even[0] - staged_odd[0] + 4;
-    column_sum[2] = staged_even[1] + staged_odd[1] + 4;
-    column_sum[3] = staged_even[1] - staged_odd[1] + 4;
+    column_sum[0] = staged_even[0] + staged_odd[0];
+    column_sum[1] = staged_even[0] - staged_odd[0];
+    column_sum[2] = staged_even[1] + staged_odd[1];
+    column_sum[3] = staged_even[1] - staged_odd[1];
 
     for (int i = 0; i < 4; i++)
       if (column_sum[i][21:19] != {3{column_sum[i][18]}})
@@ -185,12 +185,10 @@ module imd_inverse_transform
 
   // ROW READ
   // The line is selected by registered one-hot vectors, so that the select of this wide read
-  // comes straight from flops.
-  logic signed [15:0] row [8];
+  // comes straight from flops. The first read of a pass takes row 0 of column 7 from the column
+  // pass, in the cycle in which it is written.
   logic signed [15:0] row_read [8];
 
-  // The first read of a pass takes row 0 of column 7 from the column pass, in the cycle in which
-  // it is written.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       row_read[k] = '0;
@@ -202,79 +200,143 @@ module imd_inverse_transform
       row_read[7] = vertical[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      row <= '{default: '0};
-    else if (drain_active && !drain_beat[0])
-      row <= row_read;
-
-  logic      row_valid;
-  logic      row_half;
-  pass_tag_t row_tag;
+  // ROW PASS
+  // A row is transformed in two phases on one datapath, the even and odd sums of outputs 0, 1, 6
+  // and 7 first and those of outputs 2 to 5 second, as in the column pass. The odd part takes its
+  // terms from registers that are reloaded for the second phase, and the even part its inputs 2
+  // and 6, inverted for the second phase, so that no phase select sits in either path. Constant
+  // terms make up for the inversions. The sums are registered, and the output butterfly follows a cycle later, so a row
+  // leaves two cycles after its read.
+  logic signed [15:0] row_even [4];   // V0, V2, V4, V6
+  logic signed [15:0] row_term [8];
+  logic               row_valid;
+  logic               row_half;
+  pass_tag_t          row_tag;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      row_even <= '{default: '0};
+      row_term <= '{default: '0};
       row_valid <= 1'b0;
       row_half <= 1'b0;
       row_tag <= '0;
     end else begin
+      if (drain_active && !drain_beat[0]) begin
+        for (int i = 0; i < 4; i++) begin
+          row_even[i] <= row_read[2 * i];
+          row_term[i] <= row_read[2 * i + 1];
+          row_term[4 + i] <= row_read[2 * i + 1];
+        end
+      end else if (row_valid && !row_half) begin
+        row_even[1] <= ~row_even[1];
+        row_even[3] <= ~row_even[3];
+        row_term <= '{~row_term[3], row_term[2], ~row_term[1], row_term[0],
+                      row_term[7], ~row_term[6], row_term[5], ~row_term[4]};
+      end
       row_valid <= drain_active;
       row_half <= drain_beat[0];
       row_tag <= drain_tag;
       row_tag.beat <= drain_beat;
     end
 
-  // ROW PASS
-  logic signed [19:0] row_ac [2];
   logic signed [19:0] row_dc [2];
-  logic signed [20:0] row_even [4];
-  logic signed [20:0] row_odd [4];
-  logic signed [21:0] row_sum [8];
-  logic signed [8:0]  residual [8];
+  logic signed [19:0] row_ac [2];
+  logic signed [20:0] row_even_sum [2];
+  logic signed [20:0] row_odd_sum [2];
 
   always_comb begin
-    row_dc[0] = (row[0] <<< 3) + (row[4] <<< 3);
-    row_dc[1] = (row[0] <<< 3) - (row[4] <<< 3);
-    row_ac[0] = (row[2] <<< 3) + (row[2] <<< 1) + (row[6] <<< 2);
-    row_ac[1] = (row[2] <<< 2) - (row[6] <<< 3) - (row[6] <<< 1);
+    // even part: outputs 0 and 1, or 3 and 2, with the rounding term
+    row_dc[0] = (row_even[0] <<< 3) + (row_even[2] <<< 3);
+    row_dc[1] = (row_even[0] <<< 3) - (row_even[2] <<< 3);
+    row_ac[0] = (row_even[1] <<< 3) + (row_even[1] <<< 1) + (row_even[3] <<< 2) + 128
+              + (row_half ? 14 : 0);
+    row_ac[1] = (row_even[1] <<< 2) - (row_even[3] <<< 3) - (row_even[3] <<< 1) + 128
+              - (row_half ? 6 : 0);
+    row_even_sum[0] = row_dc[0] + row_ac[0];
+    row_even_sum[1] = row_dc[1] + row_ac[1];
 
-    row_even[0] = row_dc[0] + row_ac[0];
-    row_even[3] = row_dc[0] - row_ac[0];
-    row_even[1] = row_dc[1] + row_ac[1];
-    row_even[2] = row_dc[1] - row_ac[1];
-
-    row_odd[0] = (row[1] <<< 3) + (row[1] <<< 1) + (row[3] <<< 3) + row[3] + (row[5] <<< 2)
-               + (row[5] <<< 1) + (row[7] <<< 1);
-    row_odd[1] = (row[1] <<< 3) + row[1] - (row[3] <<< 1) - (row[5] <<< 3) - (row[5] <<< 1)
-               - (row[7] <<< 2) - (row[7] <<< 1);
-    row_odd[2] = (row[1] <<< 2) + (row[1] <<< 1) - (row[3] <<< 3) - (row[3] <<< 1)
-               + (row[5] <<< 1) + (row[7] <<< 3) + row[7];
-    row_odd[3] = (row[1] <<< 1) - (row[3] <<< 2) - (row[3] <<< 1) + (row[5] <<< 3) + row[5]
-               - (row[7] <<< 3) - (row[7] <<< 1);
-
-    for (int x = 0; x < 4; x++) begin
-      row_sum[x] = row_even[x] + row_odd[x] + 128;
-      row_sum[7 - x] = row_even[x] - row_odd[x] + 128;
-    end
-
-    for (int x = 0; x < 8; x++)
-      if (row_sum[x][21:16] != {6{row_sum[x][16]}})
-        residual[x] = row_sum[x][21] ? -9'sd256 : 9'sd255;
-      else
-        residual[x] = row_sum[x][16:8];
+    // odd part: outputs 0 and 1, or 3 and 2
+    row_odd_sum[0] = (row_term[0] <<< 3) + (row_term[0] <<< 1) + (row_term[1] <<< 3) + row_term[1]
+                   + (row_term[2] <<< 2) + (row_term[2] <<< 1) + (row_term[3] <<< 1)
+                   + (row_half ? 16 : 0);
+    row_odd_sum[1] = (row_term[4] <<< 3) + row_term[4] - (row_term[5] <<< 1) - (row_term[6] <<< 3)
+                   - (row_term[6] <<< 1) - (row_term[7] <<< 2) - (row_term[7] <<< 1)
+                   - (row_half ? 8 : 0);
   end
 
-  // OUTPUT
+  logic signed [20:0] sum_even [2];
+  logic signed [20:0] sum_odd [2];
+  logic               sum_valid;
+  logic               sum_half;
+  pass_tag_t          sum_tag;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      sum_even <= '{default: '0};
+      sum_odd <= '{default: '0};
+      sum_valid <= 1'b0;
+      sum_half <= 1'b0;
+      sum_tag <= '0;
+    end else begin
+      sum_even <= row_even_sum;
+      sum_odd <= row_odd_sum;
+      sum_valid <= row_valid;
+      sum_half <= row_half;
+      sum_tag <= row_tag;
+    end
+
+  // OUTPUT BUTTERFLY
+  // The first phase gives outputs 0, 7, 1 and 6, the second 3, 4, 2 and 5. Outputs 0 to 3 leave
+  // after the second phase and outputs 4 to 7 in the cycle after, from the held outputs.
+  logic signed [21:0] row_sum [4];
+  logic signed [8:0]  residual [4];
+  logic signed [8:0]  held [8];
+  logic               late_valid;
+  logic               late_half;
+  pass_tag_t          late_tag;
+
+  always_comb begin
+    row_sum[0] = sum_even[0] + sum_odd[0];
+    row_sum[1] = sum_even[0] - sum_odd[0];
+    row_sum[2] = sum_even[1] + sum_odd[1];
+    row_sum[3] = sum_even[1] - sum_odd[1];
+
+    for (int i = 0; i < 4; i++)
+      if (row_sum[i][21:16] != {6{row_sum[i][16]}})
+        residual[i] = row_sum[i][21] ? -9'sd256 : 9'sd255;
+      else
+        residual[i] = row_sum[i][16:8];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      held <= '{default: '0};
+      late_valid <= 1'b0;
+      late_half <= 1'b0;
+      late_tag <= '0;
       out_valid <= 1'b0;
       out_data <= '{default: '0};
       out_tag <= '0;
     end else begin
-      out_valid <= row_valid;
-      out_tag <= row_tag;
-      for (int l = 0; l < LANES; l++)
-        out_data[l] <= row_half ? residual[4 + l] : residual[l];
+      if (!sum_half) begin
+        held[0] <= residual[0];
+        held[7] <= residual[1];
+        held[1] <= residual[2];
+        held[6] <= residual[3];
+      end else begin
+        held[4] <= residual[1];
+        held[5] <= residual[3];
+      end
+      late_valid <= sum_valid;
+      late_half <= sum_half;
+      late_tag <= sum_tag;
+
+      out_valid <= late_valid;
+      out_tag <= late_tag;
+      if (!late_half)
+        out_data <= '{held[0], held[1], residual[2], residual[0]};
+      else
+        out_data <= '{held[4], held[5], held[6], held[7]};
     end
 
 endmodule

@@ -42,7 +42,7 @@ package imd_pkg;
   localparam int FORWARD_LATENCY = 18;
   localparam int QUANTIZE_LATENCY = 5;
   localparam int DEQUANTIZE_LATENCY = 4;
-  localparam int INVERSE_LATENCY = 18;
+  localparam int INVERSE_LATENCY = 20;
   localparam int RATE_LATENCY = 34;         // first level beat to the pass's rate
   localparam int PREDICT_LATENCY = 11;      // issue beat to residual beat
   localparam int RAM_READ_LATENCY = 3;      // request cycle to data at a wrapper's output
