@@ -1,4 +1,3 @@
-# Unit tests of the stream input, result store, result FIFO and wrappers
 .PHONY: unit-io
 unit: unit-io
 
