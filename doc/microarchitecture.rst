@@ -335,6 +335,70 @@ Transform, quantizer and rate
 - ``imd_rate`` takes the levels and gives, once per pass, the pass's rate in
   bits (symbols and end of block, without mode bits) with its tag.
 
+Transform and quantizer streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four units have the same stream ports, and the quantizer and the
+dequantizer also take the two configuration banks from ``imd_stream_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - notes
+   * - ``clk``, ``rst_n``
+     - 1 each
+     - datapath branch of ``core_clk``, core reset
+   * - ``in_valid``, ``in_tag``
+     - 1, ``pass_tag_t``
+     - input beat
+   * - ``in_data[LANES]``
+     - 9, 14, 12 or 15 signed
+     - residual, coefficient, level or dequantized coefficient
+   * - ``out_valid``, ``out_tag``
+     - 1, ``pass_tag_t``
+     - output beat, from registers
+   * - ``out_data[LANES]``
+     - 14, 12, 15 or 9 signed
+     - coefficient, level, dequantized coefficient or residual
+   * - ``config_qp[2]``, ``weights[2][64]``
+     - 6, 8
+     - quantizer and dequantizer only
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``imd_pkg`` entry
+     - cycles
+   * - ``imd_forward_transform``
+     - ``FORWARD_LATENCY``
+     - 18
+   * - ``imd_quantize``
+     - ``QUANTIZE_LATENCY``
+     - 5
+   * - ``imd_dequantize``
+     - ``DEQUANTIZE_LATENCY``
+     - 4
+   * - ``imd_inverse_transform``
+     - ``INVERSE_LATENCY``
+     - 20
+
+- A pass must enter as 16 beats on consecutive cycles with ``tag.beat``
+  counting 0 to 15. Passes may follow each other with no gap or with any
+  gap.
+- The quantizer and the dequantizer read ``config_qp`` and ``weights`` of
+  ``tag.bank`` only in the cycle in which a beat enters, so a bank may be
+  rewritten from the cycle after the last beat of the last pass that uses
+  it.
+- An output beat carries the tag of its pass with ``tag.beat`` counting in
+  the output order. The transforms take the other fields from beat 15 of
+  the input pass, so they must not change within a pass.
+- Each transform holds a 64-word transpose. A pass is written across the
+  lines that the pass before it has already read, so the write direction
+  alternates from pass to pass and no pass waits for the one before it.
+
 imd_reconstruct and imd_cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
