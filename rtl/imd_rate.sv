@@ -144,7 +144,7 @@ module imd_rate
     end
   end
 
-  // The nonzero map below reads beats 0 to 14 from fixed stages of the delay line.
+  // A pass must come on 16 consecutive cycles, because the nonzero map reads fixed delay stages.
   beats_in_order: assert property (@(posedge clk) disable iff (!rst_n)
                                    (level_valid && (level_tag.beat != 4'd0))
                                    |-> ($past(level_valid) && ($past(level_tag.beat) == level_tag.beat - 4'd1)))

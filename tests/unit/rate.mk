@@ -1,4 +1,3 @@
-# Unit benches of imd_rate and imd_cost on vectors from rate_vectors.py
 .PHONY: unit-rate
 unit: unit-rate
 
@@ -26,7 +25,8 @@ unit-rate: $(RATE_BUILD)/rate_tb $(RATE_BUILD)/rate_cost_tb
 		grep -q '^COST PASS' $(RATE_BUILD)/seed$${seed}_cost.log; \
 	done
 
-# Cell count and placed timing of each unit alone, with the block's synthesis script
+# ESTIMATE
+# Cell count and placed timing of each unit alone, with the block's synthesis script.
 .PHONY: rate-estimate
 RATE_UNITS := imd_rate imd_cost
 

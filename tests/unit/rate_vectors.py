@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Stimulus and expected results for the imd_rate and imd_cost unit benches."""
-
 import argparse
 import os
 import random
@@ -420,7 +418,7 @@ def write_cost(prefix, seed, latency):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="vectors for the imd_rate and imd_cost benches")
     parser.add_argument("--prefix", required=True, help="output path prefix")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=600, help="random rate blocks")
