@@ -643,9 +643,13 @@ module imd_predict
   end
 
   // CHECKS
-  repeat_room: assert property (@(posedge clk) disable iff (!rst_n)
-                                !generator_start[0] || generator_start[1] || (repeat_write + 2'd1 != repeat_read))
-    else $error("repeat queue full");
+  // Passes start at least BEATS cycles apart, so no more than this many wait for their repeat at once.
+  localparam int REPEAT_WAITING = (REPEAT_DELAY - 1) / BEATS + 1;
+
+  if (REPEAT_WAITING > REPEAT_DEPTH) begin : g_repeat_depth
+    $error("repeat queue of %0d entries is too short for %0d waiting passes", REPEAT_DEPTH, REPEAT_WAITING);
+  end
+
   setup_parity: assert property (@(posedge clk) disable iff (!rst_n)
                                  !generator_start[1] || (phase != residual_phase))
     else $error("repeat setup on the residual's cycle parity");

@@ -13,8 +13,8 @@ PRED_RUNS := basic:--seed=1 \
 	parity:--parity=1,--seed=2 \
 	gaps:--gaps,--seed=3 \
 	early:--best-delay=1,--seed=4 \
-	loop:--recon-delay=28,--best-delay=8,--seed=5 \
-	stall:--recon-delay=19,--seed=6 \
+	loop:--decision-at=12,--best-delay=8,--seed=5 \
+	stall:--decision-at=1,--seed=6 \
 	column:--width=1,--height=6,--pairs=6,--seed=7 \
 	wide:--width=120,--height=2,--pairs=124,--seed=8 \
 	reset:--reset-after=7,--pairs=12,--seed=10

@@ -83,6 +83,12 @@ class Schedule:
         self.args = args
         self.rng = rng
         self.predict_latency, self.recon_offset, self.reconstruct_latency = package_latencies(args.package)
+        if args.decision_at is not None:
+            # Mode 4 of a luma block issues at its start + 64, and the chain's next block starts 160 cycles after it.
+            natural = 64 + BEATS - 1 + self.predict_latency + self.recon_offset + self.reconstruct_latency \
+                + args.best_delay
+            args.recon_delay = 160 + args.decision_at - natural
+            assert args.recon_delay >= 0, "decision cannot come that early"
         self.inputs = {}
         self.expected = {}
         self.pictures = (Picture(), Picture())
@@ -284,6 +290,8 @@ def main():
                         help="extra cycles from the residual to the recon stream")
     parser.add_argument("--best-delay", type=int, default=6,
                         help="cycles from a candidate's last recon beat to pass_best")
+    parser.add_argument("--decision-at", type=int,
+                        help="luma decision cycle after the block start of the chain's next block")
     parser.add_argument("--gaps", action="store_true")
     parser.add_argument("--reset-after", type=int, default=0,
                         help="pairs before a core reset in the middle of the next pair")
