@@ -159,22 +159,12 @@ module imd_stream_out (
       writing_packet <= 1'b0;
       restart_pending <= 1'b1;
       flush_seen <= 1'b0;
-      memory_last <= '0;
-      memory_user <= '0;
-      memory_valid <= '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        memory_data[entry] <= '0;
-      end
     end else begin
       flush_seen <= fabric_request_core;
       if (fabric_request_core) begin
         write_binary <= '0;
         write_gray <= '0;
       end else if (word_write) begin
-        memory_data[write_binary[2:0]] <= write_data;
-        memory_last[write_binary[2:0]] <= restart_write || result_last;
-        memory_user[write_binary[2:0]] <= restart_write;
-        memory_valid[write_binary[2:0]] <= 1'b1;
         write_binary <= write_binary + 4'd1;
         write_gray <= (write_binary + 4'd1) ^ ((write_binary + 4'd1) >> 1);
       end
@@ -194,6 +184,23 @@ module imd_stream_out (
           sequence_number <= sequence_number + 8'd1;
         end
       end
+    end
+  end
+
+  // No word is offered during a flush, so the memory needs no flush term of its own.
+  always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      memory_last <= '0;
+      memory_user <= '0;
+      memory_valid <= '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        memory_data[entry] <= '0;
+      end
+    end else if (word_write) begin
+      memory_data[write_binary[2:0]] <= write_data;
+      memory_last[write_binary[2:0]] <= restart_write || result_last;
+      memory_user[write_binary[2:0]] <= restart_write;
+      memory_valid[write_binary[2:0]] <= 1'b1;
     end
   end
 
