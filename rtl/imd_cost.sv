@@ -130,20 +130,18 @@ module imd_cost
                 ssd_tag.chain, ssd_tag.block, ssd_tag.mode);
 
   // PASS COST
-  // J of a Cr pass includes the Cb pass of its mode, so the pair is judged as one candidate.
-  logic [29:0] chroma_cost;
+  // J of a Cr pass includes the Cb pass of its mode, whose J is still in the judge register because no
+  // SSD comes between the two, so the pair is judged as one candidate.
   logic [29:0] pass_cost;
-
-  assign pass_cost = 30'({ssd, 4'd0}) + 30'(queue_product[queue_read])
-                   + ((ssd_tag.block == BLOCK_CR) ? chroma_cost : 30'd0);
-
   logic        judge_valid;
   logic [29:0] judge_cost;
   pass_tag_t   judge_tag;
 
+  assign pass_cost = 30'({ssd, 4'd0}) + 30'(queue_product[queue_read])
+                   + ((ssd_tag.block == BLOCK_CR) ? judge_cost : 30'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chroma_cost <= '0;
       judge_valid <= 1'b0;
       judge_cost <= '0;
       judge_tag <= '0;
@@ -152,66 +150,47 @@ module imd_cost
       if (ssd_valid) begin
         judge_cost <= pass_cost;
         judge_tag <= ssd_tag;
-        if (ssd_tag.block == BLOCK_CB) begin
-          chroma_cost <= pass_cost;
-        end
       end
     end
   end
 
   // DECISION
   // Modes come in increasing order, so a strict compare gives a tie to the lower mode.
-  logic        best_valid;
-  logic [29:0] best_cost;
-  logic [2:0]  best_mode;
-  logic        wins;
-  logic        decision_band_first;
+  logic best_valid;
+  logic wins;
 
-  assign wins = judge_tag.usable && (!best_valid || (judge_cost < best_cost));
+  assign wins = judge_tag.usable && (!best_valid || (judge_cost < decision_cost));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
-      best_cost <= '0;
-      best_mode <= '0;
+      decision_cost <= '0;
+      decision_mode <= '0;
       pass_best_valid <= 1'b0;
-      pass_best_chain <= 1'b0;
       pass_best <= 1'b0;
       decision_valid <= 1'b0;
-      decision_chain <= 1'b0;
-      decision_block <= '0;
-      decision_mode <= '0;
-      decision_cost <= '0;
-      decision_area <= '0;
-      decision_bank <= 1'b0;
-      decision_band_first <= 1'b0;
-      decision_band_last <= 1'b0;
     end else begin
       pass_best_valid <= judge_valid;
       decision_valid <= judge_valid && judge_tag.last_pass;
       if (judge_valid) begin
-        pass_best_chain <= judge_tag.chain;
         pass_best <= wins;
-        if (judge_tag.last_pass) begin
-          best_valid <= 1'b0;
-        end else if (wins) begin
-          best_valid <= 1'b1;
-          best_cost <= judge_cost;
-          best_mode <= judge_tag.mode;
+        best_valid <= !judge_tag.last_pass && (best_valid || wins);
+        if (wins) begin
+          decision_cost <= judge_cost;
+          decision_mode <= judge_tag.mode;
         end
-      end
-      if (judge_valid && judge_tag.last_pass) begin
-        decision_chain <= judge_tag.chain;
-        decision_block <= (judge_tag.block == BLOCK_CR) ? BLOCK_CB : judge_tag.block;
-        decision_mode <= wins ? judge_tag.mode : best_mode;
-        decision_cost <= wins ? judge_cost : best_cost;
-        decision_area <= judge_tag.area;
-        decision_bank <= judge_tag.bank;
-        decision_band_first <= judge_tag.band_first;
-        decision_band_last <= judge_tag.band_last;
       end
     end
   end
+
+  // The best candidate and the tag of the last pass hold until the next block's first SSD, so the
+  // decision is read from them.
+  assign pass_best_chain = judge_tag.chain;
+  assign decision_chain = judge_tag.chain;
+  assign decision_block = (judge_tag.block == BLOCK_CR) ? BLOCK_CB : judge_tag.block;
+  assign decision_area = judge_tag.area;
+  assign decision_bank = judge_tag.bank;
+  assign decision_band_last = judge_tag.band_last;
 
   // PICTURE SUMS
   // Y0 of macroblock 0 restarts its chain's sum.
@@ -219,7 +198,7 @@ module imd_cost
   logic [47:0] sum_next;
 
   always_comb begin
-    if (decision_band_first && (decision_block == BLOCK_Y0)) begin
+    if (judge_tag.band_first && (decision_block == BLOCK_Y0)) begin
       sum_base = '0;
     end else begin
       sum_base = decision_chain ? picture_cost_field : picture_cost_frame;
