@@ -198,9 +198,11 @@ module imd_scheduler
   logic [6:0] field_row;
   logic       pair_begin;
   logic       last_column;
+  config_t    begin_config;
 
   assign pair_begin = block_begin && (next_number == 4'd0);
   assign last_column = ({1'b0, column} == band_width - 8'd1);
+  assign begin_config = bank_config[slot_bank[begin_slot]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,8 +213,8 @@ module imd_scheduler
       field_row <= '0;
     end else if (pair_begin) begin
       if (slot_band_first[begin_slot]) begin
-        band_width <= bank_config[slot_bank[begin_slot]].width;
-        half_height <= bank_config[slot_bank[begin_slot]].height[7:1];
+        band_width <= begin_config.width;
+        half_height <= begin_config.height[7:1];
         column <= '0;
         frame_row <= '0;
         field_row <= '0;
