@@ -134,11 +134,12 @@ module imd_rate
     end
   end
 
+  // Idle cycles between passes may load anything, because the first beat of a pass starts afresh.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_index <= '{default: '0};
       step_any <= '0;
-    end else if (level_valid) begin
+    end else begin
       step_index <= step_index_next;
       step_any <= step_any_next;
     end
@@ -248,8 +249,8 @@ module imd_rate
     end else if (last_beat) begin
       window_active <= 1'b1;
       window_step <= '0;
-    end else if (window_active) begin
-      window_active <= !window_last;
+    end else begin
+      window_active <= window_active && !window_last;
       window_step <= window_step + 4'd1;
     end
   end
@@ -264,7 +265,7 @@ module imd_rate
       for (int lane = 0; lane < LANES; lane++) begin
         if (last_beat) begin
           lane_index[lane] <= scan_index(level_tag.chain, 4'd0, 2'(lane));
-        end else if (window_active) begin
+        end else begin
           lane_index[lane] <= scan_index(hold_tag.chain, window_step + 4'd1, 2'(lane));
         end
       end
@@ -311,7 +312,6 @@ module imd_rate
   logic [5:0]       symbol_run [LANES];
   logic [2:0]       symbol_context [LANES];
   logic [LANES-1:0] symbol_present;
-  logic             symbol_valid;
   logic             symbol_first;
   logic             symbol_last;
 
@@ -321,7 +321,6 @@ module imd_rate
       symbol_run <= '{default: '0};
       symbol_context <= '{default: '0};
       symbol_present <= '0;
-      symbol_valid <= 1'b0;
       symbol_first <= 1'b0;
       symbol_last <= 1'b0;
     end else begin
@@ -331,7 +330,6 @@ module imd_rate
       end
       symbol_run <= lane_run;
       symbol_context <= lane_context;
-      symbol_valid <= window_active;
       symbol_first <= window_active && (window_step == 4'd0);
       symbol_last <= window_last;
     end
@@ -399,25 +397,23 @@ module imd_rate
   end
 
   logic [5:0] length [LANES];
-  logic       length_valid;
   logic       length_first;
   logic       length_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= '{default: '0};
-      length_valid <= 1'b0;
       length_first <= 1'b0;
       length_last <= 1'b0;
     end else begin
       length <= length_next;
-      length_valid <= symbol_valid;
       length_first <= symbol_first;
       length_last <= symbol_last;
     end
   end
 
   // PASS SUM
+  // Outside a scan every length is 0, so the sum holds without an enable.
   logic [11:0] total;
 
   always_comb begin
@@ -435,9 +431,7 @@ module imd_rate
       rate_valid <= 1'b0;
       rate_tag <= '0;
     end else begin
-      if (length_valid) begin
-        rate_bits <= total;
-      end
+      rate_bits <= total;
       rate_valid <= length_last;
       if (window_last) begin
         rate_tag <= hold_tag;
