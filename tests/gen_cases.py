@@ -149,8 +149,8 @@ def case_config(rng):
         (63, 65535, STEEP, width, height),
         (0, 65535, ZERO, width, height),
         (63, 0, FLAT, 1, 2),          # geometry of a later bank is not used in the band
-        (32, 1000, STEEP[::-1], width, height),
-        (5, 16, ZERO, width, height),
+        (50, 1000, STEEP[::-1], width, height),
+        (12, 16, ZERO, width, height),
     ]
     beats = model.null_packet()
     for index, (qp, lam, weights, w, h) in enumerate(settings):
