@@ -37,7 +37,8 @@ module imd_cost
   // lambda * (R + 2) is formed four rate bits a step, low digit first, because the rates come 16
   // cycles apart. Each digit's partial product is registered a cycle ahead of its add, and the last add
   // writes the queue. A Cb pass carries no mode bits, because its Cr pass adds the two for the pair.
-  logic [15:0] lambda;
+  // Between products the multiplicand follows lambda of the rate tag's bank, which imd_rate sets
+  // before the rate itself, so the first digit needs no operand mux.
   logic [15:0] multiplicand;
   logic [7:0]  digits;
   logic [19:0] digit_product;
@@ -47,11 +48,8 @@ module imd_cost
   logic        multiply_busy;
   pass_tag_t   product_tag;
   logic [20:0] partial_sum;
-  logic [15:0] factor;
   logic [3:0]  digit;
 
-  assign lambda = config_lambda[rate_tag.bank];
-  assign factor = multiply_busy ? multiplicand : lambda;
   assign digit = multiply_busy ? digits[3:0] : rate_bits[3:0];
   assign partial_sum = partial + 21'(digit_product);
 
@@ -66,17 +64,19 @@ module imd_cost
       multiply_busy <= 1'b0;
       product_tag <= '0;
     end else begin
+      if (!multiply_busy) begin
+        multiplicand <= config_lambda[rate_tag.bank];
+      end
       if (rate_valid) begin
-        multiplicand <= lambda;
         digits <= rate_bits[11:4];
-        digit_product <= factor * digit;
-        partial <= (rate_tag.block == BLOCK_CB) ? 21'd0 : 21'({lambda, 1'b0});
+        digit_product <= multiplicand * digit;
+        partial <= (rate_tag.block == BLOCK_CB) ? 21'd0 : 21'({multiplicand, 1'b0});
         step <= '0;
         multiply_busy <= 1'b1;
         product_tag <= rate_tag;
       end else if (multiply_busy) begin
         digits <= digits >> 4;
-        digit_product <= factor * digit;
+        digit_product <= multiplicand * digit;
         partial <= partial_sum >> 4;
         retired <= {partial_sum[3:0], retired[7:4]};
         step <= step + 2'd1;
@@ -84,6 +84,10 @@ module imd_cost
       end
     end
   end
+
+  lambda_ready: assert property (@(posedge clk) disable iff (!rst_n)
+                                 rate_valid |-> (multiplicand == config_lambda[rate_tag.bank]))
+    else $error("rate tag bank or lambda changed in the cycle of the rate");
 
   rate_spacing: assert property (@(posedge clk) disable iff (!rst_n) rate_valid |-> !multiply_busy)
     else $error("rate of chain %0d block %0d mode %0d came while a product was formed",

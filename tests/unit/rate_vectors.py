@@ -382,16 +382,23 @@ def write_cost(prefix, seed, latency):
                 expected[kind].append((ssd_cycle, values))
         for cycle in range(starts[0] - 1, band_end):
             cycles[cycle] = band["lambdas"]
-        # After a reset the next band comes in the first cycle after the release.
-        time = band_end if band.get("cut") else band_end + 4
+        # After a reset the next band's first rate comes in the second cycle after the release, the
+        # earliest at which the cost unit has taken lambda.
+        time = band_end + 1 if band.get("cut") else band_end + 4
     total = time + 16
+
+    # imd_rate sets its tag three cycles ahead of the rate and holds it until the next pass, and the
+    # cost unit reads the bank from it a cycle early.
+    tag_from = {cycle - 3: event["rate"][0] for cycle, event in stimulus_events.items() if "rate" in event}
 
     stimulus = []
     lambdas = bands[0]["lambdas"]
+    rate_tag = 0
     for cycle in range(total):
         lambdas = cycles.get(cycle, lambdas)
         event = stimulus_events.get(cycle, {})
-        rate_tag, bits = event.get("rate", (rng.randint(0, (1 << TAG_BITS) - 1), rng.randint(0, 4095)))
+        rate_tag = tag_from.get(cycle, rate_tag)
+        bits = event["rate"][1] if "rate" in event else rng.randint(0, 4095)
         ssd_tag, ssd = event.get("ssd", (rng.randint(0, (1 << TAG_BITS) - 1), rng.randint(0, (1 << 23) - 1)))
         stimulus.append(hex_line([(int(cycle in resets), 1), (int("rate" in event), 1), (rate_tag, TAG_BITS), (bits, 12),
                                   (int("ssd" in event), 1), (ssd_tag, TAG_BITS), (ssd, 23),
