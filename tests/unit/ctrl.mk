@@ -1,4 +1,4 @@
-# Integration run of the imd top against the reference model
+# Scheduler bench and integration runs of the imd top against the reference model
 .PHONY: unit-ctrl
 unit: unit-ctrl
 
@@ -16,13 +16,28 @@ CTRL_STREAMS := short:--band=2,2,4,28,400 \
 	wide:--band=120,2,124,30,600:--seed=11 \
 	tall:--band=1,68,68,45,3000:--seed=13:+stall=10
 
+CTRL_SCHEDULER_RUNS := +seed=1 \
+	+width=1,+height=2,+pairs=6,+seed=2 \
+	+width=5,+height=6,+pairs=40,+fill_gap=0,+readout_gap=0,+seed=3 \
+	+width=2,+height=4,+pairs=20,+fill_gap=2000,+readout_gap=600,+seed=4 \
+	+width=120,+height=2,+pairs=130,+fill_gap=0,+readout_gap=50,+seed=5
+
+$(CTRL_BUILD)/ctrl_scheduler_tb: rtl/imd_pkg.sv rtl/imd_scheduler.sv tests/unit/ctrl_scheduler_tb.sv
+	mkdir -p $(CTRL_BUILD)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module ctrl_scheduler_tb -Mdir $(CTRL_BUILD)/scheduler_obj -o ../ctrl_scheduler_tb $^
+
 $(CTRL_BUILD)/ctrl_imd_tb: $(CTRL_RTL) $(CTRL_MODELS) tests/unit/ctrl_imd_tb.sv
 	mkdir -p $(CTRL_BUILD)
 	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 		+define+FUNCTIONAL --top-module ctrl_imd_tb -Mdir $(CTRL_BUILD)/obj \
 		-o ../ctrl_imd_tb $(CTRL_MODELS) $(CTRL_RTL) tests/unit/ctrl_imd_tb.sv
 
-unit-ctrl: $(CTRL_BUILD)/ctrl_imd_tb
+unit-ctrl: $(CTRL_BUILD)/ctrl_scheduler_tb $(CTRL_BUILD)/ctrl_imd_tb
+	set -e; for run in $(CTRL_SCHEDULER_RUNS); do \
+		$(CTRL_BUILD)/ctrl_scheduler_tb $$(echo $$run | tr ',' ' ') | tee $(CTRL_BUILD)/scheduler.log; \
+		grep -q '^CTRL PASS' $(CTRL_BUILD)/scheduler.log; \
+	done
 	set -e; for stream in $(CTRL_STREAMS); do \
 		name=$${stream%%:*}; fields=$$(echo $${stream#*:} | tr ':' ' '); \
 		options=$$(for field in $$fields; do case $$field in --*) echo $$field;; esac; done); \
