@@ -218,8 +218,10 @@ first serves the residual, the second repeats every pass ``RECON_OFFSET``
 cycles later for ``imd_reconstruct``. At its start a generator loads two
 lines from the edge set of its pass, U (17 raw samples that the lanes filter
 three at a time) and V (the left edge, raw or filtered), and both shift once
-a row. The plane mode runs an accumulator instead. The tag of the residual
-stream is the issue tag, with ``usable`` as the scheduler set it.
+a row. Plane passes use one accumulator that both generators share,
+because the repeat of a plane pass never runs beside another plane pass. The
+tag of the residual stream is the issue tag, with ``usable`` as the scheduler
+set it.
 
 One setup stage serves both generators. The repeat is set up an odd number
 of cycles after its residual (``RECON_OFFSET`` or ``RECON_OFFSET + 1``,
@@ -321,6 +323,10 @@ block's first issue beat.
 - Blocks alternate between the chains, and a block's passes follow each
   other with no gap, in the order of the schedule.
 - Issue beat 0 of every pass falls on a cycle of the same parity.
+- No plane pass issues from ``RECON_OFFSET - 15`` to ``RECON_OFFSET + 17``
+  cycles after another plane pass. The two plane passes of a chroma slot are
+  16 cycles apart and the next slot's come at least 128 cycles later, and an
+  assertion checks the rule.
 
 Transform, quantizer and rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -425,10 +425,68 @@ module imd_predict
                      - 16'(gradient_y) - 16'(gradient_y <<< 1);
   assign plane_row_step = 16'(gradient_y) - 16'(gradient_x <<< 2);
 
+  // PLANE
+  // One accumulator serves both generators, because the repeat of a plane pass never runs beside another plane pass:
+  // the two plane passes of a chroma slot are 16 cycles apart and the next slot's come 128 cycles later.
+  logic               plane_load;
+  logic               plane_half;
+  logic signed [15:0] plane_value;
+  logic signed [11:0] plane_step;
+  logic signed [15:0] plane_step_triple;
+  logic signed [15:0] plane_step_row;
+  logic signed [15:0] plane_lane [LANES];
+  logic signed [10:0] plane_scaled [LANES];
+  logic [7:0]         plane_sample [LANES];
+
+  assign plane_load = (generator_start[0] || generator_start[1]) && (select == SELECT_PLANE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_half <= 1'b0;
+      plane_value <= '0;
+      plane_step <= '0;
+      plane_step_triple <= '0;
+      plane_step_row <= '0;
+    end else if (plane_load) begin
+      plane_half <= 1'b0;
+      plane_value <= plane_start;
+      plane_step <= gradient_x;
+      plane_step_triple <= gradient_triple;
+      plane_step_row <= plane_row_step;
+    end else begin
+      plane_half <= !plane_half;
+      if (plane_half) begin
+        plane_value <= plane_value + plane_step_row;
+      end else begin
+        plane_value <= plane_value + 16'(plane_step <<< 2);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (lane)
+        0: plane_lane[lane] = plane_value;
+        1: plane_lane[lane] = plane_value + 16'(plane_step);
+        2: plane_lane[lane] = plane_value + 16'(plane_step <<< 1);
+        default: plane_lane[lane] = plane_value + plane_step_triple;
+      endcase
+      plane_scaled[lane] = 11'(plane_lane[lane] >>> 5);
+      if (plane_scaled[lane] < 0) begin
+        plane_sample[lane] = 8'd0;
+      end else if (plane_scaled[lane] > 11'sd255) begin
+        plane_sample[lane] = 8'd255;
+      end else begin
+        plane_sample[lane] = plane_scaled[lane][7:0];
+      end
+    end
+  end
+
   // GENERATORS
   // Generator 0 feeds the residual, generator 1 repeats each pass for reconstruction.
   logic       generator_active [2];
   logic [3:0] generator_beat [2];
+  logic [2:0] generator_select [2];
   logic [7:0] lane_prediction [2][LANES];
 
   for (genvar generator = 0; generator < 2; generator++) begin : g_generator
@@ -441,10 +499,6 @@ module imd_predict
     logic               run_shift_left;
     logic [7:0]         upper [17];
     logic [7:0]         left_line [8];
-    logic signed [15:0] plane_value;
-    logic signed [11:0] plane_step;
-    logic signed [15:0] plane_step_triple;
-    logic signed [15:0] plane_step_row;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -453,10 +507,6 @@ module imd_predict
         run_select <= '0;
         run_shift_upper <= 1'b0;
         run_shift_left <= 1'b0;
-        plane_value <= '0;
-        plane_step <= '0;
-        plane_step_triple <= '0;
-        plane_step_row <= '0;
         for (int index = 0; index < 17; index++) begin
           upper[index] <= '0;
         end
@@ -469,10 +519,6 @@ module imd_predict
         run_select <= select;
         run_shift_upper <= shift_upper;
         run_shift_left <= shift_left;
-        plane_value <= plane_start;
-        plane_step <= gradient_x;
-        plane_step_triple <= gradient_triple;
-        plane_step_row <= plane_row_step;
         for (int index = 0; index < 17; index++) begin
           upper[index] <= upper_setup[index];
         end
@@ -485,7 +531,6 @@ module imd_predict
           active <= 1'b0;
         end
         if (beat[0]) begin
-          plane_value <= plane_value + plane_step_row;
           if (run_shift_upper) begin
             for (int index = 0; index < 16; index++) begin
               upper[index] <= upper[index + 1];
@@ -496,14 +541,13 @@ module imd_predict
               left_line[index] <= left_line[index + 1];
             end
           end
-        end else begin
-          plane_value <= plane_value + 16'(plane_step <<< 2);
         end
       end
     end
 
     assign generator_active[generator] = active;
     assign generator_beat[generator] = beat;
+    assign generator_select[generator] = run_select;
 
     // LANES
     // Lane l reads U from position 4h + l, or 7 - 4h - l for down right, with h the half row of the beat.
@@ -511,8 +555,6 @@ module imd_predict
     logic [7:0]         lane_filtered [LANES];
     logic [7:0]         lane_left [LANES];
     logic [8:0]         lane_sum [LANES];
-    logic signed [15:0] lane_plane [LANES];
-    logic signed [10:0] lane_plane_scaled [LANES];
     logic [7:0]         lane_value [LANES];
 
     always_comb begin
@@ -529,27 +571,11 @@ module imd_predict
                                                                : left_line[0];
         lane_sum[lane] = 9'(lane_filtered[lane]) + 9'(lane_left[lane]);
 
-        case (lane)
-          0: lane_plane[lane] = plane_value;
-          1: lane_plane[lane] = plane_value + 16'(plane_step);
-          2: lane_plane[lane] = plane_value + 16'(plane_step <<< 1);
-          default: lane_plane[lane] = plane_value + plane_step_triple;
-        endcase
-        lane_plane_scaled[lane] = 11'(lane_plane[lane] >>> 5);
-
         case (run_select)
           SELECT_FILTERED, SELECT_REVERSED: lane_value[lane] = lane_filtered[lane];
           SELECT_LEFT: lane_value[lane] = left_line[0];
           SELECT_MEAN_LEFT, SELECT_MEAN_DIAGONAL: lane_value[lane] = lane_sum[lane][8:1];
-          SELECT_PLANE: begin
-            if (lane_plane_scaled[lane] < 0) begin
-              lane_value[lane] = 8'd0;
-            end else if (lane_plane_scaled[lane] > 11'sd255) begin
-              lane_value[lane] = 8'd255;
-            end else begin
-              lane_value[lane] = lane_plane_scaled[lane][7:0];
-            end
-          end
+          SELECT_PLANE: lane_value[lane] = plane_sample[lane];
           default: lane_value[lane] = tap[lane][0];
         endcase
       end
@@ -650,6 +676,12 @@ module imd_predict
     $error("repeat queue of %0d entries is too short for %0d waiting passes", REPEAT_DEPTH, REPEAT_WAITING);
   end
 
+  for (genvar generator = 0; generator < 2; generator++) begin : g_plane_check
+    plane_alone: assert property (@(posedge clk) disable iff (!rst_n)
+                                  !(plane_load && generator_start[generator]) || !generator_active[1 - generator]
+                                  || (generator_select[1 - generator] != SELECT_PLANE))
+      else $error("plane pass started beside the other generator's plane pass");
+  end
   setup_parity: assert property (@(posedge clk) disable iff (!rst_n)
                                  !generator_start[1] || (phase != residual_phase))
     else $error("repeat setup on the residual's cycle parity");
