@@ -90,25 +90,47 @@ module imd_forward_transform
   // TRANSPOSE
   // Each pass is written across the lines that the pass before it has already read, so the
   // write direction alternates: rows go to store[y][k] on one turn and to store[k][y] on the next.
+  // Row pass outputs are registered before the write, which takes their fanout into the store
+  // off the datapath.
   logic signed [12:0] store [8][8];
+  logic signed [12:0] write_coeff [4];
+  logic               write_first;
+  logic               write_second;
+  logic [2:0]         write_line;
+  logic               write_line_turn;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_coeff <= '{default: '0};
+      write_first <= 1'b0;
+      write_second <= 1'b0;
+      write_line <= '0;
+      write_line_turn <= 1'b0;
+    end else begin
+      write_coeff <= row_coeff;
+      write_first <= row_first;
+      write_second <= row_second;
+      write_line <= row_line;
+      write_line_turn <= row_turn;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       store <= '{default: '{default: '0}};
       write_turn <= 1'b0;
     end else begin
-      if (row_first)
+      if (write_first)
         for (int l = 0; l < 4; l++)
-          if (row_turn)
-            store[l][row_line] <= row_coeff[l];
+          if (write_line_turn)
+            store[l][write_line] <= write_coeff[l];
           else
-            store[row_line][l] <= row_coeff[l];
-      if (row_second)
+            store[write_line][l] <= write_coeff[l];
+      if (write_second)
         for (int l = 0; l < 4; l++)
-          if (row_turn)
-            store[4 + l][row_line] <= row_coeff[l];
+          if (write_line_turn)
+            store[4 + l][write_line] <= write_coeff[l];
           else
-            store[row_line][4 + l] <= row_coeff[l];
+            store[write_line][4 + l] <= write_coeff[l];
       if (in_valid && in_tag.beat == 4'd15)
         write_turn <= !write_turn;
     end
@@ -148,20 +170,16 @@ module imd_forward_transform
 
   // COLUMN READ
   // The line is selected by registered one-hot vectors, so that the select of this wide read
-  // comes straight from flops. The first read of a pass takes row 7 of column 0 from the row
-  // pass, in the cycle in which it is written.
+  // comes straight from flops.
   logic signed [12:0] column_read [8];
 
-  always_comb begin
+  always_comb
     for (int y = 0; y < 8; y++) begin
       column_read[y] = '0;
       for (int k = 0; k < 8; k++)
         column_read[y] = column_read[y] | ({13{read_straight[k]}} & store[y][k])
                        | ({13{read_turned[k]}} & store[k][y]);
     end
-    if (row_first && row_line == 3'd7)
-      column_read[7] = row_coeff[0];
-  end
 
   logic      column_valid;
   logic      column_half;
@@ -198,6 +216,19 @@ module imd_forward_transform
       end
       column_odd_negative[0] <= column_read[7] - column_read[0];
       column_odd_negative[1] <= column_read[6] - column_read[1];
+
+      // The first read of a pass comes a cycle before row 7 of column 0 is written. That word
+      // is 2 * (e0 + e1 + e2 + e3) of the row butterfly, summed here into the first pair.
+      if (row_first && row_line == 3'd7) begin
+        column_even[0] <= column_read[0] + (row_even[0] <<< 1) + (row_even[1] <<< 1)
+                        + (row_even[2] <<< 1) + (row_even[3] <<< 1);
+        column_term[0] <= column_read[0] - (row_even[0] <<< 1) - (row_even[1] <<< 1)
+                        - (row_even[2] <<< 1) - (row_even[3] <<< 1);
+        column_term[4] <= column_read[0] - (row_even[0] <<< 1) - (row_even[1] <<< 1)
+                        - (row_even[2] <<< 1) - (row_even[3] <<< 1);
+        column_odd_negative[0] <= (row_even[0] <<< 1) + (row_even[1] <<< 1) + (row_even[2] <<< 1)
+                                + (row_even[3] <<< 1) - column_read[0];
+      end
     end else if (column_valid && !column_half)
       column_term <= '{column_odd_negative[1], column_term[3], column_term[0], column_term[2],
                        column_term[2], column_odd_negative[0], column_term[3], column_term[1]};

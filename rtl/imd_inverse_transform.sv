@@ -127,25 +127,47 @@ module imd_inverse_transform
   localparam int FIRST_ROW [4] = '{0, 7, 1, 6};
   localparam int SECOND_ROW [4] = '{3, 4, 2, 5};
 
+  // Column pass outputs are registered before the write, which takes their fanout into the
+  // store off the datapath.
   logic signed [15:0] store [8][8];
+  logic signed [15:0] write_vertical [4];
+  logic               write_first;
+  logic               write_second;
+  logic [2:0]         write_line;
+  logic               write_line_turn;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_vertical <= '{default: '0};
+      write_first <= 1'b0;
+      write_second <= 1'b0;
+      write_line <= '0;
+      write_line_turn <= 1'b0;
+    end else begin
+      write_vertical <= vertical;
+      write_first <= staged_first;
+      write_second <= staged_second;
+      write_line <= staged_line;
+      write_line_turn <= staged_turn;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       store <= '{default: '{default: '0}};
       write_turn <= 1'b0;
     end else begin
-      if (staged_first)
+      if (write_first)
         for (int i = 0; i < 4; i++)
-          if (staged_turn)
-            store[FIRST_ROW[i]][staged_line] <= vertical[i];
+          if (write_line_turn)
+            store[FIRST_ROW[i]][write_line] <= write_vertical[i];
           else
-            store[staged_line][FIRST_ROW[i]] <= vertical[i];
-      if (staged_second)
+            store[write_line][FIRST_ROW[i]] <= write_vertical[i];
+      if (write_second)
         for (int i = 0; i < 4; i++)
-          if (staged_turn)
-            store[SECOND_ROW[i]][staged_line] <= vertical[i];
+          if (write_line_turn)
+            store[SECOND_ROW[i]][write_line] <= write_vertical[i];
           else
-            store[staged_line][SECOND_ROW[i]] <= vertical[i];
+            store[write_line][SECOND_ROW[i]] <= write_vertical[i];
       if (in_valid && in_tag.beat == 4'd15)
         write_turn <= !write_turn;
     end
@@ -185,8 +207,8 @@ module imd_inverse_transform
 
   // ROW READ
   // The line is selected by registered one-hot vectors, so that the select of this wide read
-  // comes straight from flops. The first read of a pass takes row 0 of column 7 from the column
-  // pass, in the cycle in which it is written.
+  // comes straight from flops. The first read of a pass takes row 0 of column 7 straight from the
+  // column pass, a cycle before it is written.
   logic signed [15:0] row_read [8];
 
   always_comb begin
