@@ -28,16 +28,16 @@ the same latency as its first.
      - 27
    * - inverse transform, last residual beat
      - ``INVERSE_LATENCY``
-     - 18
-     - 45
+     - 20
+     - 47
    * - reconstruction, last recon beat
      - ``RECONSTRUCT_LATENCY``
      - 1
-     - 46
+     - 48
    * - SSD of the pass
      - ``SSD_LATENCY``
      - 4
-     - 50
+     - 52
    * - rate (from the first level beat at cycle 8)
      - ``RATE_LATENCY``
      - 34
@@ -49,21 +49,21 @@ the same latency as its first.
    * - 16 SSD plus the product, compare, decision
      - ``COST_LATENCY``
      - 2
-     - 52
+     - 54
    * - edge selection in the neighbour store
      - ``EDGE_LATENCY``
      - 1
-     - 53
+     - 55
    * - predictor restart, first residual beat
      - ``RESTART_LATENCY``
      - 4
-     - 57
+     - 59
 
 The critical path runs through the transforms, the reconstruction and the
-SSD. The rate and the lambda multiply finish 6 cycles before the SSD, so
-they add nothing. The rate may grow by those 6 cycles before it enters the
-loop. The loop closes at cycle 57 against the bound of 64
-(``LOOP_BUDGET``), which leaves 7 cycles of margin. The next block of the
+SSD. The rate and the lambda multiply finish 8 cycles before the SSD, so
+they add nothing. The rate may grow by those 8 cycles before it enters the
+loop. The loop closes at cycle 59 against the bound of 64
+(``LOOP_BUDGET``), which leaves 5 cycles of margin. The next block of the
 chain starts its first residual beat at cycle 81, after the other chain's
 luma slot, so the datapath never waits on the loop.
 
@@ -76,7 +76,7 @@ decision of that block and asserts that the count plus ``EDGE_LATENCY`` and
 ``RESTART_LATENCY`` stays within ``LOOP_BUDGET``. A unit that changes its
 latency changes its ``imd_pkg`` entry, and this table is kept in step with
 it. The integration run of the top (``make unit-ctrl``) sees every decision
-52 cycles after the block's last residual beat, as the table gives.
+54 cycles after the block's last residual beat, as the table gives.
 
 The SSD needs the source row again, and it is read from ``u_input_ram``
 inside the loop. ``imd_scheduler`` requests row ``y`` of a pass
