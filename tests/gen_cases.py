@@ -130,6 +130,21 @@ def single_level_block():
     raise RuntimeError("no QP gives a single level at row 7, column 0")
 
 
+# LONG CODES
+
+def checker_block(amplitude):
+    """An 8x8 block around 128 whose residual is mostly the highest
+    frequency basis, so its last scan position gets a large level."""
+    basis = model.MATRIX[7]
+    return [[max(0, min(255, 128 + round(amplitude * basis[y] * basis[x] / 4))) for x in range(8)]
+            for y in range(8)]
+
+
+def place_luma(mb, rows):
+    for y in range(8):
+        mb["y"][y][0:8] = rows[y]
+
+
 # CASES
 
 def case_workload(rng):
@@ -157,6 +172,14 @@ def case_config(rng):
         beats += model.config_packet(qp, lam, w, h, weights)
         frame_mb, field_mb = pairs[index]
         beats += model.source_packet(index, frame_mb, field_mb)
+
+    # Level codes of 14 to 16 bits on blocks that only DC can predict
+    pairs = make_band(1, 4, rng)
+    place_luma(pairs[0][0], checker_block(4.0))
+    place_luma(pairs[0][1], checker_block(0.8))
+    place_luma(pairs[2][1], checker_block(0.4))
+    beats += model.config_packet(0, 65535, 1, 4, ZERO)
+    beats += band_packets(1, 4, pairs)
     return beats
 
 
