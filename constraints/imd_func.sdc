@@ -31,19 +31,25 @@ set_input_delay {*}$outside -min 0.0 [get_ports {s_axis_tdata* s_axis_tvalid s_a
 set_output_delay {*}$outside -max 3.3 [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
 
-# SCAN PORTS
-# Unused in this mode, they are held to the input stream's budgets so that the chain ends stay near their pins.
-set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 3.3 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-
 # OUTPUT STREAM
 set outside [at_mean_arrival fabric_clk]
 set_output_delay {*}$outside -max 5.0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser}]
 set_output_delay {*}$outside -min 0.0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser}]
 set_input_delay {*}$outside -max 4.5 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
+
+# SCAN PORTS
+# Unused in this mode, they are held to the input stream's budgets so that the chain ends stay near
+# their pins. Chain 0 starts on the fabric_clk flops, so its input counts from that clock.
+set scan_core_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 3.0 $scan_core_inputs
+set_input_delay {*}$outside -min 0.0 $scan_core_inputs
+set_output_delay {*}$outside -max 3.3 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$outside -max 3.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[0]}]
 
 # RESETS
 # Both resets are asynchronous to every clock. Their assertion is bounded, and release is timed from
@@ -63,3 +69,13 @@ set_false_path -hold -to [get_pins *sync_stage1*/D]
 set fifo_words [get_cells {*memory_data* *memory_last* *memory_user* *memory_valid*}]
 set_max_delay 7.4 -ignore_clock_latency -from $fifo_words -to [get_clocks fabric_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks fabric_clk]
+
+# SCAN LOCKUP LATCHES
+# Each lockup latch passes the last fabric_clk bit of a chain to a core_clk flop's scan input, which
+# scan_en = 0 deselects in this mode. The path gets the crossing bound. The latches exist once the
+# chains are stitched after placement, so earlier stages find none.
+set lockups [get_cells -quiet lockup_*]
+if {[llength $lockups]} {
+  set_max_delay 7.4 -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
+}

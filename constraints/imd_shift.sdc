@@ -26,14 +26,20 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports m_axis_*]
 
 # SCAN PORTS
+# Chain 0 starts on the fabric_clk flops, so its input counts from that clock.
 source /opt/signoff/sdc.tcl
+set scan_core_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 10.0 $scan_core_inputs
+set_input_delay {*}$outside -min 0.0 $scan_core_inputs
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[0]}]
 
 # INPUT STREAM
+set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 3.0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
 set_input_delay {*}$outside -min 0.0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
 set_output_delay {*}$outside -max 3.3 [get_ports s_axis_tready]

@@ -11,6 +11,7 @@ FLOW_PERIOD_PS ?= 7407
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/imd_func.sdc constraints/imd_shift.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/imd/setup.tcl
+FLOW_VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(foreach macro,$(FLOW_MACROS),$(FLOW_BUILD)/views/$(macro)_$(corner).lib))
 FLOW_OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV := FLOW_TOP=$(FLOW_TOP) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
@@ -40,14 +41,20 @@ endef
 $(FLOW_BUILD)/1_synth.hash: FORCE
 	$(call flow_stamp,$(FLOW_RTL) flow/synth.tcl)
 
-$(FLOW_BUILD)/2_floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_LIB) flow/imd/floorplan.tcl)
+$(FLOW_BUILD)/2_floorplan.hash: $(FLOW_BUILD)/1_synth.v $(FLOW_VIEWS) FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/1_synth.v $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) flow/imd/floorplan.tcl)
 
 $(FLOW_BUILD)/2_pdn.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call flow_stamp,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_LIB) flow/imd/pdn.tcl)
 
 $(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/2_pdn.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_LIB) flow/imd/place.tcl)
+	$(call flow_stamp,$(FLOW_BUILD)/2_pdn.odb $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) flow/imd/place.tcl)
+
+# VIEWS
+# RAM Liberty with the A_DOUT capacitance limit in the library's own unit (see flow/imd/setup.tcl).
+$(FLOW_BUILD)/views/%.lib: $(FLOW_PLATFORM)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 
 # STAGES
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.hash

@@ -1,5 +1,6 @@
 source flow/imd/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/scan.tcl
 
 open_stage $build/2_pdn.odb $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -7,7 +8,7 @@ set reports $build/reports
 file mkdir $reports
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $place_density -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # REPAIR
 estimate_parasitics -placement
@@ -19,15 +20,64 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SCAN CHAINS
+# OpenROAD orders the flops over eight chains on the existing scan ports. The order is then dealt out
+# again: all fabric flops first on chain 0, followed by one lockup latch, and core flops everywhere
+# else, in equal lengths and never ending on a synchronizer's first stage. The latch is on the
+# fabric clock and open while it is low, so it holds the last fabric bit for half a cycle and the
+# two clock trees may differ by that much.
+set_dft_config -max_chains 8 -clock_mixing clock_mix -scan_enable_name_pattern scan_en \
+  -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
+execute_dft_plan
+
+set fabric {}
+set core {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  foreach flop [scan_chain $bit] {
+    if {[clock_root [$flop findITerm CLK]] eq "fabric_clk"} {
+      lappend fabric $flop
+    } else {
+      lappend core $flop
+    }
+  }
+}
+set length [expr {int(ceil(double([llength $fabric] + [llength $core]) / 8))}]
+set chain_report [open $build/reports/3_place_chains.txt w]
+set first 0
+foreach bit {0 1 2 3 4 5 6 7} {
+  set own [expr {$bit == 0 ? [llength $fabric] : 0}]
+  set last [expr {min([llength $core], $first + $length - $own) - 1}]
+  set chain [lrange $core $first $last]
+  set first [expr {$last + 1}]
+  while {[string match *_stage1* [[lindex $chain end] getName]]} {
+    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+  }
+  restitch_chain $bit [expr {$bit == 0 ? $fabric : {}}] $chain
+  puts $chain_report [format "scan_in\[%d\] %4d fabric and %4d core flops, ends on %s" $bit \
+    $own [llength $chain] [[lindex $chain end] getName]]
+}
+close $chain_report
+
+# REPAIR AFTER STITCHING
+# The scan enable and the chain wires get their buffers, then setup is repaired on placement
+# parasitics.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5
+detailed_placement
+check_placement -verbose
+
 # REPORTS
 # Clocks are ideal here. The RAM clocks will be set about 0.8 ns ahead of their registers by the tree,
 # which these figures do not yet include.
 estimate_parasitics -placement
 report_design_area
 report_clock_slack slow $reports/3_place_clocks.txt
+report_worst_paths slow 10 $reports/3_place_worst.txt
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $reports/3_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
 check_setup -verbose > $reports/3_place_check_setup.txt
 
+connect_supplies
 save_stage 3_place

@@ -8,13 +8,16 @@ set_thread_count $::env(FLOW_THREADS)
 # VIEWS
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
+# The RAM views give A_DOUT a max_capacitance of 6.4e-14, a value in farads in a library whose
+# tables are in pF, and repair_design stops on it (RSZ-0169). The flow reads copies from build/ with
+# 0.064 pF, the top of the load tables, which flow/flow.mk makes from the kit's files.
 set corner_libs [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-             $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib] \
+             $build/views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $build/views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
-             $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
+             $build/views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+             $build/views/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
 set func_sdc constraints/imd_func.sdc
 set shift_sdc constraints/imd_shift.sdc
 
@@ -36,8 +39,10 @@ set pin_pitch_tracks 4
 # POWER GRID
 set rail_width 0.44
 set strap_width 2.2
-set strap_pitch 75.6
+set strap_pitch 30.0                    ;# a VDD strap on every 38.8 um VDD! band of an upright RAM
 set strap_offset 13.6
+set logic_strap_width 1.6
+set logic_strap_pitch 75.6             ;# 20 rows
 set ram_strap_width 2.2
 set ram_strap_pitch 30.0
 

@@ -19,6 +19,16 @@ proc save_stage {name} {
   write_db $::build/$name.odb
 }
 
+# Supply pins of every cell and RAM, again after each step that adds cells.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
 # Instance of a RAM macro whose name contains the plan's instance name.
 proc ram_instance {name} {
   set found {}
@@ -57,19 +67,47 @@ proc report_clock_slack {corner file} {
   set out [open $file w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set worst 1e30
+    set worst ""
     set total 0.0
     set failing 0
-    foreach path [find_timing_paths -path_delay max -to $clock -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay max -to $clock -corner $corner -sort_by_slack \
+                    -group_path_count 100000 -endpoint_path_count 1] {
       set slack [get_property $path slack]
-      set total [expr {$total + $slack}]
-      incr failing
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
     }
-    set paths [find_timing_paths -path_delay max -to $clock -corner $corner -group_path_count 1]
-    if {[llength $paths]} {
-      set worst [get_property [lindex $paths 0] slack]
+    puts $out [format "%-12s corner %-5s wns %8.3f ns  tns %10.3f ns  failing endpoints %d" $name $corner $worst $total $failing]
+  }
+  close $out
+}
+
+# Worst paths of each clock at one corner, over all path groups: slack, logic depth (cells after the
+# launching flop or port, repair buffers included), start and end.
+proc report_worst_paths {corner count file} {
+  set out [open $file w]
+  foreach clock [all_clocks] {
+    puts $out [get_name $clock]
+    set rows {}
+    foreach path [find_timing_paths -path_delay max -to $clock -corner $corner -sort_by_slack \
+                    -group_path_count $count -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      set depth [expr {[get_property $start is_port] ? 0 : -1}]
+      foreach point [get_property $path points] {
+        if {[get_property [get_property $point pin] direction] eq "output"} {
+          incr depth
+        }
+      }
+      lappend rows [list [get_property $path slack] $depth [get_full_name $start] \
+        [get_full_name [get_property $path endpoint]]]
     }
-    puts $out [format "%-12s corner %-5s wns %8.3f ns  tns %10.3f ns  failing %d" $name $corner $worst $total $failing]
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+      puts $out [format "  %8.3f ns  depth %2d  %s -> %s" {*}$row]
+    }
   }
   close $out
 }
