@@ -8,6 +8,7 @@ FLOW_PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_MACROS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 FLOW_PERIOD_PS ?= 7407
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/imd_func.sdc constraints/imd_shift.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/imd/setup.tcl
@@ -22,13 +23,14 @@ FLOW_ENV := FLOW_TOP=$(FLOW_TOP) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_TH
 # Messages that mean a constraint named nothing, or an endpoint the constraints leave open.
 FLOW_UNMATCHED := STA-03(49|5[0-9]|6[0-9]|70)|STA-0473
 
-.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-ci flow-clean FORCE
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-ci flow-picture flow-clean FORCE
 
 flow: flow-place
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-pdn: $(FLOW_BUILD)/2_pdn.odb
 flow-place: $(FLOW_BUILD)/3_place.odb
+flow-cts: $(FLOW_BUILD)/4_cts.odb
 
 # STAMPS
 # Each stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they change.
@@ -49,6 +51,9 @@ $(FLOW_BUILD)/2_pdn.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
 
 $(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/2_pdn.odb FORCE
 	$(call flow_stamp,$(FLOW_BUILD)/2_pdn.odb $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) flow/imd/place.tcl)
+
+$(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/3_place.odb $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) flow/imd/clock.tcl)
 
 # VIEWS
 # RAM Liberty with the A_DOUT capacitance limit in the library's own unit (see flow/imd/setup.tcl).
@@ -71,11 +76,23 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
 	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_place.log flow/imd/place.tcl
 	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/3_place.log; then rm -f $@; exit 1; fi
 
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
+	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/imd/clock.tcl
+
 # CI
-# Through placement, then the project's floorplan and scan check and the early sign-off run.
+# Through placement, then the open endpoints, the project's floorplan and scan check on the floorplan
+# and on the placement, and the early sign-off run.
 flow-ci: $(FLOW_BUILD)/3_place.odb
-	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+	@if grep -q "unconstrained endpoints" $(FLOW_BUILD)/reports/3_place_check_setup.txt; then \
+	  grep -A5 "unconstrained endpoints" $(FLOW_BUILD)/reports/3_place_check_setup.txt; exit 1; fi
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_BUILD)/2_floorplan.odb $(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_BUILD)/3_place.odb $(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_place.log scripts/check_floorplan.tcl
 	signoff run signoff/imd.toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff/imd.early
 
+# Layout picture of the placed block for runs/.
+flow-picture: $(FLOW_BUILD)/3_place.odb
+	$(FLOW_ENV) PICTURE_DUMP=$(FLOW_BUILD)/picture.txt $(FLOW_OPENROAD) scripts/layout_dump.tcl
+	$(FLOW_PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/picture.txt runs/imd_placed.png
+
 flow-clean:
-	rm -rf $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v
+	rm -rf $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/views

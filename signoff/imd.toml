@@ -81,6 +81,11 @@ modes = ["shift"]
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "in shift mode scan_mode bypasses the reset synchronizers and the tester holds both resets inactive"
 
+[[allow]]
+what = "latch"
+names = ["lockup_0"]
+reason = "scan lockup latch between the fabric_clk and core_clk parts of chain 0, added when the chains are stitched"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

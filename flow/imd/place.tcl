@@ -58,11 +58,23 @@ foreach bit {0 1 2 3 4 5 6 7} {
 }
 close $chain_report
 
+# The constraints are read again, because their lockup latch bounds find the latches only now.
+read_sdc $func_sdc
+
 # REPAIR AFTER STITCHING
 # The scan enable and the chain wires get their buffers, then setup is repaired on placement
-# parasitics.
+# parasitics. repair_design leaves a net under case analysis alone, so scan_en is set free for it
+# and held at 0 again for the functional repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Two free sites beside every cell from here on spread the repair buffers out of the RAM pin face
+# channels, where the densest bins were (72.4% with one site).
+set_placement_padding -global -left 2 -right 2
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5
 detailed_placement
 check_placement -verbose

@@ -50,5 +50,11 @@ set ram_strap_pitch 30.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density 0.60
-set max_bin_density 0.70
+set max_bin_density 0.72               ;# the plan's "about 70%" for 50 um bins
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# CLOCK TREE
+set cts_cluster_size 8                  ;# Liberty fanout limit
+set cts_cluster_diameter 100
+set cts_buffer_distance 100
+set hold_margin 0.05

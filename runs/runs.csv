@@ -1,0 +1,14 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+synth-01,2026-12-24,5ebcae1,synthesis,,,,,,1425286
+pdn-02,2026-12-24,5ebcae1+,power grid (stopped at PDN-0179),,,,,,
+pdn-03,2026-12-24,5ebcae1+,power grid (stopped at PDN-0179),,,,,,
+pdn-04,2026-12-24,5ebcae1+,power grid,,,,,,
+pdn-05,2026-12-24,5ebcae1+,power grid (stopped at PDN-0179),,,,,,
+pdn-06,2026-12-24,5ebcae1+,power grid,,,,,,
+synth-02,2026-12-24,5ebcae1+,synthesis,,,,,,1389886
+place-01,2026-12-24,5ebcae1+,placement,-5.748,-10166.3,,,,1688709
+place-02,2026-12-24,5ebcae1+,placement (setup repair experiment),-3.848,-159.0,,,,1694933
+place-03,2026-12-24,40cd5df+,placement,-2.541,-2.659,,0,,1690482
+place-04,2026-12-24,40cd5df+,placement,-0.057,-0.057,,,,1690437
+place-05,2026-12-24,40cd5df+,placement,-0.069,-0.069,,,,1707274
+place-06,2026-12-24,40cd5df+,placement,-0.174,-0.273,,,,1707281
