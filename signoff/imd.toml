@@ -55,6 +55,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+[[timing.macro_pin]]
+name = ["u_*.u_macro/A_DOUT*"]
+reason = "the kit's RAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose loads are in pF, a limit no load meets; its tables end at 0.064 pF"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_stream_out.write_gray", "u_stream_out.read_gray"]

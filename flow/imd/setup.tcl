@@ -19,7 +19,6 @@ set corner_libs [dict create \
              $build/views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
              $build/views/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
 set func_sdc constraints/imd_func.sdc
-set shift_sdc constraints/imd_shift.sdc
 
 # FLOORPLAN
 set site CoreSite
@@ -31,7 +30,6 @@ set track_x 0.48
 set track_y 0.42
 set halo 30.0
 set channel 60.0
-set pin_face_channel 180.0             ;# room for the registers at a RAM's pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_pitch_tracks 4
