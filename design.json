@@ -47,7 +47,8 @@
       "+test=reset_fabric +seed=1",
       "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=sweep_core +seed=1",
-      "+test=sweep_fabric +seed=1"
+      "+test=sweep_fabric +seed=1",
+      "+test=scan_reset +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -327,6 +327,12 @@ through a two-flop synchronizer on its own clock. Neither reset clears a
 register of the other domain. In ``scan_mode`` the synchronizers are
 bypassed and the reset ports reach the flops directly.
 
+With ``scan_mode`` high and ``scan_en`` low the block works as in functional
+use apart from that bypass. Either clock may then be stopped low and started
+again at any time, a reset that is asserted and released while both clocks
+are stopped needs no minimum length, and ``s_axis_tready`` can rise with the
+first rising edge of ``core_clk`` after the release.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
