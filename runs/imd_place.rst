@@ -189,8 +189,16 @@ no violation.
 Open
 ----
 
-- Hold, clock skew and the RAM clock advance wait for the clock tree. The
-  tree script ``flow/imd/clock.tcl`` is a first cut and has not been run.
+- Hold, clock skew and the RAM clock advance belong to the clock tree stage.
+  The first cut of ``flow/imd/clock.tcl`` was run once on place-06 as a trial
+  (``cts-trial``, 25 min, not part of ``make flow``). With propagated clocks
+  setup held at +0.001 ns on core_clk and +2.361 ns on fabric_clk. Hold
+  repair found 745 endpoints, worst -1.566 ns at
+  ``u_above_chroma_field.u_macro/A_ADDR[4]`` (the RAM input hold of design
+  review finding DR5), and fixed them with 1,816 buffers (+1.2% area). The
+  tree is not balanced yet: 3.79 ns to the latest flop against 1.02 ns at the
+  root gates' clock pins (2.96 ns of skew), and the RAM clocks are not set
+  ahead of their registers.
 - No global route was made of place-06; the congestion figures are of
   place-03.
 - In the picture (``runs/imd_placed.png``) the colours mark the registers of
