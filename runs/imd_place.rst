@@ -195,7 +195,8 @@ Open
   setup held at +0.001 ns on core_clk and +2.361 ns on fabric_clk. Hold
   repair found 745 endpoints, worst -1.566 ns at
   ``u_above_chroma_field.u_macro/A_ADDR[4]`` (the RAM input hold of design
-  review finding DR5), and fixed them with 1,816 buffers (+1.2% area). The
+  review finding DR5), and fixed them with 1,816 buffers. With the tree and both repairs the
+  standard cells grew from 1,707,281 to 1,809,722 um2. The
   tree is not balanced yet: 3.79 ns to the latest flop against 1.02 ns at the
   root gates' clock pins (2.96 ns of skew), and the RAM clocks are not set
   ahead of their registers.

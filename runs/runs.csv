@@ -12,4 +12,4 @@ place-03,2026-12-24,40cd5df+,placement,-2.541,-2.659,,0,,1690482
 place-04,2026-12-24,40cd5df+,placement,-0.057,-0.057,,,,1690437
 place-05,2026-12-24,40cd5df+,placement,-0.069,-0.069,,,,1707274
 place-06,2026-12-24,40cd5df+,placement,-0.174,-0.273,,,,1707281
-cts-trial,2026-12-24,378c814,clock tree (first cut; trial on place-06),0.001,0.000,0.050,,,1744098
+cts-trial,2026-12-24,378c814,clock tree (first cut; trial on place-06),0.001,0.000,0.050,,,1809722
