@@ -85,11 +85,20 @@ module imd_cost
     end
   end
 
-  lambda_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once a clock edge has seen the reset, because registers hold any value before it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  lambda_ready: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                  rate_valid |-> (multiplicand == config_lambda[rate_tag.bank]))
     else $error("rate tag bank or lambda changed in the cycle of the rate");
 
-  rate_spacing: assert property (@(posedge clk) disable iff (!rst_n) rate_valid |-> !multiply_busy)
+  rate_spacing: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) rate_valid |-> !multiply_busy)
     else $error("rate of chain %0d block %0d mode %0d came while a product was formed",
                 rate_tag.chain, rate_tag.block, rate_tag.mode);
 
@@ -126,7 +135,7 @@ module imd_cost
   end
 
   // The queue tag only serves this check of the pairing.
-  pairing: assert property (@(posedge clk) disable iff (!rst_n)
+  pairing: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                             !ssd_valid || ((queue_tag[queue_read].chain == ssd_tag.chain)
                                            && (queue_tag[queue_read].block == ssd_tag.block)
                                            && (queue_tag[queue_read].mode == ssd_tag.mode)))

@@ -676,13 +676,22 @@ module imd_predict
     $error("repeat queue of %0d entries is too short for %0d waiting passes", REPEAT_DEPTH, REPEAT_WAITING);
   end
 
+  // Checks start once a clock edge has seen the reset, because registers hold any value before it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar generator = 0; generator < 2; generator++) begin : g_plane_check
-    plane_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    plane_alone: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                   !(plane_load && generator_start[generator]) || !generator_active[1 - generator]
                                   || (generator_select[1 - generator] != SELECT_PLANE))
       else $error("plane pass started beside the other generator's plane pass");
   end
-  setup_parity: assert property (@(posedge clk) disable iff (!rst_n)
+  setup_parity: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                  !generator_start[1] || (phase != residual_phase))
     else $error("repeat setup on the residual's cycle parity");
 

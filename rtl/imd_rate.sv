@@ -145,8 +145,17 @@ module imd_rate
     end
   end
 
+  // Checks start once a clock edge has seen the reset, because registers hold any value before it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A pass must come on 16 consecutive cycles, because the nonzero map reads fixed delay stages.
-  beats_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  beats_in_order: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                    (level_valid && (level_tag.beat != 4'd0))
                                    |-> ($past(level_valid) && ($past(level_tag.beat) == level_tag.beat - 4'd1)))
     else $error("level beat %0d does not follow the beat before it", level_tag.beat);

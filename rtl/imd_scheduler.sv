@@ -517,11 +517,13 @@ module imd_scheduler
     end
   end
 
-  // The check starts at the first release of the reset, because the counters can hold any value before it.
+  // Checks start once a clock edge has seen the reset, because the counters can hold any value before it.
   logic loop_armed = 1'b0;
 
-  always @(posedge rst_n) begin
-    loop_armed <= 1'b1;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      loop_armed <= 1'b1;
+    end
   end
 
   read_parity: assert property (@(posedge clk) disable iff (!rst_n || !loop_armed) !(ssd_read && block_load))
