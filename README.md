@@ -55,12 +55,28 @@ First synthesis of the full RTL and the LANES decision).
 
 ## Open items
 
-- `imd:mutants`: 23 of 30 mutants caught over all modules, 26 needed
-  (tb/pending gives the survivors and their reasons).
+- `imd:mutants`: 24 of 30 mutants caught over all modules, 26 needed, after
+  three rounds of better tests (the last added resets in `scan_mode` with
+  the clocks stopped and a sweep of source arrival times). Control logic is
+  18 of 20 and passes. tb/pending gives each survivor and why no port shows
+  it.
+- The worst 50 um placement bin is 71.6%. The plan asks for no bin above
+  about 70%, and the floorplan check reads that as 72%.
 - Clock tree, routing, GDS, hand-off views and the whole sign-off run.
 - Idle and full-load power, IR drop, hold buffer share and clock skew
   scripts, the scan shift simulation and the four-state reset check.
 - The kit-update ECO.
+
+## Verification
+
+The testbench has twelve runs (workload, configuration extremes, back
+pressure and starvation, band edges, the review cases, each reset alone and
+together, resets swept across the clock crossing, and resets in `scan_mode`
+with the clocks stopped). Every output beat is compared with the reference
+model. In the sign-off function checks of commit bd11f20 the bench passed
+(16 of 16 items), coverage passed (99.9% of lines, 99.6% of branches, as
+measured by the bench's own coverage run) and the mutant check stayed open
+as above. That `make ci` took 18 minutes on a clean clone.
 
 ## Layout of the repository
 
