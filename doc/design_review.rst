@@ -8,6 +8,11 @@ that covers it. Rows DR1 to DR12 come from the first review of the plan, and
 rows R1 to R6 from a second one, held against the specification as it
 stands.
 
+Every bench run named below passes on the current RTL. The checks that need
+a clock tree or a routed database (the grid and macro checks of DR1, the RAM
+clock arrival and hold buffer share of DR5, the scan shift simulation of DR3
+on the final netlist) have not run yet.
+
 First review
 ------------
 

@@ -534,10 +534,13 @@ Floorplan
 The die is 1.5 times as wide as tall, and the core is sized so that the
 standard cells after scan and the eight macros fill 52% of it. The floorplan
 script sums the macro area from the LEF masters (six 256x64 at
-784.48 x 118.78 um and two 256x48 at 596.48 x 118.78 um, 700,783 um2). At
-the planned size of about 750,000 um2 of cells, the core is about 2,050 by
-1,360 um. The figures are restated from the first synthesis in the runs
-table.
+784.48 x 118.78 um and two 256x48 at 596.48 x 118.78 um, 700,783 um2). The
+first synthesis at four lanes gave 82,736 cells, 1,577,523 um2 after scan
+replacement, so the core is 2,575.20 by 1,704.78 um and the die 2,613.87 by
+1,742.58 um (run place-06). The size planned before the RTL (about 35,000
+cells, 750,000 um2) fell short mainly in the predictor, the quantizer, the
+dequantizer and the two transforms, whose multipliers and transposes
+dominate.
 
 - North edge, R0, pins facing south: ``u_above_luma_frame``,
   ``u_above_chroma_frame``.
