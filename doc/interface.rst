@@ -251,8 +251,8 @@ Back pressure
 
 ``s_axis_tready`` is low while the core side is in reset, while a
 configuration packet finds no free bank, while the input RAM has no free
-slot for a source packet, and in cycles where the input RAM port is taken by
-a datapath read. A bank is free when no macroblock that uses it is still in
+slot for a source packet, and when the two-beat input buffer is full because
+datapath reads have held the input RAM port. A bank is free when no macroblock that uses it is still in
 the datapath and a newer bank exists. A slot is free once the last SSD read
 of its pair is done.
 
@@ -428,14 +428,15 @@ Where requests meet
      - outcome
    * - configuration banks
      - a configuration packet and macroblocks in flight using both banks
-     - the packet waits with ``s_axis_tready`` low at its header until the
-       older bank is free; a source packet never waits on a bank
+     - the header is taken, and the first weight beat waits with
+       ``s_axis_tready`` low until the older bank is free; a source packet
+       never waits on a bank
    * - configuration banks
      - a configuration packet's last beat and the next source header
      - the source packet uses the new bank
    * - ``u_input_ram`` port
      - an input write and a datapath read in one cycle
-     - the read goes first, the write waits with ``s_axis_tready`` low
+     - the read goes first, and the write waits in the input buffer
    * - ``u_input_ram`` slots
      - a write to a slot and reads of that slot
      - cannot meet: a slot is written only when free
