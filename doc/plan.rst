@@ -474,10 +474,12 @@ face.
    * - ``u_above_luma_frame``, ``u_above_luma_field``
      - 256x64
      - bottom luma row of the macroblock row above: words ``2*col`` and
-       ``2*col + 1``
+       ``2*col + 1``; edges inside the current macroblock in words 240 to
+       243
    * - ``u_above_chroma_frame``, ``u_above_chroma_field``
      - 256x64
-     - bottom Cb row at word ``col``, bottom Cr row at word ``128 + col``
+     - bottom Cb row at word ``col``, bottom Cr row at word ``128 + col``;
+       the Cb and Cr right columns in words 120 and 121
    * - ``u_recon_ram``
      - 256x64
      - reconstruction of every candidate, one 8-sample row a word, as a ring
