@@ -1,0 +1,54 @@
+CHECKS_BUILD ?= build/checks
+CHECKS_FLOW ?= $(or $(FLOW_BUILD),build/flow)
+CHECKS_THREADS ?= 4
+CHECKS_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+CHECKS_LIBERTY ?= $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECKS_RAMS := $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+.PHONY: checks scan-check reset-check
+
+checks: scan-check reset-check
+
+# SCAN SHIFT
+# Cells are modelled from the Liberty because its flops update by nonblocking assignment. Flops behind
+# the root clock gates then shift without a race.
+SCAN_ODB ?= $(CHECKS_FLOW)/3_place.odb
+SCAN_NETLIST ?= $(CHECKS_BUILD)/scan/imd_scan.v
+SCAN_SEED ?= 1
+SCAN_DIR := $(CHECKS_BUILD)/scan
+
+scan-check:
+	@test -f $(SCAN_ODB) || { echo "SCAN FAIL no placed database $(SCAN_ODB)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	CHECK_ODB=$(SCAN_ODB) CHECK_OUT=$(SCAN_DIR) timeout 120 openroad -threads $(CHECKS_THREADS) -no_init -no_splash \
+	  -exit -log $(SCAN_DIR)/netlist.log scripts/scan_shift.tcl
+	@test -f $(SCAN_NETLIST) || { echo "SCAN FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
+	timeout 60 yosys -q -l $(SCAN_DIR)/cells.log \
+	  -p "read_liberty -ignore_miss_func $(CHECKS_LIBERTY); write_verilog -noattr $(SCAN_DIR)/cells.v"
+	rm -rf $(SCAN_DIR)/obj
+	timeout 300 verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	  --top-module scan_shift -Mdir $(SCAN_DIR)/obj -o scan_shift scripts/scan_shift.sv $(SCAN_NETLIST) \
+	  $(SCAN_DIR)/cells.v $(CHECKS_RAMS) > $(SCAN_DIR)/build.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/build.log; echo "SCAN FAIL simulator build"; exit 1; }
+	timeout 60 $(SCAN_DIR)/obj/scan_shift $$(cat $(SCAN_DIR)/scan_lengths.txt) +seed=$(SCAN_SEED) \
+	  > $(SCAN_DIR)/scan_shift.log 2>&1; cat $(SCAN_DIR)/scan_shift.log
+	@grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift.log
+
+# RESET X CHECK
+# Flop outputs get 100 ps in a run-time copy of the kit models. With zero delay a flop behind a clock
+# gate can take its neighbour's new value in the same time step.
+RESET_NETLIST ?= $(CHECKS_FLOW)/1_synth.v
+RESET_DIR := $(CHECKS_BUILD)/reset
+
+reset-check:
+	@test -f $(RESET_NETLIST) || { echo "XCHECK FAIL no netlist $(RESET_NETLIST)"; exit 1; }
+	@mkdir -p $(RESET_DIR)
+	sed 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  > $(RESET_DIR)/sg13g2_stdcell.v
+	rm -f $(RESET_DIR)/reset_xcheck.vvp
+	timeout 120 iverilog -g2012 -DFUNCTIONAL -s reset_xcheck -o $(RESET_DIR)/reset_xcheck.vvp scripts/reset_xcheck.sv \
+	  $(RESET_NETLIST) $(RESET_DIR)/sg13g2_stdcell.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_RAMS) \
+	  > $(RESET_DIR)/compile.log 2>&1 || { grep -v "sorry: ifnone" $(RESET_DIR)/compile.log; echo "XCHECK FAIL compile"; exit 1; }
+	timeout 120 vvp -n $(RESET_DIR)/reset_xcheck.vvp > $(RESET_DIR)/reset_xcheck.log 2>&1; cat $(RESET_DIR)/reset_xcheck.log
+	@grep -q "^XCHECK PASS" $(RESET_DIR)/reset_xcheck.log

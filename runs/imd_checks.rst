@@ -1,0 +1,187 @@
+Scan shift and reset checks
+===========================
+
+The block has every flop scanned, in eight chains that ``flow/lib/scan.tcl``
+stitches after placement from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
+holds the 160 ``fabric_clk`` flops first and passes to its ``core_clk`` flops
+through one lockup latch. Two checks of our own, in ``flow/checks.mk``, cover
+what the sign-off command does not: a shift of a random pattern through every
+chain of the placed netlist, and a four-state simulation of the synthesized
+netlist in which no control output may be unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlist
+     - simulator and cell models
+     - files
+   * - ``scan-check``
+     - stitched netlist written from ``build/flow/3_place.odb``
+     - Verilator, cells from the kit's typical Liberty through Yosys
+       ``read_liberty``, RAMs from the kit's Verilog with ``FUNCTIONAL``
+     - ``scripts/scan_shift.tcl``, ``scripts/scan_shift.sv``
+   * - ``reset-check``
+     - ``build/flow/1_synth.v``
+     - Icarus 13, the kit's ``sg13g2_stdcell.v`` and RAM Verilog with
+       ``FUNCTIONAL``
+     - ``scripts/reset_xcheck.sv``
+
+``make -f flow/checks.mk checks`` runs both, and ``flow/checks.mk`` can be
+included from the top Makefile. The results below are of that command at
+commit f4a85c0, on the synthesized netlist and the placed database then in
+``build/flow``. A check fails when its input is missing, when a tool stops
+or runs past its time limit, and when the simulation prints no ``SCAN PASS``
+or ``XCHECK PASS`` line. Everything is written to ``build/checks``.
+
+Scan shift
+----------
+
+OpenROAD reads the placed database, writes the stitched netlist and counts the
+flops of each chain by following the scan inputs from ``scan_in[i]``. The
+counts must add up to every scan flop of the netlist. The testbench holds
+``scan_mode`` and ``scan_en`` at 1 and both resets high, and runs both clocks
+in phase at the 40 ns shift period. It shifts twice the longest chain of
+random bits into every ``scan_in`` and compares each ``scan_out`` with the
+bit shifted in exactly one chain length earlier. A chain that is one flop
+longer or shorter fails on about half of its bits.
+
+The lockup latch is open while ``fabric_clk`` is low, so with the clocks in
+phase it adds no cycle and the length of chain 0 is its flop count.
+``sg13g2_slgcp_1`` gets a model in the testbench, because its Liberty latch
+is a statetable, which ``read_liberty`` skips. The Liberty models are used
+instead of the kit's Verilog because their flops update by nonblocking
+assignment. The kit's flops update through primitives without delay, and a
+flop behind a root clock gate could then take its neighbour's new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - bits compared
+     - wrong
+   * - 0
+     - 1,616 (160 fabric, 1,456 core)
+     - 1,616
+     - 0
+   * - 1 to 6
+     - 1,616 each
+     - 1,616 each
+     - 0
+   * - 7
+     - 1,612
+     - 1,620
+     - 0
+
+The run with seed 1 passed, and the built simulator passed with seeds 2 and 3
+as well. The whole target takes 65 to 75 s, almost all of it the Verilator
+build.
+
+.. code-block:: none
+
+   +length0=1616 +length1=1616 +length2=1616 +length3=1616 +length4=1616 +length5=1616 +length6=1616 +length7=1612, 12924 scan flops
+   chain 7: 1612 flops, 1620 bits compared, 0 wrong
+   SCAN PASS 8 chains
+
+Reset X check
+-------------
+
+Every input is held at a known value (``s_axis_tvalid`` low,
+``m_axis_tready`` high, ``scan_mode``, ``scan_en`` and ``scan_in`` low), and
+``core_clk`` at 7.407 ns and ``fabric_clk`` at 10 ns run from the start with
+a 3.1 ns offset. The kit's primitives start every register and RAM output at
+X. After two fabric cycles both resets are asserted together, each is held
+for its minimum of 3 cycles of its own clock (Unalaska-IMD interface,
+section Resets) and released on a falling edge. From the later release on,
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and
+the eight ``scan_out`` bits are sampled on every falling edge of either clock
+for 48 fabric cycles, and any X or Z fails the check.
+
+The flop outputs of a run-time copy of the kit models in ``build/checks``
+get 100 ps of delay, to keep a flop behind a clock gate from taking its
+neighbour's new value in the same time step. Icarus prints a "sorry" for
+each ``ifnone`` edge path of the kit's specify blocks. Those blocks are not
+used, and the messages are kept in ``compile.log``.
+
+.. code-block:: none
+
+   after release: s_axis_tready 1, m_axis_tvalid 0, m_axis_tlast 1, m_axis_tuser 1, scan_out 00000000
+   XCHECK PASS 111 samples of 12 control outputs known after reset
+
+``scan_out`` is tied low in the synthesized netlist. The target takes about
+10 s. The same testbench also passed on the stitched placed netlist
+(``RESET_NETLIST=build/checks/scan/imd_scan.v``), where the last flop of each
+chain drives ``scan_out``. It read ``10000000`` there, because chain 7 ends on
+the second stage of the core reset synchronizer.
+
+Failing inputs
+--------------
+
+The altered netlists and testbench were copies in ``build/checks/bad``,
+which are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - ``scan-check``
+     - the scan input of ``u_neighbour.capture_right[49]`` left
+       unconnected (``.SCD()``)
+     - fails, chain 4 with 762 of 1,616 bits wrong, every other chain 0
+   * - ``scan-check``
+     - no placed database
+     - fails, ``SCAN FAIL no placed database``
+   * - ``reset-check``
+     - ``RESET_B`` of ``u_stream_out.packet_open`` tied high
+     - fails, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser``
+       unknown
+   * - ``reset-check``
+     - ``RESET_B`` of the ``m_axis_tuser`` register tied high
+     - passes (see below)
+   * - ``reset-check``
+     - no netlist
+     - fails, ``XCHECK FAIL no netlist``
+   * - ``reset-check``
+     - the testbench without the reset pulse
+     - fails, four outputs unknown in every sample
+
+.. code-block:: none
+
+   chain 4 bit 2: scan_out 0, shifted in 1
+   chain 4: 1616 flops, 1616 bits compared, 762 wrong
+   SCAN FAIL 1 of 8 chains
+
+     103.1 ns: m_axis_tvalid is x
+     183.1 ns: m_axis_tlast is x
+   m_axis_tvalid unknown in 101 of 111 samples
+   XCHECK FAIL 3 control outputs unknown after reset
+
+``packet_open`` holds its own value while no beat is taken, so its X lasts
+past the release and reaches ``m_axis_tvalid`` through the abort beat once
+the core's flush request arrives. The ``m_axis_tuser`` register has no such
+loop. With ``fabric_clk`` running it loads a known value from the restart
+logic during the reset, so a missing reset there is not visible at the ports
+and the check passes.
+
+Not covered
+-----------
+
+- The scan check covers only the shift path. Capture with ``scan_en`` low and
+  test patterns are not simulated. With ``scan_en`` constant at 1 the
+  functional inputs of the flops are never selected, so the run tests the
+  scan connections, the scan enable buffers, the clock gates' test enable and
+  the lockup latch, and none of the functional paths.
+- Both simulations have no timing. Shift timing at 25 MHz belongs to the
+  shift constraints, and the placed database has ideal clocks. The scan check
+  must be run again on the database after the clock tree and routing
+  (``SCAN_ODB``).
+- The reset check asserts both resets together, once, from an all-X start,
+  with no traffic. Each reset alone and resets in mid-traffic are cases of
+  the top-level testbench and are not run here.
+- ``m_axis_tdata`` is not checked, and RAM outputs stay X until their first
+  read.
+- A register that is loaded from known logic while its reset is held is not
+  seen by the reset check when its own reset is missing.
