@@ -9,6 +9,7 @@ SIGNOFF_OUT ?= build/signoff
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/checks.mk
 include $(wildcard tests/unit/*.mk)
 
 # CHECKS ON EVERY LANDING
@@ -18,7 +19,7 @@ signoff-function:
 	signoff run signoff/imd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd.function
 
 # FULL SIGN-OFF
-signoff: flow
+signoff: flow checks
 	signoff run signoff/imd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd
 
 clean:

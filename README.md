@@ -64,7 +64,9 @@ First synthesis of the full RTL and the LANES decision).
   about 70%, and the floorplan check reads that as 72%.
 - Clock tree, routing, GDS, hand-off views and the whole sign-off run.
 - Idle and full-load power, IR drop, hold buffer share and clock skew
-  scripts, the scan shift simulation and the four-state reset check.
+  scripts. The scan shift simulation and the four-state reset check exist
+  (`make checks`) and pass on the placed design, and must run again on the
+  routed one.
 - The kit-update ECO.
 
 ## Verification
@@ -107,6 +109,7 @@ the project needs and does not contain.
 | `make unit` | runs the unit testbenches |
 | `make bench` | builds and runs the top-level testbench |
 | `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
+| `make checks` | scan shift through every chain and the four-state reset check |
 | `make ci` | the test command: model self-test, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and scan check and the early sign-off run |
 | `make signoff` | the flow and the whole `signoff` run |
 
