@@ -13,7 +13,7 @@ include flow/checks.mk
 include $(wildcard tests/unit/*.mk)
 
 # CHECKS ON EVERY LANDING
-ci: model signoff-function flow-ci
+ci: model signoff-function flow-ci checks
 
 signoff-function:
 	signoff run signoff/imd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd.function

@@ -110,7 +110,7 @@ the project needs and does not contain.
 | `make bench` | builds and runs the top-level testbench |
 | `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make checks` | scan shift through every chain and the four-state reset check |
-| `make ci` | the test command: model self-test, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and scan check and the early sign-off run |
+| `make ci` | the test command: model self-test, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and scan check, the early sign-off run, the scan shift simulation and the reset check |
 | `make signoff` | the flow and the whole `signoff` run |
 
 `build/` holds every result and is never committed.
