@@ -78,6 +78,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
 	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/imd/clock.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/4_cts.log; then rm -f $@; exit 1; fi
 
 # CI
 # Through placement, then the open endpoints, the project's floorplan and scan check on the floorplan

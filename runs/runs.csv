@@ -13,3 +13,6 @@ place-04,2026-12-24,40cd5df+,placement,-0.057,-0.057,,,,1690437
 place-05,2026-12-24,40cd5df+,placement,-0.069,-0.069,,,,1707274
 place-06,2026-12-24,40cd5df+,placement,-0.174,-0.273,,,,1707281
 cts-trial,2026-12-24,378c814,clock tree (first cut; trial on place-06),0.001,0.000,0.050,,,1809722
+cts-01,2026-12-24,b7be354+,clock tree (RAM clocks on early taps; clock wires estimated on Metal4),0.018,0.000,-0.160,,,1800923
+cts-02,2026-12-24,b7be354+,clock tree (platform clock RC; ungated branch delayed; RAM taps through buf_8 strings),0.033,0.000,0.077,,,1811927
+cts-03,2026-12-24,b7be354+,clock tree (cts-02 with late leaves moved to earlier taps),0.033,0.000,0.077,,,1814512

@@ -4,31 +4,469 @@ source flow/lib/stage.tcl
 open_stage $build/3_place.odb $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Clock gate or port at the root of a clock pin's branch, and the buffers between them.
+proc clock_branch {iterm} {
+  set depth 0
+  while {[set net [$iterm getNet]] ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $depth]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { break }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [list [$inst getName] $depth]
+    }
+    set iterm [$inst findITerm A]
+    incr depth
+  }
+  return [list none $depth]
+}
+
+proc is_register {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+# Registers reached from a RAM's nets through at most six cells of logic, buffers not counted.
+proc ram_registers_from {nets direction seen_name} {
+  upvar $seen_name seen
+  set registers {}
+  set depth 0
+  while {[llength $nets] && $depth < 6} {
+    set further {}
+    set buffered {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set wanted [expr {$direction eq "in" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+        if {!$wanted || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} { continue }
+        dict set seen [$inst getName] 1
+        if {[is_register $inst]} {
+          lappend registers $inst
+          continue
+        }
+        set buffer [string match sg13g2_buf_* [[$inst getMaster] getName]]
+        foreach next [$inst getITerms] {
+          set follow [expr {$direction eq "in" ? [$next isInputSignal] : [$next isOutputSignal]}]
+          if {$follow && [$next getNet] ne "NULL"} {
+            if {$buffer} { lappend buffered [$next getNet] } else { lappend further [$next getNet] }
+          }
+        }
+      }
+    }
+    if {[llength $buffered]} {
+      set nets [concat $buffered $further]
+    } else {
+      set nets $further
+      incr depth
+    }
+  }
+  return $registers
+}
+
+# Clock pins of the registers that feed a RAM's inputs or take its A_DOUT.
+proc ram_register_clocks {ram} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$ram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [string match *CLK $pin]} { continue }
+    if {[string match A_DOUT* $pin]} {
+      lappend outputs [$iterm getNet]
+    } elseif {[string match A_* $pin]} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  set registers [concat [ram_registers_from $inputs in seen] [ram_registers_from $outputs out seen]]
+  set clocks {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend clocks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+# Mean late (slow) and early (fast) clock arrival over a list of pins.
+proc mean_arrival {pins} {
+  set late 0.0
+  set early 0.0
+  foreach pin $pins {
+    set late [expr {$late + [get_property [get_pins $pin] arrival_max_rise]}]
+    set early [expr {$early + [get_property [get_pins $pin] arrival_min_rise]}]
+  }
+  set count [llength $pins]
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# Clock buffers downstream of a net, not past a gate, with fewer than eight loads.
+proc clock_taps {net} {
+  set taps {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "A" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} { continue }
+        if {[llength [$output getITerms]] < 8} {
+          lappend taps $inst
+        }
+        lappend further $output
+      }
+    }
+    set nets $further
+  }
+  return $taps
+}
+
+# RAMS
+# The RAM clock pins leave the balanced tree. Each one is driven later from a tap of its own branch
+# about 0.8 ns ahead of the registers around it at the slow corner, which clears the RAM input hold
+# and gives the read path the same margin (design review finding DR5).
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend rams $inst
+  }
+}
+set ram_lead 0.8
+set ram_roots [dict create]
+set ram_registers [dict create]
+foreach ram $rams {
+  set name [$ram getName]
+  dict set ram_registers $name [ram_register_clocks $ram]
+  set pin [$ram findITerm A_CLK]
+  dict set ram_roots $name [$pin getNet]
+  $pin disconnect
+}
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree, so leaves are clustered by eight at most. The root
-# gates drive most of the tree, and the RAM clock pins are still balanced with their registers here.
-set_wire_rc -clock -layer Metal4
+# Liberty's fanout limit of 8 binds the tree, so leaves are clustered by eight at most. Clusters are
+# kept within 50 um, because on the platform's clock wire RC a buf_8 leaf spread over 100 um gave
+# 0.3 to 0.4 ns of slew at the slow corner.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance
+  -sink_clustering_max_diameter 50 -distance_between_buffers $cts_buffer_distance
+repair_clock_nets -max_wire_length 250
 connect_supplies
-
-# PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
+# UNGATED BRANCH DELAY
+# The tree builder balances the ungated registers against the gated ones with its own delay model,
+# which leaves them about 0.45 ns early at the slow corner. Buffers ahead of the ungated root bring
+# their mean to that of the gated registers.
+set branch_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![is_register $inst]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      set root [lindex [clock_branch $iterm] 0]
+      if {$root ne "fabric_clk"} {
+        dict lappend branch_pins [expr {$root eq "core_clk" ? "ungated" : "gated"}] \
+          "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set ungated_root [$block findNet core_clk_regs]
+set ungated_driver ""
+foreach iterm [$ungated_root getITerms] {
+  if {[$iterm isOutputSignal]} { set ungated_driver [$iterm getInst] }
+}
+set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gap [expr {[lindex [mean_arrival [dict get $branch_pins gated]] 0] -
+               [lindex [mean_arrival [dict get $branch_pins ungated]] 0]}]
+set step 0.0
+set added 0
+while {$gap > 0.05 && $added < 12} {
+  set count [expr {$step > 0 ? max(1, int(round($gap / $step))) : 1}]
+  for {set k 0} {$k < $count} {incr k} {
+    set input [$ungated_driver findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master ungated_delay_$added]
+    set between [odb::dbNet_create $block ungated_delay_$added]
+    $between setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $input disconnect
+    $input connect $between
+    [$buffer findITerm X] connect $between
+    $buffer setLocation {*}[$ungated_driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  estimate_parasitics -placement
+  set before $gap
+  set gap [expr {[lindex [mean_arrival [dict get $branch_pins gated]] 0] -
+                 [lindex [mean_arrival [dict get $branch_pins ungated]] 0]}]
+  set step [expr {($before - $gap) / $count}]
+  puts [format "ungated branch: %d delay buffers, gap %.3f ns" $added $gap]
+}
+connect_supplies
+
+# EARLY TAPS
+# A RAM clock pin, and the input of a leaf buffer whose registers arrive more than 0.3 ns after the
+# mean of their branch, is driven from the tap of its own branch that gives the wanted arrival,
+# nearest to it. A string of buf_8 at most 250 um apart carries the long wire and pads the delay.
+# The taps are picked three times, each with the string delays measured in the pass before.
+proc tap_stages {load tap delay target} {
+  lassign [$load getAvgXY] found load_x load_y
+  lassign [$tap getLocation] tap_x tap_y
+  set length [to_microns [expr {abs($load_x - $tap_x) + abs($load_y - $tap_y)}]]
+  set wanted [expr {$target - [get_property [get_pins [$tap getName]/X] arrival_max_rise]}]
+  return [expr {min(12, max(1, int(ceil($length / 250.0)), int(round($wanted / $delay))))}]
+}
+
+proc drive_from_tap {base load tap stages} {
+  foreach inst [$::block getInsts] {
+    if {[string match ${base}_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  foreach net [$::block getNets] {
+    if {[string match ${base}_* [$net getName]]} { odb::dbNet_destroy $net }
+  }
+  lassign [$load getAvgXY] found load_x load_y
+  lassign [$tap getLocation] tap_x tap_y
+  set length_x [expr {abs($load_x - $tap_x)}]
+  set length [expr {$length_x + abs($load_y - $tap_y)}]
+  set net [[$tap findITerm X] getNet]
+  for {set k 0} {$k < $stages} {incr k} {
+    set along [expr {$length * $k / $stages}]
+    if {$along <= $length_x} {
+      set x [expr {$tap_x + ($load_x > $tap_x ? 1 : -1) * $along}]
+      set y $tap_y
+    } else {
+      set x $load_x
+      set y [expr {$tap_y + ($load_y > $tap_y ? 1 : -1) * ($along - $length_x)}]
+    }
+    set buffer [odb::dbInst_create $::block $::delay_master ${base}_$k]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block ${base}_$k]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  if {[$load getNet] ne "NULL"} { $load disconnect }
+  $load connect $net
+}
+
+proc root_net {root} {
+  set port [$::block findBTerm $root]
+  if {$port ne "NULL"} {
+    return [$port getNet]
+  }
+  return [[[$::block findInst $root] findITerm GCLK] getNet]
+}
+
+set retaps {}
+foreach ram $rams {
+  set name [$ram getName]
+  set target [expr {[lindex [mean_arrival [dict get $ram_registers $name]] 0] - $ram_lead}]
+  lappend retaps [list ram_clock_[lindex [split $name .] 0] [$ram findITerm A_CLK] [dict get $ram_roots $name] $target]
+}
+
+set branch_mean [dict create]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![is_register $inst]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} { continue }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set root [lindex [clock_branch $iterm] 0]
+    dict lappend branch_mean $root $arrival
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} { dict lappend leaves "[[$driver getInst] getName] $root" $arrival }
+    }
+  }
+}
+dict for {root arrivals} $branch_mean {
+  dict set branch_mean $root [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set late 0
+dict for {key arrivals} $leaves {
+  lassign $key leaf root
+  set excess [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $branch_mean $root]}]
+  set input [[$block findInst $leaf] findITerm A]
+  if {$excess > 0.3 && $input ne "NULL"} {
+    set target [expr {[get_property [get_pins $leaf/A] arrival_max_rise] - $excess}]
+    lappend retaps [list late_leaf_$late $input [root_net $root] $target]
+    puts [format "leaf %s of %s: %d registers %.3f ns after the branch mean" $leaf $root [llength $arrivals] $excess]
+    incr late
+  }
+}
+
+set tap_delay [dict create]
+set tap_choice [dict create]
+foreach retap $retaps {
+  dict set tap_delay [lindex $retap 0] 0.15
+}
+foreach pass {1 2 3} {
+  foreach retap $retaps {
+    lassign $retap base load root target
+    lassign [$load getAvgXY] found load_x load_y
+    set delay [dict get $tap_delay $base]
+    set best ""
+    foreach tap [clock_taps $root] {
+      if {[regexp {^(ram_clock|late_leaf|ungated_delay)_} [$tap getName]] || [$tap getName] eq [[$load getInst] getName]} {
+        continue
+      }
+      set stages [tap_stages $load $tap $delay $target]
+      set error [expr {abs([get_property [get_pins [$tap getName]/X] arrival_max_rise] + $stages * $delay - $target)}]
+      lassign [$tap getLocation] x y
+      set cost [expr {max($error - 0.05, 0.0) * 1e8 + abs($x - $load_x) + abs($y - $load_y) + $stages * 50000}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+        set best_stages $stages
+      }
+    }
+    drive_from_tap $base $load $best $best_stages
+    dict set tap_choice $base [list $best $best_stages]
+  }
+  connect_supplies
+  estimate_parasitics -placement
+  foreach retap $retaps {
+    lassign $retap base load root target
+    lassign [dict get $tap_choice $base] tap stages
+    set arrival [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
+    set delay [expr {$arrival - [get_property [get_pins [$tap getName]/X] arrival_max_rise]}]
+    dict set tap_delay $base [expr {max($delay / $stages, 0.05)}]
+    puts [format "pass %d %s: tap %s, %d buffers, arrival %.3f ns, target %.3f ns" $pass $base \
+      [$tap getName] $stages $arrival $target]
+  }
+}
+
+# PORT BUDGETS ON THE BUILT TREE
+read_sdc $func_sdc
+estimate_parasitics -placement
+
 # REPAIR
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired with plain buffers and 0.1 ns of margin, because the kit update bans the delay
+# cells and adds 10% of wire capacitance after freeze.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set hold_paths [find_timing_paths -path_delay min -slack_max 0.1 -group_path_count 100000 -endpoint_path_count 1]
+set ram_ends [llength [lsearch -all [lmap path $hold_paths {get_full_name [get_property $path endpoint]}] *u_macro/*]]
+puts [format "hold endpoints under 0.1 ns before repair: %d, %d of them RAM pins" [llength $hold_paths] $ram_ends]
+set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.1
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend hold_buffers $inst
+  }
+}
 detailed_placement
 check_placement -verbose
 connect_supplies
+estimate_parasitics -placement
+save_stage 4_cts
 
 # REPORTS
 report_clock_slack slow $reports/4_cts_clocks.txt
+report_clock_slack fast $reports/4_cts_clocks_fast.txt
 report_worst_paths slow 10 $reports/4_cts_worst.txt
 report_clock_skew > $reports/4_cts_skew.txt
+set out [open $reports/4_cts_slack.txt w]
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+    puts $out [format "%-4s %-4s worst slack %7.3f ns  %s" $corner $delay [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt
 
-save_stage 4_cts
+# Register clock arrivals by branch at both corners, with the clock gates and RAMs apart.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} { continue }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set kind [expr {[[$inst getMaster] isBlock] ? "ram" :
+                    [string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "gate" : "register"}]
+    lassign [clock_branch $iterm] root depth
+    dict lappend groups "$root $kind" [list [get_property $pin arrival_max_rise] \
+      [get_property $pin arrival_min_rise] [get_property $pin slew_max] $depth]
+  }
+}
+set out [open $reports/4_cts_arrivals.txt w]
+puts $out [format "%-26s %-8s %5s  %-23s  %-23s  %6s  %s" branch kind pins \
+  "slow min/mean/max (ns)" "fast min/mean/max (ns)" "slew" buffers]
+foreach key [lsort [dict keys $groups]] {
+  set rows [dict get $groups $key]
+  set slow [lsort -real [lmap row $rows {lindex $row 0}]]
+  set fast [lsort -real [lmap row $rows {lindex $row 1}]]
+  set slew [lindex [lsort -real [lmap row $rows {lindex $row 2}]] end]
+  set depths [lsort -integer [lmap row $rows {lindex $row 3}]]
+  puts $out [format "%-26s %-8s %5d  %6.3f %6.3f %6.3f     %6.3f %6.3f %6.3f     %6.3f  %d-%d" {*}$key \
+    [llength $rows] [lindex $slow 0] [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] [lindex $slow end] \
+    [lindex $fast 0] [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}] [lindex $fast end] \
+    $slew [lindex $depths 0] [lindex $depths end]]
+}
+close $out
+
+# RAM clock lead over its registers at both corners.
+set out [open $reports/4_cts_ram_lead.txt w]
+puts $out [format "%-24s %9s  %-20s  %-20s  %-20s  %s" ram registers "registers slow/fast" "RAM slow/fast" \
+  "lead slow/fast" tap]
+foreach ram $rams {
+  set name [$ram getName]
+  lassign [mean_arrival [dict get $ram_registers $name]] register_slow register_fast
+  set pin [get_pins $name/A_CLK]
+  set ram_slow [get_property $pin arrival_max_rise]
+  set ram_fast [get_property $pin arrival_min_rise]
+  set driver [$block findInst ram_clock_[lindex [split $name .] 0]_0]
+  puts $out [format "%-24s %9d  %6.3f %6.3f         %6.3f %6.3f         %6.3f %6.3f         %s" $name \
+    [llength [dict get $ram_registers $name]] $register_slow $register_fast $ram_slow $ram_fast \
+    [expr {$register_slow - $ram_slow}] [expr {$register_fast - $ram_fast}] \
+    [[[$driver findITerm A] getNet] getName]]
+}
+close $out
+
+# Hold buffers against the standard cell area.
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+  }
+}
+foreach inst $hold_buffers {
+  set master [$inst getMaster]
+  set hold_area [expr {$hold_area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+}
+set out [open $reports/4_cts_hold.txt w]
+puts $out [format "hold buffers %d, %.0f um2 of %.0f um2 standard cells (%.2f%%)" [llength $hold_buffers] \
+  $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+foreach {master count} [lsort -stride 2 -index 0 [concat {*}[lmap master [lsort -unique \
+    [lmap inst $hold_buffers {[$inst getMaster] getName}]] {list $master [llength [lsearch -all \
+    [lmap inst $hold_buffers {[$inst getMaster] getName}] $master]]}]]] {
+  puts $out [format "  %-22s %5d" $master $count]
+}
+close $out
+report_design_area
