@@ -77,7 +77,7 @@ together, resets swept across the clock crossing, and resets in `scan_mode`
 with the clocks stopped). Every output beat is compared with the reference
 model. In the sign-off function checks of commit bd11f20 the bench passed
 (16 of 16 items), coverage passed (100% of lines, 99.9% of branches) and the mutant check stayed open
-as above, with `bench_mb_cycles` 897. That `make ci` took 18 minutes on a clean clone.
+as above, with `bench_mb_cycles` 897. `bash .ci/run` (`make ci`) on a clean clone of commit ce4e920 passed in 19 minutes 33 seconds. The size, structure and crossings checks also pass on the placed design.
 
 ## Layout of the repository
 
