@@ -20,8 +20,9 @@ east third, with the units coloured between them.
 
 The RTL, the reference model and the self-checking testbench are complete
 and pass. The block is synthesized, floorplanned, given its power grid,
-placed and scan-stitched. The clock tree, routing, GDS and the whole
-sign-off run are not built yet, so the design is **not signed off** and no
+placed and scan-stitched, and a first clock tree stage has run on the placed
+design (run cts-03). Routing, GDS and the whole sign-off run are not built
+yet, so the design is **not signed off** and no
 `SIGNOFF PASS` exists. The kit-update ECO (`imd_eco`) has not been started.
 
 ## Targets and measured results
@@ -33,7 +34,7 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless stated.
 | core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns | placed WNS -0.174 ns, TNS -0.273 ns (ideal clocks, 5% derates, scan in) | place-06 |
 | fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | placed WNS +2.543 ns | place-06 |
 | scan shift clock | 25 MHz | constrained in the shift SDC, not yet timed after the tree | none |
-| hold uncertainty | 50 ps, slow and fast | not measured (no clock tree) | none |
+| hold uncertainty | 50 ps, slow and fast | hold WNS +0.136 ns slow, +0.077 ns fast after the tree, placement parasitics; setup +0.033 ns | cts-03 |
 | throughput | at most 1,080 core cycles per macroblock pair | 897 cycles (`bench_mb_cycles`) | sign-off bench, commit 795c6a0 |
 | input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; met at placement | place-06 |
 | output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; met at placement | place-06 |
@@ -43,7 +44,7 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless stated.
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required in the flow settings | place-06 |
 | static IR drop | at most 3% per rail | not measured (no routed database) | none |
 | idle power | standard-cell power at most 15% of full load | not measured | none |
-| hold buffers | under 8% of cell area | not measured (no clock tree) | none |
+| hold buffers | under 8% of cell area | 1,444 buffers, 0.58% after the tree, before routing | cts-03 |
 | cell count | about 32,000 (estimate) | 82,736 cells at the first synthesis, without buffers; LANES = 4 | synth-02 |
 | ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not started | none |
 
@@ -62,7 +63,10 @@ First synthesis of the full RTL and the LANES decision).
   it.
 - The worst 50 um placement bin is 71.6%. The plan asks for no bin above
   about 70%, and the floorplan check reads that as 72%.
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run.
+- The clock tree is not yet in `make flow`: it spreads the core registers
+  over 0.62 ns, and its slew was measured at slow only (runs, Clock tree).
+  RAM clocks lead their registers by 0.75 to 0.85 ns at slow.
+- Routing, GDS, hand-off views and the whole sign-off run.
 - Idle and full-load power, IR drop, hold buffer share and clock skew
   scripts. The scan shift simulation and the four-state reset check exist
   (`make checks`) and pass on the placed design, and must run again on the
