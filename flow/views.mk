@@ -1,0 +1,62 @@
+VIEWS_BUILD ?= build/views
+VIEWS_FLOW ?= $(or $(FLOW_BUILD),build/flow)
+VIEWS_ODB ?= $(VIEWS_FLOW)/6_final.odb
+VIEWS_SPEF ?= $(VIEWS_ODB:.odb=.spef)
+VIEWS_PLATFORM ?= $(or $(FLOW_PLATFORM),/opt/orfs/flow/platforms/ihp-sg13g2)
+VIEWS_THREADS ?= 1
+VIEWS_OPENROAD := openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
+VIEWS_ENV := FLOW_PLATFORM=$(VIEWS_PLATFORM) FLOW_BUILD=$(VIEWS_FLOW) FLOW_THREADS=$(VIEWS_THREADS) \
+  VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) TMPDIR=/tmp
+VIEWS_INPUTS := $(VIEWS_ODB) $(wildcard $(VIEWS_SPEF)) flow/imd/setup.tcl flow/lib/stage.tcl
+
+.PHONY: views views-clean
+
+views: $(VIEWS_BUILD)/imd.gds $(VIEWS_BUILD)/imd.lef $(VIEWS_BUILD)/imd.v \
+  $(foreach corner,slow typ fast,$(VIEWS_BUILD)/imd_$(corner).lib) $(VIEWS_BUILD)/imd.spef \
+  $(VIEWS_BUILD)/imd_func.sdc $(VIEWS_BUILD)/imd_shift.sdc
+
+# LAYOUT
+VIEWS_GDS ?= $(VIEWS_FLOW)/6_final.gds
+
+$(VIEWS_BUILD)/imd.gds: $(VIEWS_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_BUILD)/imd.lef $(VIEWS_BUILD)/imd.v &: $(VIEWS_INPUTS) flow/imd/views.tcl
+	@mkdir -p $(VIEWS_BUILD)
+	$(VIEWS_ENV) $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/views.log flow/imd/views.tcl
+
+# PARASITICS
+# The platform's extraction rules hold a single corner, so one SPEF serves slow and fast.
+$(VIEWS_BUILD)/imd.spef: $(VIEWS_ODB) $(wildcard $(VIEWS_SPEF))
+	@test -f "$(VIEWS_SPEF)" || { echo "views: no extracted parasitics for $(VIEWS_ODB)"; exit 1; }
+	@mkdir -p $(dir $@)
+	cp $(VIEWS_SPEF) $@
+
+# TIMING MODELS
+# The models are written without set_driving_cell, because write_timing_model counts the input
+# driver into every arc of the block, the clock ports included.
+$(VIEWS_BUILD)/imd_func_model.sdc: constraints/imd_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+# RAM typical views with the A_DOUT limit in pF, as the flow makes them for slow and fast
+VIEWS_MACROS ?= $(or $(FLOW_MACROS),RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist)
+
+$(VIEWS_BUILD)/ram/%.lib: $(VIEWS_PLATFORM)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+$(VIEWS_BUILD)/imd_typ.lib: $(foreach macro,$(VIEWS_MACROS),$(VIEWS_BUILD)/ram/$(macro)_typ_1p20V_25C.lib)
+
+$(VIEWS_BUILD)/imd_%.lib: $(VIEWS_INPUTS) $(VIEWS_BUILD)/imd_func_model.sdc flow/imd/views_liberty.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_BUILD)/imd_func_model.sdc \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/liberty_$*.log flow/imd/views_liberty.tcl
+
+# CONSTRAINTS
+$(VIEWS_BUILD)/imd_%.sdc: constraints/imd_%.sdc $(VIEWS_INPUTS) flow/imd/views_sdc.tcl
+	@mkdir -p $(dir $@)
+	$(VIEWS_ENV) VIEWS_MODE=$* $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/sdc_$*.log flow/imd/views_sdc.tcl
+
+views-clean:
+	rm -rf $(VIEWS_BUILD)
