@@ -9,6 +9,7 @@ SIGNOFF_OUT ?= build/signoff
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/views.mk
 include flow/checks.mk
 include $(wildcard tests/unit/*.mk)
 

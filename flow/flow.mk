@@ -23,14 +23,19 @@ FLOW_ENV := FLOW_TOP=$(FLOW_TOP) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_TH
 # Messages that mean a constraint named nothing, or an endpoint the constraints leave open.
 FLOW_UNMATCHED := STA-03(49|5[0-9]|6[0-9]|70)|STA-0473
 
-.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-ci flow-picture flow-clean FORCE
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-ci \
+  flow-picture flow-clean FORCE
 
-flow: flow-place
+flow: flow-gds
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-pdn: $(FLOW_BUILD)/2_pdn.odb
 flow-place: $(FLOW_BUILD)/3_place.odb
 flow-cts: $(FLOW_BUILD)/4_cts.odb
+flow-grt: $(FLOW_BUILD)/5_grt.odb
+flow-route: $(FLOW_BUILD)/5_route.odb
+flow-final: $(FLOW_BUILD)/6_final.odb
+flow-gds: $(FLOW_BUILD)/6_final.gds
 
 # STAMPS
 # Each stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they change.
@@ -54,6 +59,18 @@ $(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/2_pdn.odb FORCE
 
 $(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.odb FORCE
 	$(call flow_stamp,$(FLOW_BUILD)/3_place.odb $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) flow/imd/clock.tcl)
+
+$(FLOW_BUILD)/5_grt.hash: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_LIB) flow/imd/global_route.tcl)
+
+$(FLOW_BUILD)/5_route.hash: $(FLOW_BUILD)/5_grt.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/5_grt.odb $(FLOW_LIB) flow/imd/route.tcl)
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_LIB) flow/imd/final.tcl)
+
+$(FLOW_BUILD)/6_gds.hash: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/6_final.def $(FLOW_GDS_INPUTS))
 
 # VIEWS
 # RAM Liberty with the A_DOUT capacitance limit in the library's own unit (see flow/imd/setup.tcl).
@@ -79,6 +96,38 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
 	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/imd/clock.tcl
 	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/4_cts.log; then rm -f $@; exit 1; fi
+
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_grt.hash
+	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_grt.log flow/imd/global_route.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/5_grt.log; then rm -f $@; exit 1; fi
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash
+	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_route.log flow/imd/route.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
+	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/imd/final.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/6_final.log; then rm -f $@; exit 1; fi
+
+# GDS
+# Cell and RAM layouts merged under the routed DEF by the platform's KLayout technology, with the
+# LEF paths written in full so that the DEF's vias are found from any folder.
+FLOW_GDS_INPUTS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/gds/$(macro).gds)
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/sg13g2.lyt
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(FLOW_LEFS)) --reference-dir $(abspath $(FLOW_BUILD)) \
+	  --map-files $(FLOW_PLATFORM)/sg13g2.map
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_gds.hash $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_GDS_INPUTS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/6_final.part.gds \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1
+	@if grep -E '^\[ERROR\]' $(FLOW_LOGS)/6_gds.log; then rm -f $(FLOW_BUILD)/6_final.part.gds; exit 1; fi
+	mv $(FLOW_BUILD)/6_final.part.gds $@
 
 # CI
 # Through placement, then the open endpoints, the project's floorplan and scan check on the floorplan
