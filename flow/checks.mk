@@ -52,3 +52,60 @@ reset-check:
 	  > $(RESET_DIR)/compile.log 2>&1 || { grep -v "sorry: ifnone" $(RESET_DIR)/compile.log; echo "XCHECK FAIL compile"; exit 1; }
 	timeout 120 vvp -n $(RESET_DIR)/reset_xcheck.vvp > $(RESET_DIR)/reset_xcheck.log 2>&1; cat $(RESET_DIR)/reset_xcheck.log
 	@grep -q "^XCHECK PASS" $(RESET_DIR)/reset_xcheck.log
+
+# CLOCK TREE
+# One openroad session a corner and mode, so that no clock latency mixes corners. An empty
+# CLOCK_SPEF takes placement estimates, for a database before extraction.
+CLOCK_ODB ?= $(CHECKS_FLOW)/6_final.odb
+CLOCK_SPEF ?= $(CHECKS_FLOW)/6_final.spef
+CLOCK_DIR ?= build/clockcheck
+CLOCK_SLEW_LIMIT ?= 0.150
+CLOCK_SLOW_LEAD_MIN ?= 0.5
+CLOCK_SLOW_LEAD_MAX ?= 1.1
+CLOCK_FAST_LEAD_MIN ?= 0.0
+CLOCK_RUNS := clock-typ-func clock-typ-shift clock-slow-func clock-slow-shift clock-fast-func clock-fast-shift
+CLOCK_VIEWS := $(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,\
+  $(foreach macro,$(FLOW_MACROS),$(CLOCK_DIR)/views/$(macro)_$(corner).lib))
+
+.PHONY: clock-check $(CLOCK_RUNS)
+.NOTPARALLEL: clock-check
+
+clock-check: $(CLOCK_RUNS)
+	@echo "Worst clock slew by corner and mode, limit $(CLOCK_SLEW_LIMIT) ns at typ"
+	@grep -h "^worst slew" $(addprefix $(CLOCK_DIR)/,$(addsuffix .log,$(CLOCK_RUNS)))
+	@if grep -h "^CLOCK FAIL" $(addprefix $(CLOCK_DIR)/,$(addsuffix .log,$(CLOCK_RUNS))); then \
+	  echo "CLOCK FAIL"; exit 1; fi
+	@echo "CLOCK PASS"
+
+$(CLOCK_VIEWS): $(CLOCK_DIR)/views/%.lib: $(FLOW_PLATFORM)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+$(CLOCK_RUNS): clock-%: $(CLOCK_VIEWS)
+	@test -f $(CLOCK_ODB) || { echo "CLOCK FAIL no database $(CLOCK_ODB)"; exit 1; }
+	@test -z "$(CLOCK_SPEF)" || test -f $(CLOCK_SPEF) || { echo "CLOCK FAIL no parasitics $(CLOCK_SPEF)"; exit 1; }
+	@rm -f $(CLOCK_DIR)/$@.log
+	CLOCK_CORNER=$(word 1,$(subst -, ,$*)) CLOCK_MODE=$(word 2,$(subst -, ,$*)) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_VIEWS=$(CLOCK_DIR)/views CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  CLOCK_SLOW_LEAD_MIN=$(CLOCK_SLOW_LEAD_MIN) CLOCK_SLOW_LEAD_MAX=$(CLOCK_SLOW_LEAD_MAX) \
+	  CLOCK_FAST_LEAD_MIN=$(CLOCK_FAST_LEAD_MIN) timeout 600 openroad -threads $(CHECKS_THREADS) -no_init -no_splash \
+	  -exit -log $(CLOCK_DIR)/$@.log scripts/clock_check.tcl
+	@grep -q "^CLOCK \(PASS\|FAIL\) $(subst -, ,$*)$$" $(CLOCK_DIR)/$@.log || { echo "CLOCK FAIL $* did not finish"; exit 1; }
+	@test -z "$(CLOCK_SPEF)" || ! grep -q "^\[WARNING STA-[0-9]*\] $(CLOCK_SPEF) line" $(CLOCK_DIR)/$@.log \
+	  || { echo "CLOCK FAIL nodes of $(CLOCK_SPEF) not found in $(CLOCK_ODB)"; exit 1; }
+
+# CELL AREAS
+# Hold buffers against the standard cell area, and utilization as cells and RAMs over the core.
+CELL_ODB ?= $(CHECKS_FLOW)/6_final.odb
+CELL_HOLD_LOGS ?= $(CHECKS_FLOW)/logs/4_cts.log
+CELL_HOLD_LIMIT ?= 8
+
+.PHONY: cell-check
+
+cell-check:
+	@test -f $(CELL_ODB) || { echo "CELL FAIL no database $(CELL_ODB)"; exit 1; }
+	@for log in $(CELL_HOLD_LOGS); do test -f $$log || { echo "CELL FAIL no flow log $$log"; exit 1; }; done
+	@mkdir -p $(CLOCK_DIR)
+	CELL_ODB=$(CELL_ODB) CELL_HOLD_LOGS="$(CELL_HOLD_LOGS)" CELL_HOLD_LIMIT=$(CELL_HOLD_LIMIT) timeout 120 \
+	  openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit -log $(CLOCK_DIR)/cells.log scripts/cell_check.tcl
+	@grep -q "^CELL PASS" $(CLOCK_DIR)/cells.log
