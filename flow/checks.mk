@@ -97,7 +97,7 @@ $(CLOCK_RUNS): clock-%: $(CLOCK_VIEWS)
 # CELL AREAS
 # Hold buffers against the standard cell area, and utilization as cells and RAMs over the core.
 CELL_ODB ?= $(CHECKS_FLOW)/6_final.odb
-CELL_HOLD_LOGS ?= $(CHECKS_FLOW)/logs/4_cts.log
+CELL_HOLD_LOGS ?= $(CHECKS_FLOW)/logs/4_cts.log $(CHECKS_FLOW)/logs/5_grt.log
 CELL_HOLD_LIMIT ?= 8
 
 .PHONY: cell-check

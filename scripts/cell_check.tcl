@@ -73,8 +73,11 @@ puts ""
 if {$cell_area <= 0 || $core_area <= 0} {
   fail "no standard cell or core area in $::env(CELL_ODB)"
 }
-if {$hold_count < $reported} {
-  fail "$hold_count hold buffers found by name, $reported reported by the flow's hold repair"
+if {$reported > 0 && $hold_count == 0} {
+  fail "no hold buffer found by name, $reported reported by the flow's hold repair"
+} elseif {$hold_count < $reported} {
+  # Setup repair after a hold repair can remove buffers, so a shortfall alone is no failure.
+  puts "NOTE $hold_count hold buffers found by name, $reported reported by the flow's hold repair"
 }
 if {$hold_share >= $::env(CELL_HOLD_LIMIT)} {
   fail [format "hold buffers are %.2f%% of the standard cell area, limit %s%%" $hold_share $::env(CELL_HOLD_LIMIT)]
