@@ -55,7 +55,8 @@ reset-check:
 
 # CLOCK TREE
 # One openroad session a corner and mode, so that no clock latency mixes corners. An empty
-# CLOCK_SPEF takes placement estimates, for a database before extraction.
+# CLOCK_SPEF takes placement estimates, for a database before extraction. Any warning of the SPEF
+# reader fails the run, because a node that it cannot place leaves that net's wires out.
 CLOCK_ODB ?= $(CHECKS_FLOW)/6_final.odb
 CLOCK_SPEF ?= $(CHECKS_FLOW)/6_final.spef
 CLOCK_DIR ?= build/clockcheck
