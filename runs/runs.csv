@@ -16,3 +16,10 @@ cts-trial,2026-12-24,378c814,clock tree (first cut; trial on place-06),0.001,0.0
 cts-01,2026-12-24,b7be354+,clock tree (RAM clocks on early taps; clock wires estimated on Metal4),0.018,0.000,-0.160,,,1800923
 cts-02,2026-12-24,b7be354+,clock tree (platform clock RC; ungated branch delayed; RAM taps through buf_8 strings),0.033,0.000,0.077,,,1811927
 cts-03,2026-12-24,b7be354+,clock tree (cts-02 with late leaves moved to earlier taps),0.033,0.000,0.077,,,1814512
+place-07,2026-12-24,4f91727,placement (make rebuild),-0.051,-0.051,,,,1707181
+cts-04,2026-12-24,4f91727,clock tree (make flow-cts),-0.069,-0.117,0.082,,,1818559
+grt-01,2026-12-24,4f91727+,global route (stopped at GRT-0116),,,,155,,
+grt-02,2026-12-24,4f91727+,global route (lower adjustments; stopped at GRT-0232 in antenna repair),,,,121,,
+grt-03,2026-12-24,4f91727+,global route (RAM tie cells at their pins; no repair),-2.548,-105.689,-0.125,0,,1826690
+grt-04,2026-12-24,70fb777,global route (slew setup and hold repair on routes),-0.354,-2.842,0.017,0,,1834719
+grt-05,2026-12-24,70fb777+,global route (setup repaired again after hold; clock string nets renamed),-0.148,-0.198,0.017,0,,1834782

@@ -203,7 +203,7 @@ while {$gap > 0.05 && $added < 12} {
     set input [$ungated_driver findITerm A]
     set net [$input getNet]
     set buffer [odb::dbInst_create $block $delay_master ungated_delay_$added]
-    set between [odb::dbNet_create $block ungated_delay_$added]
+    set between [odb::dbNet_create $block ungated_delay_net_$added]
     $between setSigType CLOCK
     [$buffer findITerm A] connect $net
     $input disconnect
@@ -226,6 +226,8 @@ connect_supplies
 # A RAM clock pin, and the input of a leaf buffer whose registers arrive more than 0.3 ns after the
 # mean of their branch, is driven from the tap of its own branch that gives the wanted arrival,
 # nearest to it. A string of buf_8 at most 250 um apart carries the long wire and pads the delay.
+# Its nets are named apart from its buffers, because a SPEF reader takes a node such as NAME:1 of a
+# net named like an instance for a pin of that instance.
 # The taps are picked three times, each with the string delays measured in the pass before.
 proc tap_stages {load tap delay target} {
   lassign [$load getAvgXY] found load_x load_y
@@ -237,10 +239,10 @@ proc tap_stages {load tap delay target} {
 
 proc drive_from_tap {base load tap stages} {
   foreach inst [$::block getInsts] {
-    if {[string match ${base}_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    if {[regexp "^${base}_\\d+\$" [$inst getName]]} { odb::dbInst_destroy $inst }
   }
   foreach net [$::block getNets] {
-    if {[string match ${base}_* [$net getName]]} { odb::dbNet_destroy $net }
+    if {[regexp "^${base}_net_\\d+\$" [$net getName]]} { odb::dbNet_destroy $net }
   }
   lassign [$load getAvgXY] found load_x load_y
   lassign [$tap getLocation] tap_x tap_y
@@ -258,7 +260,7 @@ proc drive_from_tap {base load tap stages} {
     }
     set buffer [odb::dbInst_create $::block $::delay_master ${base}_$k]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $::block ${base}_$k]
+    set net [odb::dbNet_create $::block ${base}_net_$k]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]

@@ -99,6 +99,14 @@ set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_hold.rpt
+
+# Hold buffers and their detours took the rate paths from -0.09 back to -0.35 ns (run grt-04), so
+# setup is repaired once more on the updated routes.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
 connect_supplies
 
