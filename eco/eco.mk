@@ -1,0 +1,74 @@
+ECO_ODB ?= $(FLOW_BUILD)/6_final.odb
+ECO_BUILD ?= build/eco
+ECO_THREADS ?= $(FLOW_THREADS)
+ECO_RULES := $(ECO_BUILD)/rcx/IHP_rcx_patterns.rules
+ECO_ENV := $(FLOW_ENV) FLOW_THREADS=$(ECO_THREADS) ECO_ODB=$(ECO_ODB) ECO_BUILD=$(ECO_BUILD) ECO_RULES=$(ECO_RULES)
+
+.PHONY: eco eco-audit eco-signoff
+
+eco: $(ECO_BUILD)/7_eco.gds $(ECO_BUILD)/reports/7_eco_slack.txt
+
+# REVISED EXTRACTION
+# The kit's rules with 10% more capacitance on Metal1 to Metal5, coupling and fringe alike. The
+# resistance tables (RESOVER) hold distances in their second column and are left alone. The copy keeps
+# the kit's file name because sign-off applies its slow and fast RC spread only to rules of that name.
+$(ECO_RULES): $(FLOW_PLATFORM)/rcx_patterns.rules
+	@mkdir -p $(dir $@)
+	awk '/^Metal [0-9]+ / { layer = $$2; table = $$3 } \
+	  NF == 4 && $$1 ~ /^[0-9.e+-]+$$/ && layer <= 5 && table != "RESOVER" { $$2 *= 1.1; $$3 *= 1.1 } \
+	  { print }' CONVFMT=%.6g OFMT=%.6g $< > $@
+
+# FROZEN TIMING
+# Extraction of the frozen database on the revised rules, in a session of its own, because extraction
+# drops the router's patches from the wires it reads.
+$(ECO_BUILD)/frozen_slow.spef: $(ECO_ODB) $(ECO_RULES) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) eco/timing.tcl
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) TIMING_ODB=$(ECO_ODB) TIMING_NAME=frozen openroad -threads $(ECO_THREADS) -no_init -no_splash -exit \
+	  -log $(ECO_BUILD)/logs/frozen_timing.log eco/timing.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/frozen_timing.log; then rm -f $@; exit 1; fi
+
+# ECO
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/frozen_slow.spef $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) flow/imd/eco.tcl
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/7_eco.log \
+	  flow/imd/eco.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/7_eco.log; then rm -f $@; exit 1; fi
+
+$(ECO_BUILD)/7_eco.def: $(ECO_BUILD)/7_eco.odb
+
+$(ECO_BUILD)/reports/7_eco_slack.txt: $(ECO_BUILD)/7_eco.odb $(ECO_RULES) eco/timing.tcl
+	$(ECO_ENV) TIMING_ODB=$(ECO_BUILD)/7_eco.odb TIMING_NAME=7_eco openroad -threads $(ECO_THREADS) -no_init \
+	  -no_splash -exit -log $(ECO_BUILD)/logs/7_eco_timing.log eco/timing.tcl
+
+# GDS
+$(ECO_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/sg13g2.lyt
+	@mkdir -p $(dir $@)
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(FLOW_LEFS)) --reference-dir $(abspath $(ECO_BUILD)) \
+	  --map-files $(FLOW_PLATFORM)/sg13g2.map
+
+$(ECO_BUILD)/%.gds: $(ECO_BUILD)/%.def $(ECO_BUILD)/klayout.lyt $(FLOW_GDS_INPUTS)
+	@mkdir -p $(ECO_BUILD)/logs
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$< \
+	  -rd in_files="$(FLOW_GDS_INPUTS)" -rd seal_file="" -rd out_file=$(ECO_BUILD)/$*.part.gds \
+	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/$*_gds.log 2>&1
+	@if grep -E '^\[ERROR\]' $(ECO_BUILD)/logs/$*_gds.log; then rm -f $(ECO_BUILD)/$*.part.gds; exit 1; fi
+	mv $(ECO_BUILD)/$*.part.gds $@
+
+# AUDIT
+# Banned instances left in the ECO database and the share of frozen instances still in place.
+AUDIT_FROZEN ?= $(ECO_ODB)
+AUDIT_ECO ?= $(ECO_BUILD)/7_eco.odb
+
+eco-audit:
+	@mkdir -p $(ECO_BUILD)/logs
+	@rm -f $(ECO_BUILD)/logs/audit.log
+	AUDIT_FROZEN=$(AUDIT_FROZEN) AUDIT_ECO=$(AUDIT_ECO) timeout 300 openroad -threads 1 -no_init -no_splash -exit \
+	  -log $(ECO_BUILD)/logs/audit.log scripts/eco_audit.tcl
+	@grep -q "^AUDIT PASS" $(ECO_BUILD)/logs/audit.log
+
+# SIGN-OFF
+eco-signoff: eco eco-audit
+	signoff run signoff/imd_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco

@@ -1,0 +1,197 @@
+source flow/imd/setup.tcl
+source flow/lib/stage.tcl
+
+set ::clock_tree_built 1
+open_stage $::env(ECO_ODB) $func_sdc
+set eco $::env(ECO_BUILD)
+set reports $eco/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# REVISED LIBRARY
+set_dont_use {sg13g2_dlygate* sg13g2_mux2_1}
+
+# REVISED EXTRACTION
+set resistance_unit [expr {[sta::resistance_sta_ui 1.0] / [sta::distance_sta_ui 1.0]}]
+set capacitance_unit [expr {[sta::capacitance_sta_ui 1.0] / [sta::distance_sta_ui 1.0]}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  lassign [est::dblayer_wire_rc [[ord::get_db_tech] findLayer $layer]] resistance capacitance
+  set_layer_rc -layer $layer -resistance [expr {$resistance * $resistance_unit}] \
+    -capacitance [expr {1.1 * $capacitance * $capacitance_unit}]
+}
+set scene [sta::cmd_scene]
+set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance $scene] * $resistance_unit}] \
+  -capacitance [expr {1.1 * [est::wire_signal_capacitance $scene] * $capacitance_unit}]
+set_wire_rc -clock -resistance [expr {[est::wire_clk_resistance $scene] * $resistance_unit}] \
+  -capacitance [expr {1.1 * [est::wire_clk_capacitance $scene] * $capacitance_unit}]
+
+# PARASITICS
+# A routed start is timed on its own extraction with the revised rules, made in a session before
+# this one because extraction drops the router's patches from the wires. A start without wires, such
+# as the tree stage, is timed on placement estimates once the banned cells are swapped, and the
+# routing steps are left out.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  read_spef -corner slow $eco/frozen_slow.spef
+  read_spef -corner fast $eco/frozen_fast.spef
+}
+
+# FROZEN STATE
+proc net_pins {net} {
+  set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+set places [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
+  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+if {$routed} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental
+}
+
+# BANNED CELLS
+# Pin names match, so each swap keeps its connections. The mux2_2 is one site wider than the mux2_1.
+set swaps [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_mux2_1"} {
+    set allowed sg13g2_mux2_2
+  } elseif {[string match sg13g2_dlygate* $master]} {
+    set allowed sg13g2_buf_1
+  } else {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $allowed]
+  dict incr swaps "$master $allowed"
+}
+dict for {pair count} $swaps {
+  puts "swapped $count [lindex $pair 0] for [lindex $pair 1]"
+}
+if {!$routed} {
+  estimate_parasitics -placement
+}
+
+# REPAIR
+# Setup is repaired by sizing alone. A sized cell keeps its nets and so their extracted parasitics,
+# while a pin swap or a clone leaves nets without any, and the repair then counts on slack that the
+# routed block does not have. Buffering needs global routes, which a routed start does not have
+# (RSZ-0074), and buffer removal crashed there.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+
+# LEGALIZATION
+# Every cell that kept its master is locked while the placer runs, so only new, swapped and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+      && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+connect_supplies
+
+# CHANGES
+set added 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} {
+    incr added
+    continue
+  }
+  if {[dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    dict set changed $name 1
+  }
+}
+set moved 0
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [lrange $place 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+set out [open $reports/7_eco_changes.txt w]
+puts $out [format "cells added %d, changed %d, moved or removed %d of %d" $added [dict size $changed] $moved \
+  [dict size $places]]
+dict for {pair count} $swaps {
+  puts $out [format "swapped %5d %s for %s" $count {*}$pair]
+}
+close $out
+
+if {$routed} {
+  # REROUTE
+  # Wires of a net whose pins changed, or whose cells moved or changed master, are removed so that
+  # the detailed router draws the net again from new guides.
+  set rerouted 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set touched [expr {![dict exists $pins [$net getName]] || [net_pins $net] ne [dict get $pins [$net getName]]}]
+    foreach iterm [$net getITerms] {
+      if {$touched} { break }
+      set touched [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {$touched} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "nets to reroute: $rerouted"
+  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+  # FILL
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  connect_supplies
+
+  # DETAILED ROUTE
+  set route_args [list -output_drc $reports/7_eco_drc.rpt -output_maze $eco/7_eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$route_args
+
+  # ANTENNAS
+  set rounds 0
+  while {[check_antennas] && $rounds < 2} {
+    remove_fillers
+    repair_antennas
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    connect_supplies
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $reports/7_eco_antennas.txt
+} else {
+  estimate_parasitics -placement
+  report_clock_slack slow $reports/7_eco_placed_clocks.txt
+  report_clock_slack fast $reports/7_eco_placed_clocks_fast.txt
+}
+
+# OUTPUTS
+connect_supplies
+write_db $eco/7_eco.odb
+write_def $eco/7_eco.def
+write_verilog $eco/7_eco.v -remove_cells {sg13g2_fill_* sg13g2_antennanp}
