@@ -1,5 +1,5 @@
 # Top-level targets: model, unit, bench, flow, ci, signoff
-.PHONY: all model unit bench flow ci signoff signoff-function clean
+.PHONY: all model unit bench flow ci signoff signoff-function checks-final clean
 
 all: flow
 
@@ -20,8 +20,20 @@ signoff-function:
 	signoff run signoff/imd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd.function
 
 # FULL SIGN-OFF
-signoff: flow checks
-	signoff run signoff/imd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd
+# SUBMAKE keeps make -n from running the sign-off line, which it would for a line naming $(MAKE).
+SUBMAKE = $(MAKE)
+
+# The scan shift and reset checks run again on the routed netlist, then the clock, cell and power
+# checks that need the extracted database.
+checks-final: flow
+	$(MAKE) checks SCAN_ODB=$(FLOW_BUILD)/6_final.odb RESET_NETLIST=$(FLOW_BUILD)/6_final.v
+	$(MAKE) clock-check cell-check power-check
+
+signoff: flow views
+	status=0; \
+	signoff run signoff/imd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd || status=1; \
+	$(SUBMAKE) checks-final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/3_place.odb"
+odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]

@@ -15,7 +15,7 @@ check_placement -verbose
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_args [list -output_drc $reports/5_route_drc.rpt -output_maze $build/5_route_maze.log \
-  -drc_report_iter_step 5 -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1]
+  -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS

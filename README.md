@@ -20,34 +20,40 @@ east third, with the units coloured between them.
 
 The RTL, the reference model and the self-checking testbench are complete
 and pass. The block is synthesized, floorplanned, given its power grid,
-placed and scan-stitched, and a first clock tree stage has run on the placed
-design (run cts-03). Routing, GDS and the whole sign-off run are not built
-yet, so the design is **not signed off** and no
-`SIGNOFF PASS` exists. The kit-update ECO (`imd_eco`) has not been started.
+placed, scan-stitched, clock-tree built and globally routed by `make flow`
+(run grt-05: no overflow, core WNS -0.148 ns on global route parasitics).
+Detailed routing, the final database, the GDS and the whole sign-off run
+have not completed yet, so the design is **not signed off** and no
+`SIGNOFF PASS` exists. The kit-update ECO (`imd_eco`) has scripts and a
+sign-off configuration but has not run on a routed database.
+
+The design is one flat level, so the timing that `signoff` reports is the
+flat timing of the whole block and no separate flat-timing script is needed.
 
 ## Targets and measured results
 
-Timing figures are at the slow corner (1.08 V, 125 C) unless stated.
+Timing figures are at the slow corner (1.08 V, 125 C) unless stated, with
+5% derates and the uncertainties of the constraints.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns | placed WNS -0.174 ns, TNS -0.273 ns (ideal clocks, 5% derates, scan in) | place-06 |
-| fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | placed WNS +2.543 ns | place-06 |
-| scan shift clock | 25 MHz | constrained in the shift SDC, not yet timed after the tree | none |
-| hold uncertainty | 50 ps, slow and fast | hold WNS +0.136 ns slow, +0.077 ns fast after the tree, placement parasitics; setup +0.033 ns | cts-03 |
+| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns | WNS -0.148 ns, TNS -0.198 ns over 3 endpoints, global route parasitics | grt-05 |
+| fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | WNS +1.514 ns, global route parasitics | grt-05 |
+| scan shift clock | 25 MHz | constrained in the shift SDC; not yet timed on the routed database | none |
+| hold uncertainty | 50 ps, slow and fast | hold WNS +0.106 ns slow, +0.017 ns fast, global route parasitics | grt-05 |
 | throughput | at most 1,080 core cycles per macroblock pair | 897 cycles (`bench_mb_cycles`) | sign-off bench, commit 795c6a0 |
-| input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; met at placement | place-06 |
-| output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; met at placement | place-06 |
-| modes | functional and scan shift, eight chains | two SDCs; eight chains stitched after placement | place-06 |
-| outline | 1.5:1 rectangle, 52% starting utilization | die 2,613.87 x 1,742.58 um, 52.0% at floorplan, 54.5% placed | place-06 |
-| pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | place-06 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required in the flow settings | place-06 |
+| input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; met at global route | grt-05 |
+| output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; met at global route | grt-05 |
+| modes | functional and scan shift, eight chains | two SDCs; eight chains of 1,612 to 1,616 flops stitched after placement | place-07 |
+| outline | 1.5:1 rectangle, 52% starting utilization | die 2,613.87 x 1,742.58 um, 52.0% at floorplan, 57.4% after the clock tree | cts-04 |
+| pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | place-07 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required in the flow settings; global routes on Metal2 to Metal5 | grt-05 |
+| clock tree | slew at most 150 ps at typical; RAMs about 0.8 ns ahead of their registers at slow | worst slew 0.107 ns typical, 0.159 ns slow; RAM leads 0.68 to 0.86 ns slow (`make clock-check`, placement parasitics) | cts-04 |
 | static IR drop | at most 3% per rail | not measured (no routed database) | none |
-| idle power | standard-cell power at most 15% of full load | not measured | none |
-| hold buffers | under 8% of cell area | 1,444 buffers, 0.58% after the tree, before routing | cts-03 |
+| idle power | standard-cell power at most 15% of full load | not measured on the routed database (`make power-check` exists) | none |
+| hold buffers | under 8% of cell area | 1,630 buffers, 0.65% after the tree (`make cell-check`); 614 more added at global route | cts-04, grt-05 |
 | cell count | about 32,000 (estimate) | 82,736 cells at the first synthesis, without buffers; LANES = 4 | synth-02 |
-| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not started | none |
-
+| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not run on a routed database | none |
 The cell count is far above the estimate. The function as specified needs
 eight real multipliers in the quantizer and dequantizer, two 64-word
 transposes and a double-buffered source register at four lanes, and four is
@@ -56,22 +62,27 @@ First synthesis of the full RTL and the LANES decision).
 
 ## Open items
 
+- Detailed routing, the final database with extraction, the GDS, the whole
+  `signoff run` in both modes and every corner, and the project's checks on
+  the routed database (`make signoff`). The stages exist in `make flow`; the
+  first detailed route was started from grt-05.
 - `imd:mutants`: 24 of 30 mutants caught over all modules, 26 needed, after
   three rounds of better tests (the last added resets in `scan_mode` with
   the clocks stopped and a sweep of source arrival times). Control logic is
   18 of 20 and passes. tb/pending gives each survivor and why no port shows
   it.
+- At global route, ten drivers exceed the Liberty fanout limit of 8, because
+  the RAM antenna diodes count as loads; two RAM data inputs exceed the
+  RAM's 0.60 ns slew limit (runs, Global routing).
+- Clock slew reaches 0.159 ns at the slow corner on one wire repair buffer
+  of the tree. The limit of 150 ps applies at typical, where the worst is
+  0.107 ns, but the tree is meant to meet it at slow too.
+- The shift-mode SDC leaves the result FIFO's synchronizer first stages
+  timed for hold between the two clocks: on placement parasitics they miss
+  by 1.44 ns at slow. `signoff` will judge it in the shift mode.
 - The worst 50 um placement bin is 71.6%. The plan asks for no bin above
   about 70%, and the floorplan check reads that as 72%.
-- The clock tree is not yet in `make flow`: it spreads the core registers
-  over 0.62 ns, and its slew was measured at slow only (runs, Clock tree).
-  RAM clocks lead their registers by 0.75 to 0.85 ns at slow.
-- Routing, GDS, hand-off views and the whole sign-off run.
-- Idle and full-load power, IR drop, hold buffer share and clock skew
-  scripts. The scan shift simulation and the four-state reset check exist
-  (`make checks`) and pass on the placed design, and must run again on the
-  routed one.
-- The kit-update ECO.
+- The kit-update ECO has not run on a routed database.
 
 ## Verification
 
@@ -93,7 +104,7 @@ as above, with `bench_mb_cycles` 897. `bash .ci/run` (`make ci`) on a clean clon
 | `tb/` | self-checking top-level testbench and its pending list |
 | `tests/` | case generator, generated cases, unit testbenches |
 | `constraints/` | SDC per mode (`func`, `shift`) |
-| `flow/` | synthesis script and the Tcl flow (setup, floorplan, power grid, placement, clock) |
+| `flow/` | synthesis script and the Tcl flow (setup, floorplan, power grid, placement, clock, routing, final, views, ECO) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | the project's own checks and the layout picture |
 | `runs/` | table of runs, run records and the layout picture |
@@ -112,9 +123,11 @@ the project needs and does not contain.
 | `make model` | runs the reference model's self-test |
 | `make unit` | runs the unit testbenches |
 | `make bench` | builds and runs the top-level testbench |
-| `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
-| `make checks` | scan shift through every chain and the four-state reset check |
+| `make flow` | synthesis, floorplan, power grid, placement, clock tree, global and detailed route, final database and GDS into `build/flow` |
+| `make checks` | scan shift through every chain and the four-state reset check (on the placed design) |
+| `make clock-check cell-check power-check` | clock slew, skew and RAM clock lead at each corner and mode; hold-buffer share and utilization; idle over full-load standard-cell power (on the final database) |
+| `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF with supply pins, netlist without physical-only cells, Liberty at slow, typical and fast (functional mode, each corner in its own session), the extracted SPEF (one, since the platform's extraction has a single corner) and the written functional and shift SDCs |
 | `make ci` | the test command: model self-test, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and scan check, the early sign-off run, the scan shift simulation and the reset check |
-| `make signoff` | the flow and the whole `signoff` run |
+| `make signoff` | the flow, the views, the whole `signoff` run, then the project's checks on the routed database; fails if any of them fails |
 
 `build/` holds every result and is never committed.
