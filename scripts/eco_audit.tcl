@@ -1,4 +1,7 @@
 proc read_block {file} {
+  if {![file exists $file]} {
+    error "no database $file"
+  }
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
   set chip [$db getChip]
