@@ -110,3 +110,53 @@ cell-check:
 	CELL_ODB=$(CELL_ODB) CELL_HOLD_LOGS="$(CELL_HOLD_LOGS)" CELL_HOLD_LIMIT=$(CELL_HOLD_LIMIT) timeout 120 \
 	  openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit -log $(CLOCK_DIR)/cells.log scripts/cell_check.tcl
 	@grep -q "^CELL PASS" $(CLOCK_DIR)/cells.log
+
+# IDLE POWER
+# The workload run of the bench on the netlist gives the full-load and idle windows, and each window
+# is run again with its activity kept as SAIF. Standard cell power is read at the typical corner.
+# The simulator is compiled at -O1, which takes three minutes less than the default and runs as fast.
+POWER_NETLIST ?= $(CHECKS_FLOW)/6_final.v
+POWER_SPEF ?= $(CHECKS_FLOW)/6_final.spef
+POWER_LIMIT ?= 0.15
+POWER_LOAD_WINDOW ?= busy
+POWER_IDLE_WINDOW ?= idle
+POWER_DIR := $(CHECKS_BUILD)/power
+POWER_LIBERTY := $(CHECKS_LIBERTY) $(addprefix $(CHECKS_KIT)/sg13g2_sram/lib/,\
+  RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib)
+
+.PHONY: power-check
+
+power-check:
+	@test -f $(POWER_NETLIST) || { echo "POWER FAIL no netlist $(POWER_NETLIST)"; exit 1; }
+	@test -f $(POWER_SPEF) || { echo "POWER FAIL no parasitics $(POWER_SPEF)"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/*.window $(POWER_DIR)/*.rpt $(POWER_DIR)/power.txt
+	python3 scripts/power_netlist.py $(POWER_NETLIST) $(POWER_DIR)/netlist.v $(POWER_SPEF) $(POWER_DIR)/parasitics.spef
+	timeout 60 yosys -q -l $(POWER_DIR)/cells.log \
+	  -p "read_liberty -ignore_miss_func $(CHECKS_LIBERTY); write_verilog -noattr $(POWER_DIR)/cells.v"
+	rm -rf $(POWER_DIR)/obj
+	timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -j $(CHECKS_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module power_workload -Mdir $(POWER_DIR)/obj -o power_workload \
+	  scripts/power_workload.sv tb/imd_tb.sv $(POWER_DIR)/netlist.v $(POWER_DIR)/cells.v $(CHECKS_RAMS) \
+	  > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; echo "POWER FAIL simulator build"; exit 1; }
+	timeout 300 $(POWER_DIR)/obj/power_workload +test=workload > $(POWER_DIR)/workload.log 2>&1 || true
+	@grep '^FIGURE' $(POWER_DIR)/workload.log || true
+	@grep -q "^BENCH PASS" $(POWER_DIR)/workload.log \
+	  || { tail -5 $(POWER_DIR)/workload.log; echo "POWER FAIL workload run on the netlist"; exit 1; }
+	@for window in load:$(POWER_LOAD_WINDOW) idle:$(POWER_IDLE_WINDOW); do \
+	  name=$${window%%:*}; figure=$${window#*:}; \
+	  start=$$(sed -n "s/^FIGURE $${figure}_start_ns //p" $(POWER_DIR)/workload.log); \
+	  end=$$(sed -n "s/^FIGURE $${figure}_end_ns //p" $(POWER_DIR)/workload.log); \
+	  test -n "$$start" -a -n "$$end" || { echo "POWER FAIL no $$figure window in the workload run"; exit 1; }; \
+	  echo "$$start $$end" > $(POWER_DIR)/$$name.window; \
+	  echo "$$name window from $$figure, $$start to $$end ns"; \
+	  timeout 900 $(POWER_DIR)/obj/power_workload +test=workload +window_start_ns=$$start +window_end_ns=$$end \
+	    +activity=$(POWER_DIR)/$$name.saif > $(POWER_DIR)/$$name.log 2>&1; \
+	  if grep -q "BENCH FAIL\|^ERROR\|%Error" $(POWER_DIR)/$$name.log || ! test -s $(POWER_DIR)/$$name.saif; then \
+	    tail -5 $(POWER_DIR)/$$name.log; echo "POWER FAIL $$name window run"; exit 1; fi; \
+	done
+	POWER_OUT=$(POWER_DIR) POWER_LIMIT=$(POWER_LIMIT) POWER_LIBERTY="$(POWER_LIBERTY)" timeout 600 \
+	  sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/power_windows.tcl > $(POWER_DIR)/power.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/power.log; grep -q "^POWER FAIL" $(POWER_DIR)/power.log || echo "POWER FAIL power report"; exit 1; }
+	@cat $(POWER_DIR)/power.txt
