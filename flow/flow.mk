@@ -139,10 +139,10 @@ flow-ci: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_ENV) CHECK_ODB=$(FLOW_BUILD)/3_place.odb $(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_place.log scripts/check_floorplan.tcl
 	signoff run signoff/imd.toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff/imd.early
 
-# Layout picture of the placed block for runs/.
-flow-picture: $(FLOW_BUILD)/3_place.odb
-	$(FLOW_ENV) PICTURE_DUMP=$(FLOW_BUILD)/picture.txt $(FLOW_OPENROAD) scripts/layout_dump.tcl
-	$(FLOW_PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/picture.txt runs/imd_placed.png
+# Layout picture of the routed block for runs/, without fill and diodes.
+flow-picture: $(FLOW_BUILD)/6_final.odb
+	$(FLOW_ENV) CHECK_ODB=$< PICTURE_DUMP=$(FLOW_BUILD)/picture.txt $(FLOW_OPENROAD) scripts/layout_dump.tcl
+	$(FLOW_PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/picture.txt runs/imd_routed.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/views

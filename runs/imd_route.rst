@@ -166,3 +166,66 @@ Left over for the routed database
   0.064 pF at which the RAM's tables end.
 - Hold at the fast corner is +0.017 ns on scan data pins, inside the 0.05 ns
   margin that hold was repaired to.
+
+Detailed route (route-01)
+-------------------------
+
+``make flow-route`` took grt-05 with eight threads: fill cells without decap
+ahead of routing, then the detailed router, then two rounds of antenna
+repair each followed by another detailed route. The whole stage took
+35 minutes and ended with no router violation and no antenna violation::
+
+   0th optimization iteration -> 29207
+   1st optimization iteration -> 3643
+   2nd optimization iteration -> 2760
+   3rd optimization iteration -> 19
+   6th stubborn tiles iteration -> 0
+   [INFO ANT-0002] Found 27 net violations.        (first antenna round: 37 diodes)
+   [INFO ANT-0002] Found 2 net violations.         (second round)
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire length (um)
+   * - Metal2
+     - 1,600,748
+   * - Metal3
+     - 2,786,999
+   * - Metal4
+     - 1,617,265
+   * - Metal5
+     - 912,631
+   * - total
+     - 6,918,129 (811,747 vias)
+
+Timing of the final database, extracted by the flow with the platform's
+OpenRCX rules (``make flow-final``), at both corners with 5% derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - core_clk setup WNS / TNS (ns)
+     - -0.508 / -0.715 (8 endpoints)
+     - +2.759
+   * - fabric_clk setup WNS (ns)
+     - +1.841
+     - +3.832
+   * - hold WNS (ns)
+     - -0.001
+     - -0.053 (``u_above_chroma_field.u_macro/A_DIN[0]``)
+
+The worst setup path is a single rate path that was not among the worst at
+global route::
+
+   -0.508 ns  depth 13  u_rate.lane_index[21]$_DFF_PN0_/Q -> u_rate.symbol_run[20]$_DFF_PN0_/D
+   -0.079 ns  depth 18  u_quantize.out_data[12]$_DFF_PN0_/Q -> u_rate.hold_step_index[19]$_DFFE_PN0P_/D
+
+42 slew, capacitance and fanout violations remain in the flow's own report.
+These, the setup paths and the hold misses at the RAM inputs are for the
+closing stage on the routed database, which has not been written yet. The
+GDS was merged by KLayout from the final DEF in two minutes.

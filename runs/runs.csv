@@ -23,3 +23,4 @@ grt-02,2026-12-24,4f91727+,global route (lower adjustments; stopped at GRT-0232 
 grt-03,2026-12-24,4f91727+,global route (RAM tie cells at their pins; no repair),-2.548,-105.689,-0.125,0,,1826690
 grt-04,2026-12-24,70fb777,global route (slew setup and hold repair on routes),-0.354,-2.842,0.017,0,,1834719
 grt-05,2026-12-24,70fb777+,global route (setup repaired again after hold; clock string nets renamed),-0.148,-0.198,0.017,0,,1834782
+route-01,2026-12-24,ae1f730,detailed route and final database (OpenRCX extraction),-0.508,-0.715,-0.053,0,0,1835011

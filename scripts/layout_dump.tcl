@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
     puts $out [box_line macro $name [$inst getBBox]]
     continue
   }
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
   if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
     puts $out [box_line cell $unit [$inst getBBox]]
   } else {

@@ -9,22 +9,25 @@ the picture costs out on a second 64-bit AXI4-Stream on an asynchronous
 fabric clock. It is hardened flat in IHP SG13G2 as the level `imd`, at
 135 MHz, with eight single-port SRAM macros.
 
-![Placed imd, run place-06](runs/imd_placed.png)
+![Routed imd, run route-01](runs/imd_routed.png)
 
-The picture is the placed block of run place-06: the frame above-row RAMs on
-the north edge, the field ones on the south edge, the input RAM on the west
-edge, the recon RAM on the east edge and the two level RAMs upright in the
-east third, with the units coloured between them.
+The picture is the routed block of run route-01, without fill: the frame
+above-row RAMs on the north edge, the field ones on the south edge, the input
+RAM on the west edge, the recon RAM on the east edge and the two level RAMs
+upright in the east third. Cells that keep a unit's name are coloured by
+unit; the rest (flattened logic, buffers and the clock tree) are grey.
 
 ## Status
 
 The RTL, the reference model and the self-checking testbench are complete
 and pass. The block is synthesized, floorplanned, given its power grid,
-placed, scan-stitched, clock-tree built and globally routed by `make flow`
-(run grt-05: no overflow, core WNS -0.148 ns on global route parasitics).
-Detailed routing, the final database, the GDS and the whole sign-off run
-have not completed yet, so the design is **not signed off** and no
-`SIGNOFF PASS` exists. The kit-update ECO (`imd_eco`) has scripts and a
+placed, scan-stitched, clock-tree built, routed and streamed to GDS by
+`make flow` (run route-01: no router or antenna violation). On the flow's
+own extraction the core clock misses setup by 0.508 ns on one rate path
+and hold by 0.053 ns at the fast corner, and the closing stage that repairs
+the routed database is not written yet. The whole sign-off run has not
+completed, so the design is **not signed off** and no `SIGNOFF PASS`
+exists. The kit-update ECO (`imd_eco`) has scripts and a
 sign-off configuration but has not run on a routed database.
 
 The design is one flat level, so the timing that `signoff` reports is the
@@ -37,17 +40,17 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless stated, with
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns | WNS -0.148 ns, TNS -0.198 ns over 3 endpoints, global route parasitics | grt-05 |
-| fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | WNS +1.514 ns, global route parasitics | grt-05 |
+| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns | WNS -0.508 ns, TNS -0.715 ns over 8 endpoints, routed, OpenRCX extraction by the flow (global route: -0.148 ns) | route-01 |
+| fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | WNS +1.841 ns, routed, flow extraction | route-01 |
 | scan shift clock | 25 MHz | constrained in the shift SDC; not yet timed on the routed database | none |
-| hold uncertainty | 50 ps, slow and fast | hold WNS +0.106 ns slow, +0.017 ns fast, global route parasitics | grt-05 |
+| hold uncertainty | 50 ps, slow and fast | hold WNS -0.001 ns slow, -0.053 ns fast (a RAM data input), routed, flow extraction | route-01 |
 | throughput | at most 1,080 core cycles per macroblock pair | 897 cycles (`bench_mb_cycles`) | sign-off bench, commit 795c6a0 |
 | input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; met at global route | grt-05 |
 | output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; met at global route | grt-05 |
 | modes | functional and scan shift, eight chains | two SDCs; eight chains of 1,612 to 1,616 flops stitched after placement | place-07 |
 | outline | 1.5:1 rectangle, 52% starting utilization | die 2,613.87 x 1,742.58 um, 52.0% at floorplan, 57.4% after the clock tree | cts-04 |
 | pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | place-07 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required in the flow settings; global routes on Metal2 to Metal5 | grt-05 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required in the flow settings; 6.92 m of signal wire on Metal2 to Metal5 | route-01 |
 | clock tree | slew at most 150 ps at typical; RAMs about 0.8 ns ahead of their registers at slow | worst slew 0.107 ns typical, 0.159 ns slow; RAM leads 0.68 to 0.86 ns slow (`make clock-check`, placement parasitics) | cts-04 |
 | static IR drop | at most 3% per rail | not measured (no routed database) | none |
 | idle power | standard-cell power at most 15% of full load | not measured on the routed database (`make power-check` exists) | none |
@@ -62,10 +65,10 @@ First synthesis of the full RTL and the LANES decision).
 
 ## Open items
 
-- Detailed routing, the final database with extraction, the GDS, the whole
-  `signoff run` in both modes and every corner, and the project's checks on
-  the routed database (`make signoff`). The stages exist in `make flow`; the
-  first detailed route was started from grt-05.
+- The closing stage on the routed database (setup -0.508 ns, hold -0.053 ns
+  fast, 42 slew, capacitance and fanout violations in the flow's report),
+  the whole `signoff run` in both modes and every corner, and the project's
+  checks on the routed database (`make signoff`).
 - `imd:mutants`: 24 of 30 mutants caught over all modules, 26 needed, after
   three rounds of better tests (the last added resets in `scan_mode` with
   the clocks stopped and a sweep of source arrival times). Control logic is
