@@ -1,9 +1,10 @@
 import re
 import sys
 
-# Verilator rejects a net that has the name of an instance, as the clock tree buffers have, and the
-# OpenSTA SPEF reader takes such a net's node (name:1) for a pin of the instance and drops it. Those
-# nets are renamed in both files, and instance names stay as they are.
+# Verilator rejects a net that has the name of an instance, and the OpenSTA SPEF reader takes such a
+# net's node (name:1) for a pin of the instance and drops it. Clock trees built before their nets were
+# named apart from their buffers have such nets. They are renamed in both files, and instance names
+# stay as they are.
 netlist_source, netlist_target, spef_source, spef_target = sys.argv[1:5]
 
 # NETLIST

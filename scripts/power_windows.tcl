@@ -24,8 +24,8 @@ if {[regexp {Found (\d+) partially unannotated drivers} $parasitic_report -> par
 set no_parasitics 0
 foreach name [regexp -all -inline -line {^ \S+$} $parasitic_report] {
   incr no_parasitics
-  set net [get_nets -quiet -of_objects [get_pins [string trim $name]]]
-  if {[llength $net] && [llength [get_pins -of_objects $net]] > 1} {
+  set net [[get_pins [string trim $name]] net]
+  if {$net ne "NULL" && [llength [get_pins -of_objects $net]] > 1} {
     puts "POWER FAIL no parasitics for [get_full_name $net], which has loads"
     exit 1
   }
