@@ -229,3 +229,25 @@ global route::
 These, the setup paths and the hold misses at the RAM inputs are for the
 closing stage on the routed database, which has not been written yet. The
 GDS was merged by KLayout from the final DEF in two minutes.
+
+Sign-off timing and layout groups on route-01
+---------------------------------------------
+
+``signoff run --only timing`` and ``--only layout`` were run on the final
+database and GDS, each with its own output folder and four jobs. They are
+the first sign-off figures of a routed database::
+
+   fail setup/func/slow_1p08V_125C: -0.9534 ns, u_rate.lane_index[21] to u_rate.symbol_run[20]; 46 of 26415 endpoints miss, by 11.01 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.046065 ns, u_above_chroma_field.write_data_q[0] to u_above_chroma_field.u_macro/A_DIN[0]; 81 of 26400 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -1.7901 ns, u_stream_out.fabric_request to u_stream_out.u_fabric_request_sync.sync_stage1
+   fail connected/VDD: 1008 pins and shapes are cut off: u_input_ram.u_macro/VDDARRAY!, u_input_ram.u_macro/VDD!, ...
+   PASS  antenna      1 of 1 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed     (power_mw 174.06, clock 61.75, macros 13.26)
+
+Sign-off's extraction reads the worst setup path 0.45 ns worse than the
+flow's OpenRCX run (-0.953 against -0.508 ns). The grid fault is in the
+power grid stage: each upright RAM has TopMetal1 straps over its own area
+only, and nothing joins them to the core grid, so the four upright RAMs are
+unpowered and IR drop cannot be computed. Placement, routing and antennas
+pass. Every miss is listed in signoff/pending.

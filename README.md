@@ -25,9 +25,11 @@ placed, scan-stitched, clock-tree built, routed and streamed to GDS by
 `make flow` (run route-01: no router or antenna violation). On the flow's
 own extraction the core clock misses setup by 0.508 ns on one rate path
 and hold by 0.053 ns at the fast corner, and the closing stage that repairs
-the routed database is not written yet. The whole sign-off run has not
-completed, so the design is **not signed off** and no `SIGNOFF PASS`
-exists. The kit-update ECO (`imd_eco`) has scripts and a
+the routed database is not written yet. The sign-off timing and layout
+groups were run on it and fail (below), the rest of the sign-off run has
+not been run on it, so the design is **not signed off** and no
+`SIGNOFF PASS` exists. Its standard cells drew 160.8 mW of the 174.1 mW
+that the sign-off power check measured over the workload at typical. The kit-update ECO (`imd_eco`) has scripts and a
 sign-off configuration but has not run on a routed database.
 
 The design is one flat level, so the timing that `signoff` reports is the
@@ -40,10 +42,10 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless stated, with
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns | WNS -0.508 ns, TNS -0.715 ns over 8 endpoints, routed, OpenRCX extraction by the flow (global route: -0.148 ns) | route-01 |
+| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns | sign-off WNS -0.953 ns over 46 endpoints, TNS -11.01 ns (flow extraction: -0.508 ns) | route-01 |
 | fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | WNS +1.841 ns, routed, flow extraction | route-01 |
 | scan shift clock | 25 MHz | constrained in the shift SDC; not yet timed on the routed database | none |
-| hold uncertainty | 50 ps, slow and fast | hold WNS -0.001 ns slow, -0.053 ns fast (a RAM data input), routed, flow extraction | route-01 |
+| hold uncertainty | 50 ps, slow and fast | sign-off hold WNS -0.024 ns slow, -0.046 ns fast in func; -1.79 ns in shift on the FIFO synchronizers | route-01 |
 | throughput | at most 1,080 core cycles per macroblock pair | 897 cycles (`bench_mb_cycles`) | sign-off bench, commit 795c6a0 |
 | input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; met at global route | grt-05 |
 | output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; met at global route | grt-05 |
@@ -52,7 +54,7 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless stated, with
 | pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | place-07 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required in the flow settings; 6.92 m of signal wire on Metal2 to Metal5 | route-01 |
 | clock tree | slew at most 150 ps at typical; RAMs about 0.8 ns ahead of their registers at slow | worst slew 0.107 ns typical, 0.159 ns slow; RAM leads 0.68 to 0.86 ns slow (`make clock-check`, placement parasitics) | cts-04 |
-| static IR drop | at most 3% per rail | not measured (no routed database) | none |
+| static IR drop | at most 3% per rail | not computed: the upright RAMs are cut off from the grid (sign-off layout run) | route-01 |
 | idle power | standard-cell power at most 15% of full load | not measured on the routed database (`make power-check` exists) | none |
 | hold buffers | under 8% of cell area | 1,630 buffers, 0.65% after the tree (`make cell-check`); 614 more added at global route | cts-04, grt-05 |
 | cell count | about 32,000 (estimate) | 82,736 cells at the first synthesis, without buffers; LANES = 4 | synth-02 |
@@ -65,27 +67,35 @@ First synthesis of the full RTL and the LANES decision).
 
 ## Open items
 
-- The closing stage on the routed database (setup -0.508 ns, hold -0.053 ns
-  fast, 42 slew, capacitance and fanout violations in the flow's report),
-  the whole `signoff run` in both modes and every corner, and the project's
-  checks on the routed database (`make signoff`).
+Every miss of the sign-off runs stands in signoff/pending with its figure.
+On route-01, `signoff run --only timing` and `--only layout` were run; the
+function, logic and deck groups (gate simulation, equivalence, crossings,
+DRC, LVS) have not been run on the routed database.
+
+- Timing with sign-off's extraction: core setup -0.953 ns at slow over 46
+  endpoints on the rate paths, hold -0.046 ns at fast over 81 endpoints
+  (RAM data inputs, scan data pins). The closing stage on the routed
+  database is not written yet.
+- Shift-mode hold fails by 1.79 ns on the result FIFO synchronizer first
+  stages, which the shift constraints time between the two shift clocks.
+- Slew (34 pins at slow, worst 2.94 ns), RAM output capacitance (up to
+  111.8 fF on `u_levels_field` against 64 fF) and 50 ports without a
+  buffer between port and logic.
+- The four upright RAMs do not reach the VDD and VSS grid: their TopMetal1
+  straps end at the RAM and do not join the core straps. The grid and macro
+  checks fail, and IR drop could not be computed.
 - `imd:mutants`: 24 of 30 mutants caught over all modules, 26 needed, after
   three rounds of better tests (the last added resets in `scan_mode` with
   the clocks stopped and a sweep of source arrival times). Control logic is
-  18 of 20 and passes. tb/pending gives each survivor and why no port shows
-  it.
-- At global route, ten drivers exceed the Liberty fanout limit of 8, because
-  the RAM antenna diodes count as loads; two RAM data inputs exceed the
-  RAM's 0.60 ns slew limit (runs, Global routing).
+  18 of 20 and passes. signoff/pending gives each survivor and why no port
+  shows it.
 - Clock slew reaches 0.159 ns at the slow corner on one wire repair buffer
-  of the tree. The limit of 150 ps applies at typical, where the worst is
-  0.107 ns, but the tree is meant to meet it at slow too.
-- The shift-mode SDC leaves the result FIFO's synchronizer first stages
-  timed for hold between the two clocks: on placement parasitics they miss
-  by 1.44 ns at slow. `signoff` will judge it in the shift mode.
+  of the tree (placement parasitics). The limit of 150 ps applies at
+  typical, where the worst is 0.107 ns.
 - The worst 50 um placement bin is 71.6%. The plan asks for no bin above
   about 70%, and the floorplan check reads that as 72%.
-- The kit-update ECO has not run on a routed database.
+- Idle over full-load power has not been measured on the routed database,
+  and the kit-update ECO has not run on it.
 
 ## Verification
 
