@@ -50,13 +50,13 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless stated, with
 | input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; met at global route | grt-05 |
 | output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; met at global route | grt-05 |
 | modes | functional and scan shift, eight chains | two SDCs; eight chains of 1,612 to 1,616 flops stitched after placement | place-07 |
-| outline | 1.5:1 rectangle, 52% starting utilization | die 2,613.87 x 1,742.58 um, 52.0% at floorplan, 57.4% after the clock tree | cts-04 |
+| outline | 1.5:1 rectangle, 52% starting utilization | die 2,613.87 x 1,742.58 um, 52.0% at floorplan, 57.8% routed | route-01 |
 | pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | place-07 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required in the flow settings; 6.92 m of signal wire on Metal2 to Metal5 | route-01 |
-| clock tree | slew at most 150 ps at typical; RAMs about 0.8 ns ahead of their registers at slow | worst slew 0.107 ns typical, 0.159 ns slow; RAM leads 0.68 to 0.86 ns slow (`make clock-check`, placement parasitics) | cts-04 |
+| clock tree | slew at most 150 ps at typical; RAMs about 0.8 ns ahead of their registers at slow | routed: worst slew 0.379 ns at typical on the output clock gate input, 13 pins over; RAM leads 0.50 to 0.91 ns at slow (`make clock-check`, flow extraction) | route-01 |
 | static IR drop | at most 3% per rail | not computed: the upright RAMs are cut off from the grid (sign-off layout run) | route-01 |
 | idle power | standard-cell power at most 15% of full load | not measured on the routed database (`make power-check` exists) | none |
-| hold buffers | under 8% of cell area | 1,630 buffers, 0.65% after the tree (`make cell-check`); 614 more added at global route | cts-04, grt-05 |
+| hold buffers | under 8% of cell area | 2,244 buffers, 16,286 um2, 0.89% of standard-cell area (`make cell-check` on the routed database) | route-01 |
 | cell count | about 32,000 (estimate) | 82,736 cells at the first synthesis, without buffers; LANES = 4 | synth-02 |
 | ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not run on a routed database | none |
 The cell count is far above the estimate. The function as specified needs
