@@ -251,3 +251,14 @@ power grid stage: each upright RAM has TopMetal1 straps over its own area
 only, and nothing joins them to the core grid, so the four upright RAMs are
 unpowered and IR drop cannot be computed. Placement, routing and antennas
 pass. Every miss is listed in signoff/pending.
+
+The project's own checks on route-01 with the flow's extraction:
+
+- ``make cell-check``: 2,244 hold buffers, 16,286 um2, 0.89% of the
+  standard-cell area; utilization 57.76%. Passes.
+- ``make clock-check``: fails. The worst clock slew at typical is 0.379 ns
+  on ``u_output_gate.u_cell/CLK`` (13 pins over 0.150 ns; 0.566 ns at slow),
+  the eight RAM antenna diodes sit on the RAM clock nets, and
+  ``u_above_chroma_frame`` is clocked 0.497 ns ahead of its registers at
+  slow against the 0.5 ns that the check allows. Port register skew is
+  0.238 ns on the input stream and 0.532 ns on the output stream at slow.
