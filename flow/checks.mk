@@ -114,7 +114,8 @@ cell-check:
 # IDLE POWER
 # The workload run of the bench on the netlist gives the full-load and idle windows, and each window
 # is run again with its activity kept as SAIF. Standard cell power is read at the typical corner.
-# The simulator is compiled at -O1, which takes three minutes less than the default and runs as fast.
+# The simulator is compiled at -O1, which takes three minutes less than the default and runs as fast,
+# and is built again only when its sources change.
 POWER_NETLIST ?= $(CHECKS_FLOW)/6_final.v
 POWER_SPEF ?= $(CHECKS_FLOW)/6_final.spef
 POWER_LIMIT ?= 0.15
@@ -123,6 +124,7 @@ POWER_IDLE_WINDOW ?= idle
 POWER_DIR := $(CHECKS_BUILD)/power
 POWER_LIBERTY := $(CHECKS_LIBERTY) $(addprefix $(CHECKS_KIT)/sg13g2_sram/lib/,\
   RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib)
+POWER_SOURCES := scripts/power_workload.sv tb/imd_tb.sv $(POWER_DIR)/netlist.v $(POWER_DIR)/cells.v $(CHECKS_RAMS)
 
 .PHONY: power-check
 
@@ -134,12 +136,14 @@ power-check:
 	python3 scripts/power_netlist.py $(POWER_NETLIST) $(POWER_DIR)/netlist.v $(POWER_SPEF) $(POWER_DIR)/parasitics.spef
 	timeout 60 yosys -q -l $(POWER_DIR)/cells.log \
 	  -p "read_liberty -ignore_miss_func $(CHECKS_LIBERTY); write_verilog -noattr $(POWER_DIR)/cells.v"
-	rm -rf $(POWER_DIR)/obj
-	timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -j $(CHECKS_THREADS) \
+	sha256sum $(POWER_SOURCES) > $(POWER_DIR)/sources.txt
+	cmp -s $(POWER_DIR)/sources.txt $(POWER_DIR)/obj/sources.txt || { rm -rf $(POWER_DIR)/obj; \
+	  timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -j $(CHECKS_THREADS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module power_workload -Mdir $(POWER_DIR)/obj -o power_workload \
-	  scripts/power_workload.sv tb/imd_tb.sv $(POWER_DIR)/netlist.v $(POWER_DIR)/cells.v $(CHECKS_RAMS) \
-	  > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; echo "POWER FAIL simulator build"; exit 1; }
+	  $(filter %.v %.sv,$(POWER_SOURCES)) > $(POWER_DIR)/build.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/build.log; echo "POWER FAIL simulator build"; exit 1; }; \
+	  cp $(POWER_DIR)/sources.txt $(POWER_DIR)/obj/sources.txt; }
 	timeout 300 $(POWER_DIR)/obj/power_workload +test=workload > $(POWER_DIR)/workload.log 2>&1 || true
 	@grep '^FIGURE' $(POWER_DIR)/workload.log || true
 	@grep -q "^BENCH PASS" $(POWER_DIR)/workload.log \

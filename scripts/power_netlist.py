@@ -30,28 +30,46 @@ text = connection.sub(lambda match: "(" + renamed(match.group(1)) + ")", text)
 open(netlist_target, "w").write(text)
 
 # SPEF
-# With a name map only the map entries that name a D_NET are renamed. Without one, the D_NET name and
-# its numbered nodes are.
-spef_clashes = {re.sub(r"([^\w\[\]])", r"\\\1", net.strip().lstrip("\\")) for net in clashes}
-map_entry = re.compile(r"^(\*\d+) (\S+)$")
-node = re.compile(r"(?<!\S)([^\s:*]+):(\d+)(?=\s)")
+# The extraction also holds cells that the netlist leaves out (antenna diodes). Their pins are made
+# into wire nodes of their net, because the reader drops a node that it cannot find and with it the
+# wires to the loads behind it.
+# Names are compared without escapes, which the two SPEF writers set differently.
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name.strip().lstrip("\\"))
 
-entries = {}
+
+spef_clashes = {plain(net) for net in clashes}
+spef_instances = {plain(cell) for cell in instance.findall(text)}
+map_entry = re.compile(r"^(\*\d+) (\S+)$")
+
+names = {}
 nets = set()
+orphans = {}
 with open(spef_source) as spef:
+    net = None
     for line in spef:
         match = map_entry.match(line)
-        if match and match.group(2) in spef_clashes:
-            entries[match.group(1)] = match.group(2)
+        if match:
+            names[match.group(1)] = match.group(2)
         elif line.startswith("*D_NET "):
-            nets.add(line.split()[1])
-renamed_entries = {index for index in entries if index in nets}
+            net = line.split()[1]
+            nets.add(net)
+        elif line.startswith("*I ") and net:
+            pin = line.split()[1]
+            cell = pin.rsplit(":", 1)[0]
+            if plain(names.get(cell, cell)) not in spef_instances:
+                orphans[pin] = f"{net}:{800000 + len(orphans)}"
+renamed_entries = {index for index in nets if plain(names.get(index, "")) in spef_clashes}
 
 
-def renamed_node(match):
-    if match.group(1) in spef_clashes:
-        return f"{match.group(1)}_net:{match.group(2)}"
-    return match.group(0)
+def renamed_node(node):
+    if node in orphans:
+        return orphans[node]
+    if not names and ":" in node:
+        net, number = node.rsplit(":", 1)
+        if plain(net) in spef_clashes and number.isdigit():
+            return f"{net}_net:{number}"
+    return node
 
 
 count = 0
@@ -61,12 +79,15 @@ with open(spef_source) as spef, open(spef_target, "w") as out:
         if match and match.group(1) in renamed_entries:
             line = f"{match.group(1)} {match.group(2)}_net\n"
             count += 1
-        elif not entries and line.startswith("*D_NET ") and line.split()[1] in spef_clashes:
+        elif not names and line.startswith("*D_NET ") and plain(line.split()[1]) in spef_clashes:
             fields = line.split()
             line = " ".join(["*D_NET", fields[1] + "_net"] + fields[2:]) + "\n"
             count += 1
-        elif not entries and line[:1].isdigit():
-            line = node.sub(renamed_node, line)
+        elif line.startswith("*I ") and line.split()[1] in orphans:
+            continue
+        elif line[:1].isdigit() and (orphans or (clashes and not names)):
+            line = " ".join(renamed_node(field) for field in line.split()) + "\n"
         out.write(line)
 
-print(f"{len(clashes)} nets renamed in the netlist, {count} in the SPEF")
+print(f"{len(clashes)} nets renamed in the netlist, {count} in the SPEF, "
+      f"{len(orphans)} pins of cells outside the netlist made into wire nodes")
