@@ -94,11 +94,10 @@ if {!$routed} {
 # routed block does not have. Buffering needs global routes, which a routed start does not have
 # (RSZ-0074), and buffer removal crashed there.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
 
-# LEGALIZATION
-# Every cell that kept its master is locked while the placer runs, so only new, swapped and resized
-# cells move.
+# Hold repair legalizes its buffers itself, which moved clock buffers by a site on the routed block.
+# Every cell that kept its master is therefore locked from here to the last legalization, so only new,
+# swapped and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -108,6 +107,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+repair_timing -hold -hold_margin 0.1
+
+# LEGALIZATION
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
