@@ -33,6 +33,7 @@ open(netlist_target, "w").write(text)
 # The extraction also holds cells that the netlist leaves out (antenna diodes). Their pins are made
 # into wire nodes of their net, because the reader drops a node that it cannot find and with it the
 # wires to the loads behind it.
+
 # Names are compared without escapes, which the two SPEF writers set differently.
 def plain(name):
     return re.sub(r"\\(.)", r"\1", name.strip().lstrip("\\"))
@@ -54,11 +55,12 @@ with open(spef_source) as spef:
         elif line.startswith("*D_NET "):
             net = line.split()[1]
             nets.add(net)
+            owner = net + "_net" if not names and plain(net) in spef_clashes else net
         elif line.startswith("*I ") and net:
             pin = line.split()[1]
             cell = pin.rsplit(":", 1)[0]
             if plain(names.get(cell, cell)) not in spef_instances:
-                orphans[pin] = f"{net}:{800000 + len(orphans)}"
+                orphans[pin] = f"{owner}:{800000 + len(orphans)}"
 renamed_entries = {index for index in nets if plain(names.get(index, "")) in spef_clashes}
 
 
