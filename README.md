@@ -55,7 +55,7 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless stated, with
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required in the flow settings; 6.92 m of signal wire on Metal2 to Metal5 | route-01 |
 | clock tree | slew at most 150 ps at typical; RAMs about 0.8 ns ahead of their registers at slow | routed: worst slew 0.379 ns at typical on the output clock gate input, 13 pins over; RAM leads 0.50 to 0.91 ns at slow (`make clock-check`, flow extraction) | route-01 |
 | static IR drop | at most 3% per rail | not computed: the upright RAMs are cut off from the grid (sign-off layout run) | route-01 |
-| idle power | standard-cell power at most 15% of full load | not measured on the routed database (`make power-check` exists) | none |
+| idle power | standard-cell power at most 15% of full load | idle 23.83 mW over full load 178.94 mW, 13.32% at typical with the flow's extraction (`make power-check`) | route-01 |
 | hold buffers | under 8% of cell area | 2,244 buffers, 16,286 um2, 0.89% of standard-cell area (`make cell-check` on the routed database) | route-01 |
 | cell count | about 32,000 (estimate) | 82,736 cells at the first synthesis, without buffers; LANES = 4 | synth-02 |
 | ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not run on a routed database | none |
@@ -94,8 +94,7 @@ DRC, LVS) have not been run on the routed database.
   typical, where the worst is 0.107 ns.
 - The worst 50 um placement bin is 71.6%. The plan asks for no bin above
   about 70%, and the floorplan check reads that as 72%.
-- Idle over full-load power has not been measured on the routed database,
-  and the kit-update ECO has not run on it.
+- The kit-update ECO has not completed on the routed database.
 
 ## Verification
 
