@@ -11,6 +11,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/checks.mk
+include eco/eco.mk
 include $(wildcard tests/unit/*.mk)
 
 # CHECKS ON EVERY LANDING

@@ -58,7 +58,7 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless stated, with
 | idle power | standard-cell power at most 15% of full load | idle 23.83 mW over full load 178.94 mW, 13.32% at typical with the flow's extraction (`make power-check`) | route-01 |
 | hold buffers | under 8% of cell area | 2,244 buffers, 16,286 um2, 0.89% of standard-cell area (`make cell-check` on the routed database) | route-01 |
 | cell count | about 32,000 (estimate) | 82,736 cells at the first synthesis, without buffers; LANES = 4 | synth-02 |
-| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not run on a routed database | none |
+| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | on route-01 (`make eco`): 4,849 mux2_1 swapped, 0 banned left, 99.46% of instances kept (`make eco-audit`), hold +0.054 ns fast, setup -0.106 ns at slow on 3 endpoints; whole `imd_eco` sign-off run not done | route-01 |
 The cell count is far above the estimate. The function as specified needs
 eight real multipliers in the quantizer and dequantizer, two 64-word
 transposes and a double-buffered source register at four lanes, and four is
@@ -94,7 +94,9 @@ DRC, LVS) have not been run on the routed database.
   typical, where the worst is 0.107 ns.
 - The worst 50 um placement bin is 71.6%. The plan asks for no bin above
   about 70%, and the floorplan check reads that as 72%.
-- The kit-update ECO has not completed on the routed database.
+- The kit-update ECO on route-01 misses setup by 0.106 ns at slow (3
+  endpoints, sizing only) and keeps the frozen design's slew, fanout and
+  shift-hold misses; its whole sign-off run has not been done.
 
 ## Verification
 
