@@ -52,6 +52,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports {m_axis_tdata* m_axis_tvalid m_
 set_input_delay {*}$outside -max 4.5 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 
+# CLOCK CROSSINGS
+# A synchronizer's first stage takes its scan input in this mode, since scan_en selects SCD in every
+# flop, so the other domain's word at D is never captured here. Hold at those D pins has no meaning
+# in shift; the chains' own paths into the same flops keep their hold checks at SCD.
+set_false_path -hold -to [get_pins *sync_stage1*/D]
+
 # RESETS
 # The reset ports stay asynchronous in shift. They reach every flop here, and the bound keeps that
 # tree inside one core period.

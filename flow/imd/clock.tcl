@@ -146,7 +146,9 @@ foreach inst [$block getInsts] {
     lappend rams $inst
   }
 }
-set ram_lead 0.8
+# The target sits above the plan's 0.8 ns, because from the tree to the routed block the leads fell
+# by up to 0.23 ns (u_above_chroma_frame 0.729 to 0.497 ns, route-01).
+set ram_lead 0.9
 set ram_roots [dict create]
 set ram_registers [dict create]
 foreach ram $rams {
@@ -164,7 +166,19 @@ foreach ram $rams {
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter 50 -distance_between_buffers $cts_buffer_distance
+set before [lmap inst [$block getInsts] { $inst getName }]
 repair_clock_nets -max_wire_length 250
+# repair_clock_nets took buf_2 and buf_4 for some of its wire buffers, and one buf_2 driving 181 um
+# to the output clock gate gave 0.379 ns of clock slew at typical (route-01). All of them become buf_8.
+set wire_master [[ord::get_db] findMaster sg13g2_buf_8]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} && [$inst getName] ni $before} {
+    $inst swapMaster $wire_master
+    incr resized
+  }
+}
+puts "clock wire buffers resized to buf_8: $resized"
 connect_supplies
 set ::clock_tree_built 1
 read_sdc $func_sdc

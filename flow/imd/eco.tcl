@@ -8,7 +8,12 @@ set reports $eco/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
+# ECO_REVISION 1 is the kit-update ECO. With 0 the same round closes the routed block on the
+# current kit: no cell is banned or swapped, and wires keep the kit's capacitance.
+set revision $::env(ECO_REVISION)
+
 # REVISED LIBRARY
+if {$revision} {
 set_dont_use {sg13g2_dlygate* sg13g2_mux2_1}
 
 # REVISED EXTRACTION
@@ -24,6 +29,7 @@ set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance $scene] * $r
   -capacitance [expr {1.1 * [est::wire_signal_capacitance $scene] * $capacitance_unit}]
 set_wire_rc -clock -resistance [expr {[est::wire_clk_resistance $scene] * $resistance_unit}] \
   -capacitance [expr {1.1 * [est::wire_clk_capacitance $scene] * $capacitance_unit}]
+}
 
 # PARASITICS
 # A routed start is timed on its own extraction with the revised rules, made in a session before
@@ -69,7 +75,7 @@ if {$routed} {
 # BANNED CELLS
 # Pin names match, so each swap keeps its connections. The mux2_2 is one site wider than the mux2_1.
 set swaps [dict create]
-foreach inst [$block getInsts] {
+foreach inst [expr {$revision ? [$block getInsts] : {}}] {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_mux2_1"} {
     set allowed sg13g2_mux2_2

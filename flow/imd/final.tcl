@@ -17,8 +17,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 file delete $design.totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
+# Each factor applies to the extracted values, not to the last adjustment.
+dict for {corner scale} $corner_rc_scale {
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $build/6_final_$corner.spef
+  read_spef -corner $corner $build/6_final_$corner.spef
 }
 
 # REPORTS

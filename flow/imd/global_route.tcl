@@ -87,16 +87,20 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_co
 # Routed lengths gave 2.7 ns slews on long nets and a core WNS of -2.55 ns over 277 endpoints, where
 # placement estimates had shown -0.07 ns (run grt-03). Slew, setup and then hold are repaired on the
 # global routes, and the routes are brought up to date after each step.
+# Slew is repaired 20% inside the limits and capacitance 10%, because the RAM inputs' slew limit
+# falls from 0.595 ns at slow to 0.476 ns at typical, which the flow does not load, and wire-bound
+# slews hardly fall with it (three RAM inputs at 0.587 ns at typical, route-01).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.05
+# Hold at 0.05 ns on global routes ended at -0.046 ns after detailed routing (route-01, fast).
+repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_hold.rpt
@@ -104,7 +108,7 @@ global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_
 # Hold buffers and their detours took the rate paths from -0.09 back to -0.35 ns (run grt-04), so
 # setup is repaired once more on the updated routes.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt

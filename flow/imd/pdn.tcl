@@ -48,4 +48,41 @@ foreach inst [$block getInsts] {
 
 pdngen
 
+# BRIDGES OVER THE UPRIGHT RAM EDGES
+# pdngen stops each core TopMetal1 strap a spacing short of the RAM, and starts the RAM's own strap
+# inside it, so the RAM straps and their via stacks to VDD! and VSS! stood apart from the core grid
+# (sign-off grid and macros checks on route-01). Each RAM strap is joined to the core straps on its
+# line by a TopMetal1 piece of the same width across the gap; TopMetal1 carries no signal wire.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set bridges 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+  set box [$inst getBBox]
+  foreach name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $tm1} continue
+        lappend straps [list $swire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    foreach strap $straps {
+      lassign $strap swire x0 y0 x1 y1
+      if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} continue
+      set below ""
+      set above ""
+      foreach other $straps {
+        lassign $other - ox0 oy0 ox1 oy1
+        if {$ox0 != $x0 || $ox1 != $x1} continue
+        if {$oy1 <= $y0 && ($below eq "" || $oy1 > $below)} { set below $oy1 }
+        if {$oy0 >= $y1 && ($above eq "" || $oy0 < $above)} { set above $oy0 }
+      }
+      if {$below ne "" && $below < $y0} { odb::dbSBox_create $swire $tm1 $x0 $below $x1 $y0 STRIPE; incr bridges }
+      if {$above ne "" && $above > $y1} { odb::dbSBox_create $swire $tm1 $x0 $y1 $x1 $above STRIPE; incr bridges }
+    }
+  }
+}
+puts "TopMetal1 bridges at the upright RAM edges: $bridges"
+if {$bridges == 0} { error "no TopMetal1 bridge was made at the upright RAMs" }
+
 save_stage 2_pdn

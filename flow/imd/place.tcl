@@ -61,6 +61,12 @@ close $chain_report
 # The constraints are read again, because their lockup latch bounds find the latches only now.
 read_sdc $func_sdc
 
+# PORT BUFFERS
+# Every switching port meets one buffer beside its pin, so that no port drives or loads the logic
+# directly (50 ports did on route-01). The clock ports get their trees, and scan_en and scan_mode,
+# which each mode holds by case analysis, are left alone.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # REPAIR AFTER STITCHING
 # The scan enable and the chain wires get their buffers, then setup is repaired on placement
 # parasitics. repair_design leaves a net under case analysis alone, so scan_en is set free for it

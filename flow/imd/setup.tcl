@@ -19,6 +19,10 @@ set corner_libs [dict create \
              $build/views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
              $build/views/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
 set func_sdc constraints/imd_func.sdc
+# The kit's reference extraction rules are nominal; its other rule sets spread wire capacitance by
+# about 12% each way. The slow corner is timed with max RC and the fast one with min RC, in the
+# estimates and in the final extraction alike.
+set corner_rc_scale [dict create slow 1.12 fast 0.88]
 
 # FLOORPLAN
 set site CoreSite
@@ -55,4 +59,3 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set cts_cluster_size 8                  ;# Liberty fanout limit
 set cts_cluster_diameter 100
 set cts_buffer_distance 100
-set hold_margin 0.05

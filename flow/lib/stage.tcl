@@ -12,7 +12,23 @@ proc open_stage {odb sdc} {
   read_db $odb
   read_sdc $sdc
   source $::platform/setRC.tcl
+  scale_corner_rc
   set_dont_use $::dont_use
+}
+
+# The platform's wire RC is nominal. Each corner gets its capacitance scaled by corner_rc_scale
+# (max RC at slow, min RC at fast), resistance as given.
+proc scale_corner_rc {} {
+  set lines [split [read [set file [open $::platform/setRC.tcl]]] \n]
+  close $file
+  dict for {corner scale} $::corner_rc_scale {
+    foreach line $lines {
+      if {[regexp {^\s*(set_layer_rc\s+-layer\s+\S+|set_wire_rc\s+-(?:signal|clock))\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} \
+             $line - command resistance capacitance]} {
+        {*}$command -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+    }
+  }
 }
 
 proc save_stage {name} {
