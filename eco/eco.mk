@@ -3,20 +3,12 @@ ECO_BUILD ?= build/eco
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_RULES := $(ECO_BUILD)/rcx/IHP_rcx_patterns.rules
 ECO_REVISION ?= 1
-ECO_CAPACITANCE ?= 1.1
 ECO_ENV := $(FLOW_ENV) FLOW_THREADS=$(ECO_THREADS) ECO_ODB=$(ECO_ODB) ECO_BUILD=$(ECO_BUILD) ECO_RULES=$(ECO_RULES) \
-  ECO_REVISION=$(ECO_REVISION)
+  ECO_REVISION=$(ECO_REVISION) ECO_NAME=7_eco ECO_START=frozen
 
-.PHONY: eco eco-audit eco-signoff close
+.PHONY: eco eco-audit eco-signoff
 
 eco: $(ECO_BUILD)/7_eco.gds $(ECO_BUILD)/reports/7_eco_slack.txt
-
-# CLOSING ROUND
-# The same round on the routed block with the current kit: sizing for setup, buffers for hold, the
-# touched nets routed again. Its database is build/close/7_eco.odb.
-CLOSE_BUILD ?= build/close
-close:
-	$(MAKE) eco ECO_ODB=$(FLOW_BUILD)/5_route.odb ECO_BUILD=$(CLOSE_BUILD) ECO_REVISION=0 ECO_CAPACITANCE=1.0
 
 # REVISED EXTRACTION
 # The kit's rules with 10% more capacitance on Metal1 to Metal5, coupling and fringe alike. The
@@ -25,7 +17,7 @@ close:
 $(ECO_RULES): $(FLOW_PLATFORM)/rcx_patterns.rules
 	@mkdir -p $(dir $@)
 	awk '/^Metal [0-9]+ / { layer = $$2; table = $$3 } \
-	  NF == 4 && $$1 ~ /^[0-9.e+-]+$$/ && layer <= 5 && table != "RESOVER" { $$2 *= $(ECO_CAPACITANCE); $$3 *= $(ECO_CAPACITANCE) } \
+	  NF == 4 && $$1 ~ /^[0-9.e+-]+$$/ && layer <= 5 && table != "RESOVER" { $$2 *= 1.1; $$3 *= 1.1 } \
 	  { print }' CONVFMT=%.6g OFMT=%.6g $< > $@
 
 # FROZEN TIMING

@@ -66,8 +66,11 @@ $(FLOW_BUILD)/5_grt.hash: $(FLOW_BUILD)/4_cts.odb FORCE
 $(FLOW_BUILD)/5_route.hash: $(FLOW_BUILD)/5_grt.odb FORCE
 	$(call flow_stamp,$(FLOW_BUILD)/5_grt.odb $(FLOW_LIB) flow/imd/route.tcl)
 
-$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_LIB) flow/imd/final.tcl)
+$(FLOW_BUILD)/5_close.hash: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_LIB) eco/timing.tcl flow/imd/eco.tcl)
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_close.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/5_close.odb $(FLOW_SDC) $(FLOW_LIB) flow/imd/final.tcl)
 
 $(FLOW_BUILD)/6_gds.hash: $(FLOW_BUILD)/6_final.odb FORCE
 	$(call flow_stamp,$(FLOW_BUILD)/6_final.def $(FLOW_GDS_INPUTS))
@@ -103,6 +106,20 @@ $(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_grt.hash
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash
 	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_route.log flow/imd/route.tcl
+
+# CLOSING ROUND
+# The kit-update ECO's round without its revision (flow/imd/eco.tcl, ECO_REVISION 0) closes the routed
+# block: setup by sizing and hold by buffers on the extraction of the routed database, made in a
+# session of its own, then the touched nets routed again with their antennas repaired.
+FLOW_CLOSE_ENV := $(FLOW_ENV) ECO_ODB=$(FLOW_BUILD)/5_route.odb ECO_BUILD=$(FLOW_BUILD) \
+  ECO_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules ECO_REVISION=0 ECO_NAME=5_close ECO_START=5_route
+
+$(FLOW_BUILD)/5_close.odb: $(FLOW_BUILD)/5_close.hash
+	$(FLOW_CLOSE_ENV) TIMING_ODB=$(FLOW_BUILD)/5_route.odb TIMING_NAME=5_route \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_route_timing.log eco/timing.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/5_route_timing.log; then exit 1; fi
+	$(FLOW_CLOSE_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_close.log flow/imd/eco.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/5_close.log; then rm -f $@; exit 1; fi
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
 	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/imd/final.tcl

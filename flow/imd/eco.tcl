@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 # ECO_REVISION 1 is the kit-update ECO. With 0 the same round closes the routed block on the
 # current kit: no cell is banned or swapped, and wires keep the kit's capacitance.
 set revision $::env(ECO_REVISION)
+# ECO_NAME names the outputs; ECO_START names the start's extraction, made by eco/timing.tcl.
+set name $::env(ECO_NAME)
+set start $::env(ECO_START)
 
 # REVISED LIBRARY
 if {$revision} {
@@ -44,8 +47,8 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  read_spef -corner slow $eco/frozen_slow.spef
-  read_spef -corner fast $eco/frozen_fast.spef
+  read_spef -corner slow $eco/${start}_slow.spef
+  read_spef -corner fast $eco/${start}_fast.spef
 }
 
 # FROZEN STATE
@@ -143,7 +146,7 @@ dict for {name place} $places {
     incr moved
   }
 }
-set out [open $reports/7_eco_changes.txt w]
+set out [open $reports/${name}_changes.txt w]
 puts $out [format "cells added %d, changed %d, moved or removed %d of %d" $added [dict size $changed] $moved \
   [dict size $places]]
 dict for {pair count} $swaps {
@@ -154,7 +157,8 @@ close $out
 if {$routed} {
   # REROUTE
   # Wires of a net whose pins changed, or whose cells moved or changed master, are removed so that
-  # the detailed router draws the net again from new guides.
+  # the detailed router draws the net again from new guides. The resizer has already removed the
+  # wires of the nets it touched, so the count below holds only the nets it left wired.
   set rerouted 0
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -169,15 +173,15 @@ if {$routed} {
       incr rerouted
     }
   }
-  puts "nets to reroute: $rerouted"
-  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+  puts "nets still wired and touched, wires removed: $rerouted"
+  global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
 
   # FILL
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   connect_supplies
 
   # DETAILED ROUTE
-  set route_args [list -output_drc $reports/7_eco_drc.rpt -output_maze $eco/7_eco_maze.log \
+  set route_args [list -output_drc $reports/${name}_drc.rpt -output_maze $eco/${name}_maze.log \
     -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
 
@@ -191,15 +195,15 @@ if {$routed} {
     detailed_route {*}$route_args
     incr rounds
   }
-  check_antennas -report_file $reports/7_eco_antennas.txt
+  check_antennas -report_file $reports/${name}_antennas.txt
 } else {
   estimate_parasitics -placement
-  report_clock_slack slow $reports/7_eco_placed_clocks.txt
-  report_clock_slack fast $reports/7_eco_placed_clocks_fast.txt
+  report_clock_slack slow $reports/${name}_placed_clocks.txt
+  report_clock_slack fast $reports/${name}_placed_clocks_fast.txt
 }
 
 # OUTPUTS
 connect_supplies
-write_db $eco/7_eco.odb
-write_def $eco/7_eco.def
-write_verilog $eco/7_eco.v -remove_cells {sg13g2_fill_* sg13g2_antennanp}
+write_db $eco/${name}.odb
+write_def $eco/${name}.def
+write_verilog $eco/${name}.v -remove_cells {sg13g2_fill_* sg13g2_antennanp}

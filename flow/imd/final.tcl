@@ -2,7 +2,7 @@ source flow/imd/setup.tcl
 source flow/lib/stage.tcl
 
 set ::clock_tree_built 1
-open_stage $build/5_route.odb $func_sdc
+open_stage $build/5_close.odb $func_sdc
 set reports $build/reports
 connect_supplies
 
