@@ -98,6 +98,11 @@ if {!$routed} {
 }
 
 # REPAIR
+# Slew and capacitance are repaired on the extraction first, with the global-route stage's margins,
+# because the wires that detailed routing drew are longer than their estimates on a few nets. The
+# nets that this splits lose their parasitics until the final extraction.
+repair_design -slew_margin 20 -cap_margin 10
+
 # Setup is repaired by sizing alone. A sized cell keeps its nets and so their extracted parasitics,
 # while a pin swap or a clone leaves nets without any, and the repair then counts on slack that the
 # routed block does not have. Buffering needs global routes, which a routed start does not have
