@@ -120,6 +120,7 @@ $(FLOW_BUILD)/5_close.odb: $(FLOW_BUILD)/5_close.hash
 	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/5_route_timing.log; then exit 1; fi
 	$(FLOW_CLOSE_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_close.log flow/imd/eco.tcl
 	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/5_close.log; then rm -f $@; exit 1; fi
+	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
 	$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/imd/final.tcl

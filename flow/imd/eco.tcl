@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # current kit: no cell is banned or swapped, and wires keep the kit's capacitance.
 set revision $::env(ECO_REVISION)
 # ECO_NAME names the outputs; ECO_START names the start's extraction, made by eco/timing.tcl.
-set name $::env(ECO_NAME)
+set stage $::env(ECO_NAME)
 set start $::env(ECO_START)
 
 # REVISED LIBRARY
@@ -151,7 +151,7 @@ dict for {name place} $places {
     incr moved
   }
 }
-set out [open $reports/${name}_changes.txt w]
+set out [open $reports/${stage}_changes.txt w]
 puts $out [format "cells added %d, changed %d, moved or removed %d of %d" $added [dict size $changed] $moved \
   [dict size $places]]
 dict for {pair count} $swaps {
@@ -179,14 +179,14 @@ if {$routed} {
     }
   }
   puts "nets still wired and touched, wires removed: $rerouted"
-  global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
   # FILL
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   connect_supplies
 
   # DETAILED ROUTE
-  set route_args [list -output_drc $reports/${name}_drc.rpt -output_maze $eco/${name}_maze.log \
+  set route_args [list -output_drc $reports/${stage}_drc.rpt -output_maze $eco/${stage}_maze.log \
     -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
 
@@ -200,15 +200,15 @@ if {$routed} {
     detailed_route {*}$route_args
     incr rounds
   }
-  check_antennas -report_file $reports/${name}_antennas.txt
+  check_antennas -report_file $reports/${stage}_antennas.txt
 } else {
   estimate_parasitics -placement
-  report_clock_slack slow $reports/${name}_placed_clocks.txt
-  report_clock_slack fast $reports/${name}_placed_clocks_fast.txt
+  report_clock_slack slow $reports/${stage}_placed_clocks.txt
+  report_clock_slack fast $reports/${stage}_placed_clocks_fast.txt
 }
 
 # OUTPUTS
 connect_supplies
-write_db $eco/${name}.odb
-write_def $eco/${name}.def
-write_verilog $eco/${name}.v -remove_cells {sg13g2_fill_* sg13g2_antennanp}
+write_db $eco/${stage}.odb
+write_def $eco/${stage}.def
+write_verilog $eco/${stage}.v -remove_cells {sg13g2_fill_* sg13g2_antennanp}
