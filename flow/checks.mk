@@ -54,11 +54,14 @@ reset-check:
 	@grep -q "^XCHECK PASS" $(RESET_DIR)/reset_xcheck.log
 
 # CLOCK TREE
-# One openroad session a corner and mode, so that no clock latency mixes corners. An empty
-# CLOCK_SPEF takes placement estimates, for a database before extraction. Any warning of the SPEF
-# reader fails the run, because a node that it cannot place leaves that net's wires out.
+# One openroad session a corner and mode, so that no clock latency mixes corners. The slow and fast
+# runs read the corner extractions beside CLOCK_SPEF (NAME_slow.spef, NAME_fast.spef), whose wire
+# capacitance carries the rules' spread. An empty CLOCK_SPEF takes placement estimates, for a
+# database before extraction. Any warning of the SPEF reader fails the run, because a node that it
+# cannot place leaves that net's wires out.
 CLOCK_ODB ?= $(CHECKS_FLOW)/6_final.odb
 CLOCK_SPEF ?= $(CHECKS_FLOW)/6_final.spef
+clock_spef = $(if $(CLOCK_SPEF),$(if $(filter typ,$(1)),$(CLOCK_SPEF),$(CLOCK_SPEF:.spef=_$(1).spef)))
 CLOCK_DIR ?= build/clockcheck
 CLOCK_SLEW_LIMIT ?= 0.150
 CLOCK_SLOW_LEAD_MIN ?= 0.5
@@ -84,16 +87,17 @@ $(CLOCK_VIEWS): $(CLOCK_DIR)/views/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 
 $(CLOCK_RUNS): clock-%: $(CLOCK_VIEWS)
 	@test -f $(CLOCK_ODB) || { echo "CLOCK FAIL no database $(CLOCK_ODB)"; exit 1; }
-	@test -z "$(CLOCK_SPEF)" || test -f $(CLOCK_SPEF) || { echo "CLOCK FAIL no parasitics $(CLOCK_SPEF)"; exit 1; }
+	@test -z "$(CLOCK_SPEF)" || test -f $(call clock_spef,$(word 1,$(subst -, ,$*))) \
+	  || { echo "CLOCK FAIL no parasitics $(call clock_spef,$(word 1,$(subst -, ,$*)))"; exit 1; }
 	@rm -f $(CLOCK_DIR)/$@.log
 	CLOCK_CORNER=$(word 1,$(subst -, ,$*)) CLOCK_MODE=$(word 2,$(subst -, ,$*)) FLOW_PLATFORM=$(FLOW_PLATFORM) \
-	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_VIEWS=$(CLOCK_DIR)/views CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(call clock_spef,$(word 1,$(subst -, ,$*))) CLOCK_VIEWS=$(CLOCK_DIR)/views CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	  CLOCK_SLOW_LEAD_MIN=$(CLOCK_SLOW_LEAD_MIN) CLOCK_SLOW_LEAD_MAX=$(CLOCK_SLOW_LEAD_MAX) \
 	  CLOCK_FAST_LEAD_MIN=$(CLOCK_FAST_LEAD_MIN) timeout 600 openroad -threads $(CHECKS_THREADS) -no_init -no_splash \
 	  -exit -log $(CLOCK_DIR)/$@.log scripts/clock_check.tcl
 	@grep -q "^CLOCK \(PASS\|FAIL\) $(subst -, ,$*)$$" $(CLOCK_DIR)/$@.log || { echo "CLOCK FAIL $* did not finish"; exit 1; }
-	@test -z "$(CLOCK_SPEF)" || ! grep -q "^\[WARNING STA-[0-9]*\] $(CLOCK_SPEF) line" $(CLOCK_DIR)/$@.log \
-	  || { echo "CLOCK FAIL nodes of $(CLOCK_SPEF) not found in $(CLOCK_ODB)"; exit 1; }
+	@test -z "$(CLOCK_SPEF)" || ! grep -q "^\[WARNING STA-[0-9]*\] $(call clock_spef,$(word 1,$(subst -, ,$*))) line" \
+	  $(CLOCK_DIR)/$@.log || { echo "CLOCK FAIL nodes of $(CLOCK_SPEF) not found in $(CLOCK_ODB)"; exit 1; }
 
 # CELL AREAS
 # Hold buffers against the standard cell area, and utilization as cells and RAMs over the core.

@@ -7,12 +7,14 @@ VIEWS_THREADS ?= 1
 VIEWS_OPENROAD := openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
 VIEWS_ENV := FLOW_PLATFORM=$(VIEWS_PLATFORM) FLOW_BUILD=$(VIEWS_FLOW) FLOW_THREADS=$(VIEWS_THREADS) \
   VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) TMPDIR=/tmp
-VIEWS_INPUTS := $(VIEWS_ODB) $(wildcard $(VIEWS_SPEF)) flow/imd/setup.tcl flow/lib/stage.tcl
+views_spef = $(if $(filter typ,$(1)),$(VIEWS_SPEF),$(VIEWS_SPEF:.spef=_$(1).spef))
+VIEWS_INPUTS := $(VIEWS_ODB) $(wildcard $(foreach corner,slow typ fast,$(call views_spef,$(corner)))) \
+  flow/imd/setup.tcl flow/lib/stage.tcl
 
 .PHONY: views views-clean
 
 views: $(VIEWS_BUILD)/imd.gds $(VIEWS_BUILD)/imd.lef $(VIEWS_BUILD)/imd.v \
-  $(foreach corner,slow typ fast,$(VIEWS_BUILD)/imd_$(corner).lib) $(VIEWS_BUILD)/imd.spef \
+  $(foreach corner,slow typ fast,$(VIEWS_BUILD)/imd_$(corner).lib $(VIEWS_BUILD)/imd_$(corner).spef) \
   $(VIEWS_BUILD)/imd_func.sdc $(VIEWS_BUILD)/imd_shift.sdc
 
 # LAYOUT
@@ -27,11 +29,12 @@ $(VIEWS_BUILD)/imd.lef $(VIEWS_BUILD)/imd.v &: $(VIEWS_INPUTS) flow/imd/views.tc
 	$(VIEWS_ENV) $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/views.log flow/imd/views.tcl
 
 # PARASITICS
-# The platform's extraction rules hold a single corner, so one SPEF serves slow and fast.
-$(VIEWS_BUILD)/imd.spef: $(VIEWS_ODB) $(wildcard $(VIEWS_SPEF))
-	@test -f "$(VIEWS_SPEF)" || { echo "views: no extracted parasitics for $(VIEWS_ODB)"; exit 1; }
+# The kit's rules give the typical extraction. The slow and fast files carry 12% more and 12% less
+# wire capacitance, the rules' spread.
+$(VIEWS_BUILD)/imd_%.spef: $(VIEWS_INPUTS)
+	@test -f "$(call views_spef,$*)" || { echo "views: no extracted parasitics $(call views_spef,$*)"; exit 1; }
 	@mkdir -p $(dir $@)
-	cp $(VIEWS_SPEF) $@
+	cp $(call views_spef,$*) $@
 
 # TIMING MODELS
 # The models are written without set_driving_cell, because write_timing_model counts the input
@@ -50,7 +53,7 @@ $(VIEWS_BUILD)/ram/%.lib: $(VIEWS_PLATFORM)/lib/%.lib
 $(VIEWS_BUILD)/imd_typ.lib: $(foreach macro,$(VIEWS_MACROS),$(VIEWS_BUILD)/ram/$(macro)_typ_1p20V_25C.lib)
 
 $(VIEWS_BUILD)/imd_%.lib: $(VIEWS_INPUTS) $(VIEWS_BUILD)/imd_func_model.sdc flow/imd/views_liberty.tcl
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_BUILD)/imd_func_model.sdc \
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$(VIEWS_BUILD)/imd_func_model.sdc \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/liberty_$*.log flow/imd/views_liberty.tcl
 
 # CONSTRAINTS

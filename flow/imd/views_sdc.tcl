@@ -9,7 +9,7 @@ read_db $::env(VIEWS_ODB)
 source $platform/setRC.tcl
 if {$::env(VIEWS_SPEF) ne ""} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(VIEWS_SPEF)
+    read_spef -corner $corner [file rootname $::env(VIEWS_SPEF)]_$corner.spef
   }
 } else {
   estimate_parasitics -placement
