@@ -25,10 +25,12 @@ signoff-function:
 SUBMAKE = $(MAKE)
 
 # The scan shift and reset checks run again on the routed netlist, then the clock, cell and power
-# checks that need the extracted database.
+# checks that need the extracted database. Each runs whatever the others give.
 checks-final: flow
-	$(MAKE) checks SCAN_ODB=$(FLOW_BUILD)/6_final.odb RESET_NETLIST=$(FLOW_BUILD)/6_final.v
-	$(MAKE) clock-check cell-check power-check
+	status=0; \
+	$(MAKE) -k checks SCAN_ODB=$(FLOW_BUILD)/6_final.odb RESET_NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
+	$(MAKE) -k clock-check cell-check power-check || status=1; \
+	exit $$status
 
 signoff: flow views
 	status=0; \

@@ -1,5 +1,29 @@
 source flow/lib/scan.tcl
 
+# DELAY CELLS
+# Hold repair after the tree puts delay cells between a flop's Q and the next SCD, which the flow's
+# tracer, written for the placed design, does not look through. Here the search goes on past delay
+# cells and buffers when the flow's tracer finds nothing.
+rename next_scan_cell next_scan_cell_through_buffers
+
+proc next_scan_cell {net {depth 0}} {
+  set cell [next_scan_cell_through_buffers $net]
+  if {$cell ne "" || $depth > 16} {
+    return $cell
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "A"
+        && ([string match sg13g2_dlygate* $master] || [string match sg13g2_buf_* $master])} {
+      set cell [next_scan_cell [[[$iterm getInst] findITerm X] getNet] [expr {$depth + 1}]]
+      if {$cell ne ""} {
+        return $cell
+      }
+    }
+  }
+  return ""
+}
+
 set out $::env(CHECK_OUT)
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
