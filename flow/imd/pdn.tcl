@@ -48,12 +48,37 @@ foreach inst [$block getInsts] {
 
 pdngen
 
+# CLIPPED STRAPS
+# pdngen cuts a RAM grid's strap at the RAM's edge, which left a TopMetal1 strap 1.28 um wide over
+# the input RAM's east edge against the 1.64 um minimum (TM1.a in route-03's sign-off DRC). Such a
+# strap is given its full width again, outward from the RAM.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm1_width [$tm1 getMinWidth]
+set widened 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $tm1 || [$shape getDX] >= $tm1_width} continue
+      set width [expr {round($strap_width * 1000)}]
+      set east_edge 0
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$shape xMin] >= [$box xMin] && [$shape xMax] == [$box xMax]} { set east_edge 1 }
+      }
+      set x0 [expr {$east_edge ? [$shape xMin] : [$shape xMax] - $width}]
+      odb::dbSBox_create $swire $tm1 $x0 [$shape yMin] [expr {$x0 + $width}] [$shape yMax] STRIPE
+      incr widened
+    }
+  }
+}
+puts "TopMetal1 straps widened at RAM edges: $widened"
+
 # BRIDGES OVER THE UPRIGHT RAM EDGES
 # pdngen stops each core TopMetal1 strap a spacing short of the RAM, and starts the RAM's own strap
 # inside it, so the RAM straps and their via stacks to VDD! and VSS! stood apart from the core grid
 # (sign-off grid and macros checks on route-01). Each RAM strap is joined to the core straps on its
 # line by a TopMetal1 piece of the same width across the gap; TopMetal1 carries no signal wire.
-set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set bridges 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
