@@ -64,8 +64,9 @@ read_sdc $func_sdc
 # PORT BUFFERS
 # Every switching port meets one buffer beside its pin, so that no port drives or loads the logic
 # directly (50 ports did on route-01). The clock ports get their trees, and scan_en and scan_mode,
-# which each mode holds by case analysis, are left alone.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+# which each mode holds by case analysis, are left alone. buf_2 keeps the 50 um bins at the pin
+# groups under 72%; with buf_4 the west and east edge bins reached 74.7% (route-03 placement).
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 # REPAIR AFTER STITCHING
 # The scan enable and the chain wires get their buffers, then setup is repaired on placement
