@@ -9,9 +9,12 @@ rows R1 to R6 from a second one, held against the specification as it
 stands.
 
 Every bench run named below passes on the current RTL. The checks that need
-a clock tree or a routed database (the grid and macro checks of DR1, the RAM
-clock arrival and hold buffer share of DR5, the scan shift simulation of DR3
-on the final netlist) have not run yet.
+a routed database ran on run route-03: the sign-off grid and macro checks
+of DR1 pass, the scan shift simulation of DR3 passes through all eight
+chains of the final netlist, the RAM clock leads of DR5 are 0.53 to 1.01 ns
+at the slow corner and the hold buffers of DR5 are 1.06% of the
+standard-cell area (Global routing of the clock tree database, Closing
+stage in the flow).
 
 First review
 ------------

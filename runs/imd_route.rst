@@ -262,3 +262,203 @@ The project's own checks on route-01 with the flow's extraction:
   ``u_above_chroma_frame`` is clocked 0.497 ns ahead of its registers at
   slow against the 0.5 ns that the check allows. Port register skew is
   0.238 ns on the input stream and 0.532 ns on the output stream at slow.
+
+Fixes from the route-01 sign-off reports (route-02)
+---------------------------------------------------
+
+Four causes were read from the route-01 reports, and all their fixes went
+into one run (commit 4d11699, ``make flow-gds`` with eight threads from
+synthesis).
+
+- Sign-off extracts the slow corner with 12% more wire capacitance and the
+  fast corner with 12% less than the kit's rules give (the rules' spread).
+  The flow had estimated and extracted both corners at nominal, which alone
+  made route-01's worst path 0.45 ns worse at sign-off. Each corner's layer
+  and wire capacitance is now scaled in every stage, and the final stage
+  writes one SPEF per corner.
+- The four upright RAMs carry TopMetal1 straps over their own area only.
+  58 TopMetal1 bridges now join them to the core straps.
+- Ports are buffered after scan stitching (77 inputs, 76 outputs, buf_4).
+- The wire buffers that ``repair_clock_nets`` adds to the clock tree are
+  buf_8 (a buf_2 gave 0.379 ns of clock slew), and the RAM clock lead
+  target is 0.9 ns, since routing took up to 0.23 ns off the leads.
+  Global-route repair keeps 20% slew and 10% capacitance margin and 0.1 ns
+  setup and hold margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-01
+     - route-02
+   * - global route WNS / TNS (ns, slow)
+     - -0.148 / -0.198 (nominal wire C)
+     - -0.446 / -1.066 (wire C x1.12)
+   * - final setup WNS, flow extraction (ns, slow)
+     - -0.508
+     - -0.326 (9 endpoints, TNS -1.199)
+   * - final setup WNS, sign-off (ns, slow)
+     - -0.953
+     - -0.326
+   * - final hold WNS, sign-off (ns, fast)
+     - -0.046
+     - -0.032 (RAM data inputs)
+   * - detailed route
+     - 0 violations, 6.92 m
+     - 0 violations, 6.92 m, 815,733 vias, 35 minutes
+   * - antennas
+     - 0
+     - 1 net, ratio 208.7 against 200
+   * - IR drop (sign-off, static)
+     - not computed
+     - VDD 0.833 mV, VSS 0.783 mV (0.07%)
+
+The flow's extraction and sign-off now agree on setup and hold to the
+picosecond. The worst setup path is in the forward transform column
+butterfly, 23 cells deep::
+
+   -0.326 ns  depth 23  u_forward_transform.read_straight[3] -> u_forward_transform.column_even[53]
+
+A whole sign-off run on route-02 passed the grid, macro supply, IR and
+port buffer checks, gate simulation (24 of 24), LVS (11 of 11, 989 s) and
+routing (663 s). It failed on slack (above), antenna (one net), slew
+(three RAM data inputs at slow, worst 0.642 against 0.595 ns),
+capacitance (twelve pins at slow, worst 378.7 fF against 300 fF on a rate
+register output) and mutants. The run was cut off during DRC, so route-02
+has no DRC figure.
+
+Closing round on the routed block (close-01)
+--------------------------------------------
+
+The kit-update ECO's round, run without its revision, was tried on
+route-02's routed database in a build folder of its own: sizing alone for
+setup with 0.05 ns margin, hold buffers with 0.1 ns margin, cells that kept
+their master locked, the touched nets routed again and their antennas
+repaired. Timing comes from an extraction of the routed database made in a
+session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow extraction)
+     - route-02
+     - close-01
+   * - setup WNS (ns, slow)
+     - -0.326 (9 endpoints)
+     - -0.144 (3 endpoints, forward transform)
+   * - hold WNS slow / fast (ns)
+     - +0.088 / -0.032
+     - +0.229 / +0.090
+   * - cells added / moved
+     -
+     - 266 / 1 of 108,427
+   * - antennas
+     - 1
+     - 0 (2 diodes)
+
+The round is now the flow's stage ``5_close`` between detailed route and
+the final database.
+
+Closing stage in the flow (route-03)
+------------------------------------
+
+``make flow-gds`` with eight threads rebuilt the block from synthesis on a
+new machine (commit bcc70ea, then 7afc2e9). Every stage up to detailed
+route gave route-02's figures again. The closing stage ``5_close`` ran the
+closing round of close-01 with one addition, slew, capacitance and fanout
+repair on the extraction ahead of sizing, aimed at route-02's electrical
+misses::
+
+   [INFO RSZ-0034] Found 22 slew violations.
+   [INFO RSZ-0035] Found 17 fanout violations.
+   [INFO RSZ-0036] Found 22 capacitance violations.
+   [INFO RSZ-0038] Inserted 37 buffers in 57 nets.
+   [INFO RSZ-0051] Resized 15 instances: 15 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 273 hold buffers.
+   cells added 310, changed 18, moved or removed 1 of 108427
+
+The stage took 43 minutes, rerouted clean and left no antenna violation
+after one repair round (2 diodes). Its first run wrote the database under
+an antenna diode's name, because the loops over instances reused the
+variable that held the output name. The script was corrected (7afc2e9),
+the outputs were renamed to what the corrected script writes and its
+stamp was rewritten, since the names were the only difference. The
+closing stage now fails when its database is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - route-02
+     - route-03
+   * - setup WNS / TNS, func slow (ns)
+     - -0.326 / -1.199 (9 endpoints)
+     - -0.252 / -2.043 (12 endpoints)
+   * - hold WNS, func and shift
+     - -0.032 ns fast (RAM data inputs)
+     - met
+   * - slew, slow
+     - 3 pins, worst 0.642 ns
+     - 8 pins, worst 0.762 ns (limit 0.595 ns)
+   * - capacitance, slow
+     - 12 pins, worst 378.7 fF
+     - 7 pins, worst 313.7 fF (limit 300 fF); RAM outputs up to 78.3 fF (64 fF)
+   * - antennas
+     - 1 net
+     - 0
+
+The repair judged the nets that it split by wire-load estimates, because a
+routed start has only the extraction and no estimator (EST-0027). Each of
+the eight RAM data inputs over the slew limit is now driven by a buf_1
+that it placed on the long wire to the RAM pin. Hold repair then placed
+273 buffers, where close-01 needed 15; which endpoints they serve was not
+examined. The worst setup path moved to the rate unit::
+
+   -0.252 ns  depth 19  u_quantize.out_tag[1] -> u_rate.hold_step_index[32]
+   -0.224 ns  depth 13  u_quantize.out_data[43] -> u_rate.hold_carry[4]
+
+A trial with placement estimates set up before the extraction was read
+stopped at once (``EST-0104 inconsistent parasitics state``). The next
+attempt should repair slew on the routed block by sizing the drivers only,
+or repair at global route with the detailed router's wire lengths in view.
+
+Sign-off on route-03
+--------------------
+
+The whole ``signoff run signoff/imd.toml -j 8`` on route-03 took
+1 hour 57 minutes (7,041 s), most of it in DRC. It failed on these items::
+
+   fail setup/func/slow_1p08V_125C: -0.25202 ns, u_quantize.out_tag[1] to u_rate.hold_step_index[32]; 12 of 26415 endpoints miss, by 2.043 ns in all
+   fail slew/func/slow_1p08V_125C: 8 pins over; worst u_levels_field.u_macro/A_DIN[2] 0.7624 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_levels_frame.u_macro/A_DOUT[45] 78.28 fF (at most 64), place34985/X 313.7 fF (at most 300)
+   fail all: 83.333 % (at least 85), 25 of 30 caught
+   fail rule/TM1.a: 1 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 μm.' at (137.34, 871.04) in imd
+
+Hold passes in both modes at every corner, and so do LVS (11 of 11, 2212 s
+into the run), antennas, routing, the grid, the macro supplies, IR drop
+(VDD 0.817 mV, VSS 0.783 mV, 0.07% each), gate simulation, equivalence,
+crossings and power. The DRC marker is a TopMetal1 strap 1.28 um wide
+(TM1.a, minimum 1.64 um) at x = 136.7 um over the input RAM's east edge,
+where pdngen cut the RAM grid's strap at the RAM outline.
+
+The project's own checks on route-03 (``make checks-final``, 27 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, final netlist
+     - pass, 8 chains of 1,612 to 1,616 flops (after the tracer was taught
+       to pass delay cells; it first read 4,706 of 12,924 flops on a chain)
+   * - reset, final netlist
+     - fail, ``scan_out[5]`` and ``scan_out[6]`` unknown after reset
+   * - clock
+     - fail, slew 0.212 ns at typical on ``ram_clock_u_above_chroma_field_1/A``
+       (9 pins over 0.150 ns), RAM antenna diodes on the RAM clock nets;
+       RAM leads 0.53 to 1.01 ns at slow
+   * - cell
+     - pass, 2,360 hold buffers, 19,605 um2, 1.06% of standard-cell area;
+       utilization 58.18%
+   * - power
+     - pass, idle 23.74 mW over full load 179.11 mW, 13.25% at typical

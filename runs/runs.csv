@@ -24,3 +24,8 @@ grt-03,2026-12-24,4f91727+,global route (RAM tie cells at their pins; no repair)
 grt-04,2026-12-24,70fb777,global route (slew setup and hold repair on routes),-0.354,-2.842,0.017,0,,1834719
 grt-05,2026-12-24,70fb777+,global route (setup repaired again after hold; clock string nets renamed),-0.148,-0.198,0.017,0,,1834782
 route-01,2026-12-24,ae1f730,detailed route and final database (OpenRCX extraction),-0.508,-0.715,-0.053,0,0,1835011
+grt-06,2026-12-24,4d11699,global route (wire C x1.12 at slow; margins 0.1 ns),-0.446,-1.066,0.030,0,,1848043
+route-02,2026-12-24,4d11699,detailed route and final database (per-corner extraction),-0.326,-1.199,-0.032,0,,1848347
+close-01,2026-12-24,4d11699+,closing round on route-02 (sizing and hold buffers; touched nets rerouted),-0.144,,0.090,0,,
+close-02,2026-12-25,7afc2e9+,closing round trial with placement estimates set up before the extraction (stopped at EST-0104),,,,,,
+route-03,2026-12-25,7afc2e9,closing stage and final database (sign-off figures),-0.252,-2.043,0.046,0,1,1845103
