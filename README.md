@@ -146,7 +146,7 @@ checks passed. The mutant check stays open as above.
 | `flow/` | synthesis script and the Tcl flow (setup, floorplan, power grid, placement, clock, routing, final, views, ECO) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | the project's own checks and the layout picture |
-| `runs/` | table of runs, run records and the layout picture |
+| `runs/` | table of runs, run records, the layout picture, and signoff.csv, the main sign-off figures of route-03 as written by `signoff run --record` |
 
 ## Tools
 
