@@ -131,7 +131,9 @@ sign-off run on route-03 the bench passed (16 of 16 items, `bench_mb_cycles`
 final netlist (24 of 24), equivalence passed (6 of 6, with `scan_en` at 0;
 45 of 41,194 compare points rest on 20,000 random cycles rather than a
 proof), and the crossings, structure, clocks, constraints and exceptions
-checks passed. The mutant check stays open as above.
+checks passed. The mutant check stays open as above. `bash .ci/run` (`make ci`)
+on a clean clone of commit b48842b passed in 39 minutes 20 seconds, with the
+sign-off run's last checks and a record run beside it.
 
 ## Layout of the repository
 
