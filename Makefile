@@ -1,10 +1,12 @@
 # Top-level targets: model, unit, bench, flow, ci, signoff
-.PHONY: all model unit bench flow ci ci-parts ci-scan-check ci-reset-check signoff signoff-function checks-final clean
+.PHONY: all model unit bench flow ci ci-parts ci-scan-check ci-reset-check signoff signoff-function checks-final release clean
 
 all: flow
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
+# Extra flags of the whole sign-off runs: make release sets --release.
+SIGNOFF_FLAGS ?=
 
 include model/model.mk
 include tb/tb.mk
@@ -54,10 +56,15 @@ checks-final: flow
 
 signoff: flow views
 	status=0; \
-	signoff run signoff/imd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd || status=1; \
+	signoff run signoff/imd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd || status=1; \
 	$(SUBMAKE) checks-final || status=1; \
 	$(SUBMAKE) eco-final || status=1; \
 	exit $$status
+
+# RELEASE
+# The whole sign-off of both configurations with the release bars, from a clean checkout.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf build/*

@@ -12,6 +12,26 @@ ECO_FLOW := $(patsubst %/,%,$(dir $(ECO_ODB)))
 ECO_ENV := $(FLOW_ENV) FLOW_THREADS=$(ECO_THREADS) ECO_ODB=$(ECO_ODB) ECO_BUILD=$(ECO_BUILD) ECO_RULES=$(ECO_RULES) \
   ECO_BANNED=$(ECO_BANNED) ECO_REVISION=$(ECO_REVISION) ECO_NAME=7_eco ECO_START=frozen
 
+# STAMPS
+# As in the flow, a step is redone when the hash of its inputs or settings changes, not their dates,
+# so that a fresh checkout beside a kept build folder redoes nothing that is unchanged.
+define eco_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(ECO_BUILD)/eco_script.hash: FORCE
+	$(call eco_stamp,flow/imd/eco.tcl eco/revision.patch)
+$(ECO_BUILD)/banned.hash: FORCE
+	$(call eco_stamp,$(ECO_LIBERTY) eco/banned_cells.tcl)
+$(ECO_BUILD)/frozen_timing.hash: $(ECO_ODB) $(ECO_RULES) $(FLOW_VIEWS) FORCE
+	$(call eco_stamp,$(ECO_ODB) $(ECO_RULES) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) eco/timing.tcl,$(ECO_ENV))
+$(ECO_BUILD)/7_eco.hash: $(ECO_BUILD)/frozen_slow.spef $(ECO_BANNED) $(ECO_SCRIPT) FORCE
+	$(call eco_stamp,$(ECO_BUILD)/frozen_slow.spef $(ECO_BANNED) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) $(ECO_SCRIPT),$(ECO_ENV))
+$(ECO_BUILD)/7_eco_timing.hash: $(ECO_BUILD)/7_eco.odb $(ECO_RULES) FORCE
+	$(call eco_stamp,$(ECO_BUILD)/7_eco.odb $(ECO_RULES) eco/timing.tcl,$(ECO_ENV))
+
 .PHONY: eco eco-audit eco-signoff eco-final eco-checks eco-views eco-revision
 
 eco: $(ECO_BUILD)/7_eco.gds $(ECO_BUILD)/reports/7_eco_slack.txt
@@ -20,7 +40,7 @@ eco-revision: $(ECO_BANNED) $(ECO_RULES)
 # ECO ROUND
 # The closing round of the frozen flow with the revision's changes, as a patch that make applies to a
 # copy, so that flow/imd/eco.tcl stays as the frozen database was built with it.
-$(ECO_BUILD)/eco.tcl: flow/imd/eco.tcl eco/revision.patch
+$(ECO_BUILD)/eco.tcl: $(ECO_BUILD)/eco_script.hash
 	@mkdir -p $(dir $@)
 	cp flow/imd/eco.tcl $@.part
 	patch --no-backup-if-mismatch -s $@.part eco/revision.patch
@@ -28,9 +48,9 @@ $(ECO_BUILD)/eco.tcl: flow/imd/eco.tcl eco/revision.patch
 
 # REVISED LIBRARY
 # Banned cells and their allowed equivalents, derived from the installed kit's Liberty.
-$(ECO_BANNED): $(ECO_LIBERTY) eco/banned_cells.tcl
+$(ECO_BANNED): $(ECO_BUILD)/banned.hash
 	@mkdir -p $(dir $@)
-	tclsh eco/banned_cells.tcl $< > $@.part
+	tclsh eco/banned_cells.tcl $(ECO_LIBERTY) > $@.part
 	mv $@.part $@
 	@cat $@
 
@@ -47,14 +67,14 @@ $(ECO_RULES): $(ECO_KIT_RULES)
 # FROZEN TIMING
 # Extraction of the frozen database on the revised rules, in a session of its own, because extraction
 # drops the router's patches from the wires it reads.
-$(ECO_BUILD)/frozen_slow.spef: $(ECO_ODB) $(ECO_RULES) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) eco/timing.tcl
+$(ECO_BUILD)/frozen_slow.spef: $(ECO_BUILD)/frozen_timing.hash
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) TIMING_ODB=$(ECO_ODB) TIMING_NAME=frozen openroad -threads $(ECO_THREADS) -no_init -no_splash -exit \
 	  -log $(ECO_BUILD)/logs/frozen_timing.log eco/timing.tcl
 	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/frozen_timing.log; then rm -f $@; exit 1; fi
 
 # ECO
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/frozen_slow.spef $(ECO_BANNED) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) $(ECO_SCRIPT)
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.hash
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/7_eco.log \
 	  $(ECO_SCRIPT)
@@ -67,7 +87,7 @@ $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v: $(ECO_BUILD)/7_eco.odb
 	@test $@ -nt $(ECO_BUILD)/7_eco.gds -o ! -f $(ECO_BUILD)/7_eco.gds || { echo "eco: $@ is older than the GDS"; exit 1; }
 
 # Extraction of the ECO database on the revised rules: nominal, slow and fast SPEF and the slack summary.
-$(ECO_BUILD)/reports/7_eco_slack.txt $(ECO_BUILD)/7_eco.spef &: $(ECO_BUILD)/7_eco.odb $(ECO_RULES) eco/timing.tcl
+$(ECO_BUILD)/reports/7_eco_slack.txt $(ECO_BUILD)/7_eco.spef &: $(ECO_BUILD)/7_eco_timing.hash
 	$(ECO_ENV) TIMING_ODB=$(ECO_BUILD)/7_eco.odb TIMING_NAME=7_eco openroad -threads $(ECO_THREADS) -no_init \
 	  -no_splash -exit -log $(ECO_BUILD)/logs/7_eco_timing.log eco/timing.tcl
 	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/7_eco_timing.log; then rm -f $@; exit 1; fi
@@ -124,12 +144,12 @@ eco-views:
 
 # SIGN-OFF
 eco-signoff: eco eco-audit
-	signoff run signoff/imd_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco
+	signoff run signoff/imd_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco
 
 # The audit, the sign-off run and the own checks on the ECO, each run whatever the others give.
 eco-final: eco eco-views
 	status=0; \
 	$(SUBMAKE) eco-audit || status=1; \
-	signoff run signoff/imd_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco || status=1; \
+	signoff run signoff/imd_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco || status=1; \
 	$(SUBMAKE) -k eco-checks || status=1; \
 	exit $$status
