@@ -1,12 +1,14 @@
 # Top-level targets: model, unit, bench, flow, ci, signoff
-.PHONY: all model unit bench flow ci ci-parts ci-scan-check ci-reset-check signoff signoff-function checks-final release clean
+.PHONY: all model unit bench flow ci ci-parts ci-scan-check ci-reset-check signoff signoff-frozen signoff-function checks-final checks-final-run release clean
 
 all: flow
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
-# Extra flags of the whole sign-off runs: make release sets --release.
+# Extra flags of the whole sign-off runs: make release sets --release, and six jobs for each of the
+# two runs that it puts side by side.
 SIGNOFF_FLAGS ?=
+RELEASE_JOBS ?= 6
 
 include model/model.mk
 include tb/tb.mk
@@ -49,22 +51,29 @@ SUBMAKE = $(MAKE)
 # The scan shift and reset checks run again on the routed netlist, then the clock, cell and power
 # checks that need the extracted database. Each runs whatever the others give.
 checks-final: flow
+	$(SUBMAKE) checks-final-run
+
+checks-final-run:
 	status=0; \
 	$(MAKE) -k checks SCAN_ODB=$(FLOW_BUILD)/6_final.odb RESET_NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
 	$(MAKE) -k clock-check cell-check power-check || status=1; \
 	exit $$status
 
+# The frozen design's run and checks go beside the ECO, its views, audit, run and checks. Only the ECO
+# half reads the flow's stamps again, so the two never write one file.
 signoff: flow views
+	$(SUBMAKE) -k -j 2 --no-print-directory signoff-frozen eco-final
+
+signoff-frozen:
 	status=0; \
 	signoff run signoff/imd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd || status=1; \
-	$(SUBMAKE) checks-final || status=1; \
-	$(SUBMAKE) eco-final || status=1; \
+	$(SUBMAKE) checks-final-run || status=1; \
 	exit $$status
 
 # RELEASE
 # The whole sign-off of both configurations with the release bars, from a clean checkout.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(RELEASE_JOBS)
 
 clean:
 	rm -rf build/*
