@@ -339,43 +339,63 @@ of full load in standard cells alone.
    :header-rows: 1
 
    * - figure
-     - slow (1.08 V, 125 C)
-     - typical (1.2 V, 25 C)
+     - frozen, slow (1.08 V, 125 C)
+     - frozen, typical (1.2 V, 25 C)
+     - ECO, slow
+     - ECO, typical
    * - standard cells at full load
      - 155.88 mW
      - 191.98 mW
+     - 158.38 mW
+     - 194.79 mW
    * - standard cells at idle
      - 20.45 mW (13.12%)
      - 25.42 mW (13.24%)
+     - 20.70 mW (13.07%)
+     - 25.69 mW (13.19%)
    * - RAMs at full load
+     - 13.14 mW
+     - 15.85 mW
      - 13.14 mW
      - 15.85 mW
    * - whole run, RAMs included
      - 152.71 mW
      - 187.80 mW
+     - 154.96 mW
+     - 190.34 mW
 
-These are the figures of run route-06 (``make checks-final``). The sign-off
-power check reads the whole workload run at typical, RAMs included, with
-its own extraction, and gave 185.42 mW on route-06 (clock 67.68,
-sequential 76.60, combinational 27.92, RAMs 13.22, leakage
-0.03). The own check's whole-run figure at typical differs from it by
-+1.3%, from the flow's extraction in place of sign-off's own. The full-load figure is
+These are the figures of runs route-06 and eco-05 in the release run
+(``make release``, commit 1aea392). The ECO's extraction carries the kit
+update's 10% more wire capacitance. The sign-off power check reads the whole
+workload run at typical, RAMs included, with its own extraction, and gave
+185.42 mW on route-06 (clock 67.68, sequential 76.60, combinational 27.92,
+RAMs 13.22, leakage 0.03) and 187.96 mW on eco-05 (clock 68.86, sequential
+76.83, combinational 29.05, RAMs 13.22, leakage 0.03). The own check's
+whole-run figures at typical differ from them by +1.3% in both, from the
+flow's extraction in place of sign-off's own. The full-load figure is
 higher than either because it leaves out the start of the run and the idle
 stretch.
 
 Kit-update ECO
 --------------
 
-The ECO keeps the outline, the pins, the supply pins, the ports, the logic
-and the clock tree of the frozen design. It swaps every banned cell for an
-allowed one of the same function, adds buffers and resizes cells, and moves
-only those. Its views replace the frozen design's one for one and are timed
-with the kit update's extraction rules. In run eco-04, on route-06, 99.24%
-of the frozen instances kept their place and no banned instance is left
-(0 of 296,189). Its extraction gives core_clk setup WNS +0.077 ns at slow,
-hold +0.252 ns at slow and +0.087 ns at fast, and fabric_clk +1.842 ns at
-slow. Three ``sg13g2_mux4_1`` outputs are over their 300 fF limit there
-(0.30 to 0.32 pF). Its whole sign-off run and its views are not finished.
+The ECO keeps the outline, the pins, the supply pins, the ports and the
+logic of the frozen design. It swaps every banned cell for an allowed one
+of the same function, resizes cells, adds hold buffers and a buffer after
+each of three ``sg13g2_mux4_1`` outputs whose wires the new capacitance
+takes over the cell's 300 fF limit, and moves three wire buffers of the
+clock tree off the detours that their input wires take round
+``u_levels_frame``. The tree keeps its cells and connections. Its views
+replace the frozen design's one for one and are timed with the kit
+update's extraction rules.
+
+In run eco-05, on route-06, 99.24% of the frozen instances kept their place
+and no banned instance is left (0 of 296,180). On sign-off's extraction
+``core_clk`` setup is +0.040 ns at slow and hold +0.021 ns at fast, and
+every capacitance and slew limit is met. Its mean clock arrivals lie
+within 0.05 ns of the frozen design's (``core_clk`` at slow 5.46 ns
+against 5.41 ns, at fast 2.31 ns for both), so the port budgets above hold
+for either database.
 
 Known limitations
 -----------------
@@ -386,9 +406,9 @@ Known limitations
   at typical against the plan's 150 ps, on a ``core_clk`` trunk net routed
   round ``u_levels_frame``. Register clock pins are at 0.065 ns and RAM
   clock pins at 0.028 ns.
-- The ECO is not signed off. On route-06 (eco-04) three ``sg13g2_mux4_1``
-  outputs are over their 300 fF limit on the kit update's capacitance (up
-  to 0.32 pF); setup and hold are met on the flow's extraction.
+- The ECO (eco-05) passes the project's clock check, with 0.146 ns at
+  typical at worst, and the frozen design does not. Its input-port hold
+  at fast is +0.021 ns, the smallest margin of either database.
 - The clock insertion delay grew with route-06's wire buffers every 150 um
   of trunk: the mean ``core_clk`` arrival at slow is 5.41 ns (3.74 ns on
   route-05). The port budgets count from that arrival.

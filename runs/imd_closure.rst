@@ -471,3 +471,20 @@ area), power pass (idle over full load 13.12% at slow, 20.45 over
 FAIL typ func: 1 clock pins over 0.150 ns, worst 0.171 ns at
 wire39563/A``; 0.235 ns at slow, 0.137 ns at fast; registers 0.065 ns; RAM
 leads 0.61 to 1.00 ns mean at slow, all within the check's 0.5 to 1.1 ns).
+
+A fourth attempt at the clock check moved the worst pin's wire buffer and two
+others halfway along their routed detours. It met the check in the ECO
+(eco-05: 0.146 ns at typical), but its run in the frozen design's closing
+round (route-07) stopped on a script error, and it was not made again there
+because of the input-port hold that it costs at fast (Kit-update ECO runs).
+Route-06's database was kept.
+
+Release run
+-----------
+
+``make release`` on a clean clone of commit 1aea392 with route-06's and
+eco-05's build folder ran the ``imd`` sign-off with ``--release``: ``SIGNOFF
+PASS imd: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with
+DRC, LVS, mutants (26 of 30 by the design's own bench) and the figures held
+to runs/signoff.csv (20 of 20) passing. The own checks on route-06 gave the
+same results as above, the clock check failing on ``wire39563/A`` alone.

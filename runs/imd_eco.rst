@@ -22,11 +22,12 @@ database:
   tables are unchanged, which a line-by-line comparison confirmed. The copy
   keeps the kit's file name, so sign-off adds its 1.12 and 0.88 corner
   spread on top.
-- The round swaps every banned instance, repairs slew and capacitance,
-  sizes for setup, adds plain buffers for hold with the banned cells
-  marked don't-use, legalizes only new and changed cells, and reroutes the
-  touched nets. Its estimates carry 1.10 times each corner's wire
-  capacitance.
+- The round swaps every banned instance, repairs slew and capacitance by
+  sizing (and by a buffer where a driver has no stronger drive), sizes for
+  setup, adds plain buffers for hold with the banned cells marked
+  don't-use, moves three clock wire buffers off their detours (eco-05),
+  legalizes only new and changed cells, and reroutes the touched nets. Its
+  estimates carry 1.10 times each corner's wire capacitance.
 
 ``make eco-audit`` counts banned instances by the installed Liberty (not by
 the ECO's own list) and the share of frozen instances that kept their place
@@ -261,3 +262,130 @@ clock fail (``CLOCK FAIL typ func: 3 clock pins over 0.150 ns, worst
 at slow), power pass (idle over full load 13.07% at slow and 13.19% at
 typical; whole workload run 154.98 mW at slow and 190.36 mW at typical,
 RAMs included, ECO extraction on the revised rules).
+
+ECO on route-06 with buffers and clock moves (eco-05)
+-----------------------------------------------------
+
+Eco-04 left two faults of the ECO's own: three ``sg13g2_mux4_1`` outputs
+over 300 fF, and the ECO's clock check at 0.178 ns at typical. The round
+(commit 9a77999) gained two steps, both in the patch in ``eco/``:
+
+- After sizing, a driver still over, or within 10% of, its capacitance
+  limit that has no stronger drive of its family gets an ``sg13g2_buf_4``
+  on its net. The buffer takes all the loads and is placed halfway between
+  the driver and the centre of the loads, so that each of the two carries
+  about half of the wire. All three mux4_1 drive long nets (750 um to one
+  ``a22oi_1`` for ``_135955_``), which is why sizing upstream cannot help.
+- Three clock wire buffers move halfway along the input wire that the router
+  drew round an end of ``u_levels_frame``. ``wire39563``, for example, is
+  driven from x = 1,699 um and sat at x = 1,884 um, 185 um away across the
+  RAM, but its input net ran 992 um round the RAM's south end. Read from the
+  route-06 wires, the halfway points are (1,756, 482), (1,781, 504) and
+  (1,753, 1,218) um. The tree keeps its cells and connections; the
+  ``[frozen]`` table of ``imd_eco`` lists the three under ``except``, and
+  its frozen check passes with the note ``clock_tree: frozen.except allows
+  3 changes``. Sizing the first buffer's driver to ``sg13g2_buf_16`` instead
+  was tried on eco-04's extraction and left its input at 0.150 ns.
+
+The ECO make rules now redo a step when the hash of its inputs changes, as
+the flow's do, so that a fresh checkout beside the kept build folder redoes
+nothing. The round's own lines::
+
+   buffered _135955_/X (sg13g2_mux4_1, 318.2 fF, limit 300.0 fF, 1 loads) with sg13g2_buf_4 at 1888.2 988.5 um
+   buffered _104725_/X (sg13g2_mux4_1, 306.9 fF, limit 300.0 fF, 3 loads) with sg13g2_buf_4 at 2021.5 424.6 um
+   buffered _135949_/X (sg13g2_mux4_1, 302.6 fF, limit 300.0 fF, 2 loads) with sg13g2_buf_4 at 1894.3 987.5 um
+   [INFO RSZ-0051] Resized 16 instances: 16 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 88 hold buffers.
+   moved clock wire buffer wire39563 from 1884.48 846.72 to 1756 482 um
+   cells added 91, changed 5460, moved or removed 850 of 111480
+
+The flow's timer keeps the extracted parasitics of the three buffered
+drivers, so its sizing report still lists them at their old load; sign-off
+reads the new wires. The run used eight threads (eco-04 four), and its hold
+repair added 88 buffers where eco-04's added 5. Detailed routing ended with
+0 violations; antenna repair added 27 diodes, then one more, and ended with
+none. The round took 63 minutes, the whole ``make eco`` 71.
+
+On the ECO's extraction with the revised rules: core_clk setup +0.040 ns at
+slow (``u_stream_out.memory_data[57]``), hold +0.249 ns at slow and
++0.056 ns at fast, no failing endpoint, and no slew or capacitance miss.
+``make eco-audit``: ``banned instances 0 of 296180``, ``kept placement
+110630 of 111480 frozen instances (99.24%)``, ``AUDIT PASS``.
+
+``signoff run signoff/imd_eco.toml --record`` with every check but DRC
+(26 minutes on seven jobs) passed 28 checks and failed only on the stale
+pending row (``nothing fails under the pending row
+imd_eco:electrical:capacitance/*: remove the row``), which was then
+removed. Its figures are in runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow setup / hold (ns)
+     - typical setup / hold (ns)
+     - fast setup / hold (ns)
+   * - func
+     - +0.040 / +0.186
+     - +1.873 / +0.079
+     - +2.747 / +0.021
+   * - shift
+     - +2.526 / +0.186
+     - +4.427 / +0.079
+     - +5.512 / +0.021
+
+Power 187.96 mW at typical, IR drop 1.069 mV (0.09%), 111,591 cells placed,
+utilization 60.15%, ``eco_moved_pct`` 0.76%.
+
+Hold at fast fell from +0.042 ns (eco-04) to +0.021 ns. The worst paths are
+the scan inputs into the first flop of their chain, and the port budgets
+count from the mean ``core_clk`` arrival. The moved buffers bring their
+branches in earlier, so the mean arrival and with it the input external
+delay fell by 22 ps (2.2171 to 2.1946 ns for ``scan_in[6]``), while the
+capture clock at ``u_input_ram.write_data_q[0]`` stayed within 1 ps.
+
+The ECO's own checks (``make eco-checks``, from a clean clone of 9a77999):
+scan shift pass (8 chains), reset pass (``XCHECK PASS 111 samples of 12
+control outputs known after reset``), cell pass (3,661 hold buffers, 1.37%
+of standard-cell area, utilization 60.15%) and clock pass, with the worst
+pin at 0.146 ns at typical (``wire39362/A``), 0.201 ns at slow and 0.110 ns
+at fast, registers 0.068 ns, RAM pins 0.029 ns and RAM leads 0.62 to
+1.02 ns mean at slow. The power check in that clone was cut off when the
+clone was removed and ran again in the release run below.
+
+Release run
+-----------
+
+``make release`` on a clean clone of commit 1aea392, with the build folder
+of route-06 and eco-05, redid nothing of the flow or the ECO (both are
+stamped by content), built the views of both databases and ran both halves
+side by side in 104 minutes. The ECO half gave ``AUDIT PASS``, then::
+
+   PASS  drc          3 of 3 items passed, 2730 s
+   PASS  mutants      2 of 2 items passed, 2768 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS imd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with the same timing as the recording run above, electrical 19 of 19, LVS
+11 of 11 and frozen 7 of 7. Its own checks all passed: scan shift, reset,
+clock (0.146 ns at typical), cell (1.37%) and power (idle over full load
+13.07% at slow, 20.70 over 158.38 mW, and 13.19% at typical, 25.69 over
+194.79 mW; whole run 154.96 mW at slow and 190.34 mW at typical). The ECO is
+signed off. The frozen half gave ``SIGNOFF PASS imd: 30 passed`` and failed
+only its own clock check, so ``make release`` ended with an error.
+
+Not applied to the frozen design
+--------------------------------
+
+The frozen design keeps route-06's tree, where the clock check fails on
+``wire39563/A`` alone (0.171 ns at typical). The same three moves in its
+closing round (route-07) stopped on a script error before writing a database:
+the loop variable of the moves took the name of the round's flag for a routed
+start. The attempt was not made again, because the moves cost input-port
+hold at fast as above, and route-06's worst such path has +0.023 ns
+(``scan_in[7]`` into ``u_above_luma_field.write_data_q[0]``), about what
+the moves took on eco-05. The flow's timer does not see that margin: after
+its hold repair route-06's closing round read every endpoint at +0.059 ns or
+more, with both corners loaded in one session, where sign-off, one corner at
+a time, reads +0.023 ns. A hold step timed at the fast corner alone would
+have to come before the moves.
