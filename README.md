@@ -154,8 +154,9 @@ signoff/pending lists each miss with its figure.
 - CI: the last CI run on record (on commit 2f0c07b) took 25 minutes
   8 seconds with its parts side by side, against 20 aimed at. `bash .ci/run`
   on a clean clone of commit b334c60, with an empty HOME, passed in 26
-  minutes 41 seconds, beside a sign-off run on the same machine; that is
-  still over the 20 minutes aimed at.
+  minutes 41 seconds, beside a sign-off run on the same machine, and on a
+  clean clone of the release commit 1aea392 in 29 minutes 31 seconds,
+  beside a rebuild of the views; both are over the 20 minutes aimed at.
 
 ## Verification
 
