@@ -54,3 +54,5 @@ eco-04,2026-12-25,28cedae,kit-update ECO on route-06 (revised rules; flow extrac
 route-06,2026-12-25,af3a24b,whole flow with the density step and 150 um clock wire buffers (sign-off 28cedae: SIGNOFF PASS; DRC 0),0.105,0.000,0.023,0,0,1929210
 eco-05,2026-12-25,9a77999,kit-update ECO on route-06 with a buffer after each mux4_1 over 90% of its capacitance limit and three clock wire buffers moved off their detours (revised rules; flow extraction; audit: 0 banned of 296180 instances; 99.24% kept; sign-off run without DRC: setup +0.040 ns; hold +0.021 ns; electrical pass; own clock check 0.146 ns at typical),0.040,0.000,0.056,0,0,
 route-07,2026-12-25,9a77999+,closing round of route-06 with the three clock wire buffer moves (stopped on a script error before writing a database; not run again),,,,,,
+release-imd,2026-12-26,1aea392,make release on a clean clone: signoff --release of route-06 (SIGNOFF PASS imd: 30 passed; own clock check fails on 1 pin),0.105,0.000,0.023,0,0,1929210
+release-imd_eco,2026-12-26,1aea392,make release on a clean clone: signoff --release of eco-05 (SIGNOFF PASS imd_eco: 31 passed; own checks pass; audit pass),0.040,0.000,0.021,0,0,1939976
