@@ -163,6 +163,9 @@ POWER_IDLE_WINDOW ?= idle
 POWER_WINDOWS ?= load:$(POWER_LOAD_WINDOW) idle:$(POWER_IDLE_WINDOW) run:run
 POWER_CORNERS ?= slow typ
 POWER_DIR := $(CHECKS_BUILD)/power
+# The simulator build of the final netlist took about ten minutes alone, and passed 30 minutes
+# beside the two sign-off runs of a release (release 1.0.1 run), so it may take 90.
+POWER_BUILD_TIMEOUT ?= 5400
 POWER_SPEF_typ = $(POWER_SPEF)
 POWER_SPEF_slow = $(POWER_SPEF:.spef=_slow.spef)
 power_liberty = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(addprefix $(CHECKS_KIT)/sg13g2_sram/lib/,\
@@ -185,7 +188,7 @@ power-check:
 	  -p "read_liberty -ignore_miss_func $(CHECKS_LIBERTY); write_verilog -noattr $(POWER_DIR)/cells.v"
 	sha256sum $(POWER_SOURCES) > $(POWER_DIR)/sources.txt
 	cmp -s $(POWER_DIR)/sources.txt $(POWER_DIR)/obj/sources.txt || { rm -rf $(POWER_DIR)/obj; \
-	  timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -j $(CHECKS_THREADS) \
+	  timeout $(POWER_BUILD_TIMEOUT) verilator --binary --timing --trace-saif --trace-underscore -j $(CHECKS_THREADS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module power_workload -Mdir $(POWER_DIR)/obj -o power_workload \
 	  $(filter %.v %.sv,$(POWER_SOURCES)) > $(POWER_DIR)/build.log 2>&1 \
