@@ -660,6 +660,13 @@ keep the hop there rather than at the repeater distance that the resizer
 derives from the same RC (1,388 um), so that a detour, the kit update's 10%
 of extra capacitance or a fanout of four at a node still leaves margin.
 
+The wide wires are drawn by the router in the routing stage. A later round
+that routes the block again, the closing round or the kit-update ECO,
+removes the wires of every net with a non-default rule before its router
+pass, so that these nets are drawn anew from their guides: a router pass
+over the trunks as routed left 41 of them open on route-08 while it
+reported no violation (Route-09: the closing round redraws the clock trunks).
+
 Below the taps the tree builder clusters registers by eight within 50 um
 (the Liberty fanout limit) with ``sg13g2_buf_4`` and ``sg13g2_buf_8`` and
 no dummy loads. Where it drives more than eight buffers from one net, the

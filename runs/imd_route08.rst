@@ -60,9 +60,10 @@ On the routed database before the closing round the same RAM input had
 ``A_DIN[0]`` of the same RAM, under the round's 0.05 ns margin. The round
 added one hold buffer and resized seven cells, and after its reroute and the
 final extraction ``A_DIN[54]`` misses hold by 13 ps at fast. The cause was
-not traced further in this run. A second closing pass, or more hold margin
-at the RAM inputs in the round, is the next step; until then route-08 would
-fail sign-off's hold check at fast.
+traced afterwards (Route-09: the closing round redraws the clock trunks):
+the round's router pass left 41 of the trunk nets open, which made the
+launching registers' clock early in the final extraction; sign-off's
+routing and LVS checks find the same 41 opens on route-08.
 
 Own checks on route-08
 ----------------------

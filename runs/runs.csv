@@ -64,3 +64,4 @@ cts-16,2026-12-26,60cf866+,trunk clock stage and global route (tree builder leve
 release-1.0.1-imd,2026-12-26,60cf866,make release on a clean clone with an empty build folder: route-06 rebuilt and signed off with --release (SIGNOFF PASS imd: 29 passed; lock not applicable in the clone; own clock check fails on 1 pin; own power check stopped by its simulator build time-out),0.105,0.000,0.023,0,0,1929210
 release-1.0.1-imd_eco,2026-12-26,60cf866,make release on a clean clone with an empty build folder: eco-05 rebuilt and signed off with --release (SIGNOFF PASS imd_eco: 30 passed; lock not applicable in the clone; audit pass),0.040,0.000,0.021,0,0,1939976
 route-08,2026-12-26,3a8bbf8,whole frozen flow with the drawn clock distribution on a clean clone to GDS (own clock check passes; flow's final report: hold -0.013 ns at fast on one RAM input; ECO and sign-off not run),0.104,0.000,-0.013,0,,
+route-08-partial,2026-12-26,3a8bbf8,"sign-off checks alone on route-08 (--only slack,clocks,power,electrical: hold -0.013 ns at fast on 6 endpoints, clock power 59.50 mW, total 177.08 mW; --only routing,lvs: 41 clock trunk nets open, 54 Min_Area markers); not a sign-off",0.104,0.000,-0.013,0,,

@@ -151,18 +151,23 @@ for kind, name, branch, point in cells:
 
 # GATE NAMES
 # Each name goes right, left, above or below its gate, wherever it covers no RAM and no other name,
-# on a white ground over the lines.
+# on a white ground over the lines. Gates that stand closer than their names, such as the root gates
+# beside the clock pin, get their names stacked above and to the right, each with a leader line.
 placed = [box.enlarged(2 * pixel, 2 * pixel) for name, box in macros]
 for name, point in sorted(gates, key=lambda gate: (gate[1].x, -gate[1].y)):
     label = name.removeprefix("u_").split("_gate")[0].replace("_", " ")
     width = glyphs(label, label_height).bbox().width()
     gap = 12 * pixel
-    spots = [db.Box(0, 0, width, label_height).moved(x, y) for x, y in [
-        (point.x + gap, point.y - label_height // 2), (point.x - gap - width, point.y - label_height // 2),
-        (point.x - width // 2, point.y + gap), (point.x - width // 2, point.y - gap - label_height)]]
+    step = label_height + 14 * pixel
+    near = [(point.x + gap, point.y - label_height // 2), (point.x - gap - width, point.y - label_height // 2),
+            (point.x - width // 2, point.y + gap), (point.x - width // 2, point.y - gap - label_height)]
+    stacked = [(point.x + 3 * gap, point.y + gap + level * step) for level in range(1, 9)]
+    spots = [db.Box(0, 0, width, label_height).moved(x, y) for x, y in near + stacked]
     free = [box for box in spots if not any(box.enlarged(5 * pixel, 5 * pixel).overlaps(other) for other in placed)]
     box = free[0] if free else spots[0]
     placed.append(box)
+    if spots.index(box) >= len(near):
+        shapes("gate label").insert(db.Path([point, db.Point(box.left - 4 * pixel, box.center().y)], 2 * pixel))
     shapes("label ground").insert(box.enlarged(4 * pixel, 4 * pixel))
     text("gate label", label, box.left, box.bottom, label_height)
 

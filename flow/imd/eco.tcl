@@ -305,8 +305,8 @@ if {$routed} {
   puts "nets still wired and touched, wires removed: $rerouted"
   # Nets with a non-default rule, the clock trunks, are drawn again from their guides as well. On
   # route-08 the router's first pass over the routed database reported 1,759 violations, Metal4 and
-  # Metal5 shorts among them, and the round ended with none, but 41 of the 148 trunk nets were left
-  # in pieces, and their loads' extracted clock arrival 66 ps early at fast.
+  # Metal5 shorts among them, and the round ended with none, but 41 of the 147 nets with the trunk
+  # rule were left in pieces, and their loads' extracted clock arrival 66 ps early at fast.
   set redrawn 0
   foreach net [$block getNets] {
     set wire [$net getWire]
