@@ -42,41 +42,52 @@
  }
  
  # PARASITICS
-@@ -160,6 +165,63 @@
+@@ -160,6 +165,74 @@
    }
  }
  
 +# BUFFERING REPAIR
-+# A driver still over, or within cap_margin of, its capacitance limit once sizing is done has no
-+# stronger drive of its family that the flow may use: the kit has one mux4, and eco-04 left three of
-+# them at up to 322 fF against 300 fF on the revised capacitance. A buffer then takes all the net's
-+# loads. It is placed halfway between the driver and the centre of the loads, so that the driver and
-+# the buffer each carry about half of the wire, and legalized with the other new cells. The loads
++# A driver still over, or within margin of, its capacitance or slew limit once sizing is done has no
++# stronger drive of its family that the flow may use: the kit has one mux4 and one xnor2, and eco-04
++# left three mux4 outputs at up to 322 fF against 300 fF on the revised capacitance, and eco-06 one
++# xnor2 output at 2.556 ns against 2.507 ns of slew at slow (sign-off). A buffer then takes all the
++# net's loads. It is placed halfway between the driver and the centre of the loads, so that the driver
++# and the buffer each carry about half of the wire, and legalized with the other new cells. The loads
 +# keep the net and its name; both nets are drawn again by the reroute step.
-+proc buffer_for_limits {file cap_margin buffer} {
++proc buffer_for_limits {file margin buffer} {
 +  set block [ord::get_db_block]
 +  set dbu [$block getDbUnitsPerMicron]
 +  set_cmd_units -capacitance fF
 +  report_check_types -max_capacitance -max_count 5000 > $file
 +  set_cmd_units -capacitance pF
-+  set handle [open $file]
++  report_check_types -max_slew -max_count 5000 > $file.slew
 +  set drivers [dict create]
-+  foreach line [split [read $handle] \n] {
-+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line - name limit load]
-+        && $load > (1.0 - $cap_margin) * $limit} {
++  foreach {report unit} [list $file fF $file.slew ns] {
++    set handle [open $report]
++    foreach line [split [read $handle] \n] {
++      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line - name limit value]
++          || $value <= (1.0 - $margin) * $limit} {
++        continue
++      }
 +      set pin [sta::find_pin $name]
 +      if {$pin eq "NULL"} { continue }
-+      set iterm [sta::sta_to_db_pin $pin]
-+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { continue }
-+      set inst [$iterm getInst]
-+      if {[[$inst getMaster] isBlock] || [stronger_master [[$inst getMaster] getName]] ne ""} { continue }
-+      dict set drivers $iterm [list $name $load $limit]
++      set net [[sta::sta_to_db_pin $pin] getNet]
++      if {$net eq "NULL"} { continue }
++      # A slew report names the loads as well as the driver: the net's driver is the one buffered.
++      foreach iterm [$net getITerms] {
++        if {![$iterm isOutputSignal]} { continue }
++        set inst [$iterm getInst]
++        if {[[$inst getMaster] isBlock] || [stronger_master [[$inst getMaster] getName]] ne ""} { continue }
++        if {![dict exists $drivers $iterm]} {
++          dict set drivers $iterm [list $name $value $limit $unit]
++        }
++      }
 +    }
++    close $handle
 +  }
-+  close $handle
 +  set count 0
 +  dict for {iterm entry} $drivers {
-+    lassign $entry name load limit
++    lassign $entry name value limit unit
 +    set net [$iterm getNet]
 +    set box [[$iterm getInst] getBBox]
 +    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -96,17 +107,17 @@
 +    set y [expr {($driver_y + $sum_y / $loads) / 2.0 / $dbu}]
 +    insert_buffer -buffer_cell $buffer -net [$net getName] -location [list $x $y] \
 +      -buffer_name eco_cap_buf -net_name eco_cap_net
-+    puts [format "buffered %s (%s, %.1f fF, limit %.1f fF, %d loads) with %s at %.1f %.1f um" $name \
-+      [[[$iterm getInst] getMaster] getName] $load $limit $loads $buffer $x $y]
++    puts [format "buffered %s (%s, %.3f %s, limit %.3f %s, %d loads) with %s at %.1f %.1f um" $name \
++      [[[$iterm getInst] getMaster] getName] $value $unit $limit $unit $loads $buffer $x $y]
 +    incr count
 +  }
-+  puts "buffering: $count drivers without a stronger drive over [expr {round(100 * (1.0 - $cap_margin))}]% of their capacitance limit"
++  puts "buffering: $count drivers without a stronger drive over [expr {round(100 * (1.0 - $margin))}]% of their capacitance or slew limit"
 +}
 +
  # FROZEN STATE
  proc net_pins {net} {
    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-@@ -189,13 +251,10 @@
+@@ -189,13 +262,10 @@
  set swaps [dict create]
  foreach inst [expr {$revision ? [$block getInsts] : {}}] {
    set master [[$inst getMaster] getName]
@@ -122,7 +133,7 @@
    $inst swapMaster [[ord::get_db] findMaster $allowed]
    dict incr swaps "$master $allowed"
  }
-@@ -207,13 +266,15 @@
+@@ -207,13 +277,15 @@
  }
  
  # ELECTRICAL REPAIR
