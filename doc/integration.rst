@@ -111,14 +111,19 @@ and 0.3 ns (``fabric_clk``) for setup and 50 ps for hold, with 5% derates on
 cells and nets. The chip's own jitter and skew at the two clock pins must
 fit inside them.
 
-The block carries its own clock tree from each clock pin. Three root clock
-gates (``sg13g2_slgcp_1``) stop the datapath, the result store and the
-neighbour store when no macroblock is queued. The RAMs are clocked about
-0.8 ns ahead of the registers around them at the slow corner. The Liberty
-views carry the insertion delay in their arcs. In the slow view of run
-route-06, for example, ``s_axis_tdata[0]`` has a setup of -3.46 ns and a
-hold of 3.85 ns against ``core_clk`` (rising data), because its port
-register sees the clock well after the pin.
+The block carries its own clock distribution from each clock pin (Unalaska-IMD
+plan, Clock distribution). A root buffer beside the ``core_clk`` pin drives
+three root clock gates (``sg13g2_slgcp_1``) placed beside it, which stop the
+datapath, the result store and the neighbour
+store when no macroblock is queued, and the ungated branch. Each branch runs
+on a trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 down to taps, below
+which the tree builder's levels reach the registers; ``fabric_clk`` has a
+root buffer and trunk of its own. The RAMs are clocked 0.5 to 1.1 ns ahead of
+the registers around them at the slow corner. The Liberty views carry the
+insertion delay in their arcs. In the slow view of run route-09, for
+example, ``s_axis_tdata[0]`` has a setup of -0.99 ns and a hold of 1.31 ns
+against ``core_clk`` (rising data), because its port register sees the
+clock after the pin (route-06: -3.46 ns and 3.85 ns).
 
 .. list-table::
    :header-rows: 1

@@ -151,3 +151,17 @@
  # On placement estimates the sized cells leave the estimator out of date (EST-0104 in the next repair).
  if {!$routed} {
    estimate_parasitics -placement
+@@ -223,8 +295,11 @@
+ # Setup is repaired by sizing alone. A sized cell keeps its nets and so their extracted parasitics,
+ # while a pin swap or a clone leaves nets without any, and the repair then counts on slack that the
+ # routed block does not have. Buffering needs global routes, which a routed start does not have
+-# (RSZ-0074), and buffer removal crashed there.
+-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
++# (RSZ-0074), and buffer removal crashed there. The kit-update ECO reroutes some 14,000 nets, and
++# between two ECO rounds on route-09 that differed only by two buffers the same paths from
++# u_result_store.packet_area[0] to u_stream_out.memory_data moved by 106 ps after the reroute
++# (+0.062 ns in eco-06, -0.044 ns in eco-07), so paths are sized up to 0.15 ns of margin.
++repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+ 
+ # HOLD
+ # Hold repair legalizes its buffers itself, which moved clock buffers by a site on the routed block.
