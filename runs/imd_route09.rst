@@ -122,3 +122,150 @@ capacitance)::
 The RAM input keeps the +0.053 ns at fast that the closing round's hold
 repair left on the routed database's extraction, and the walk of the final
 extraction finds no net in pieces.
+
+Sign-off of route-09
+--------------------
+
+``signoff run signoff/imd.toml --record -j 5`` in the same build folder,
+14:27 to 16:20, with the kit's extra DRC rules (a run without
+``--release``), gave::
+
+   SIGNOFF FAIL imd (not signed off): 27 passed; failed: rtl; not
+   applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check but one passed, among them slack (39 of 39), clocks (16 of 16),
+electrical (19 of 19), routing (6 of 6, no open), LVS (11 of 11), DRC with
+the extra rules (3 of 3, 0 markers, 112 minutes) and IR. The record check
+wrote 18 figures to runs/signoff.csv. The ``rtl`` check failed::
+
+   FAIL  rtl          5 of 6 items passed, 4966 s
+         fail registers: 9287 of 13527 registers' next states differ from
+         the RTL: u_cost.multiplicand[0], ... and 9282 more
+
+The run shared the machine with the ECO's sign-off run, which the kernel
+stopped for want of memory at about 15:05 (``Out of memory: Killed process
+28096 (python3)``, 11.5 GB), and the rtl check's RTL reading ran from 14:33
+to 15:22. The synthesized netlist is byte for byte route-06's, whose rtl
+check passed in the release 1.0.1 run, the equiv check of this run proves
+the final netlist equal to it, and the final netlist has the same 13,751
+register names as route-06's. Run again alone on the same databases
+(``signoff run signoff/imd.toml --only rtl -j 2``, 16:00 to 16:11)::
+
+   PASS  rtl          7 of 7 items passed, 689 s
+         note: not a full proof: 47 of 43525 compare points rest on 20000
+         random cycles
+
+So the failure came with the run under load and not from the design; it is
+listed in signoff/pending as a tool row until a whole run passes.
+
+.. list-table:: Sign-off figures, route-09 against route-06 (release 1.0)
+   :header-rows: 1
+
+   * - figure
+     - route-06
+     - route-09
+   * - setup WNS, func, slow / typical / fast (ns)
+     - +0.105 / +2.007 / +2.817
+     - +0.106 / +2.350 / +3.019
+   * - setup WNS, shift, slow / typical / fast (ns)
+     - +2.713 / +4.528 / +5.576
+     - +2.900 / +4.658 / +5.639
+   * - hold WNS, both modes, slow / typical / fast (ns)
+     - +0.175 / +0.079 / +0.023
+     - +0.162 / +0.091 / +0.053
+   * - ``clock_latency_ns`` (mean ``core_clk`` arrival at slow)
+     - 5.408
+     - 2.102
+   * - ``core_clk`` mean arrival, typical / fast (ns)
+     - 3.39 / 2.31
+     - 1.352 / 0.927
+   * - ``fabric_clk`` mean arrival, slow / typical / fast (ns)
+     - 3.09 / 1.93 / 1.31
+     - 1.572 / 1.006 / 0.696
+   * - ``clock_skew_ns`` / ``port_skew_ns``
+     - 1.12 / 0.34
+     - 0.861 / 0.312
+   * - ``clock_power_mw`` / ``power_mw`` at typical
+     - 67.68 / 185.42
+     - 59.87 / 177.45
+   * - static IR drop (mV)
+     - 1.05
+     - 0.94
+   * - wire length (um, six digits as runs/signoff.csv keeps it)
+     - 6,790,050
+     - 6,725,180
+
+Route-06's figures are release 1.0's (runs/signoff.csv as it was recorded then, and the README),
+and its arrivals at typical and fast from the integration notes.
+
+Own checks of route-09
+----------------------
+
+``make checks-final-run`` in the same folder: ``SCAN PASS 8 chains``,
+``XCHECK PASS``, ``CLOCK PASS`` at every corner and mode, ``CELL PASS``,
+``POWER PASS slow`` and ``POWER PASS typ``.
+
+- Clock slew, worst tree pin, typical / slow / fast: 0.099 / 0.141 /
+  0.076 ns (``clock_trunk_neighbour_112/A`` at typical and slow); register
+  clock pins 0.061 ns and RAM clock pins 0.026 ns at typical; no tree net
+  over or round a RAM.
+- Register arrival with the derates, ``core_clk`` mean 2.207 / 1.419 /
+  0.881 ns and skew 0.904 / 0.576 / 0.363 ns at slow / typical / fast;
+  ``fabric_clk`` mean 1.650 / 1.056 / 0.661 ns, skew 0.201 / 0.130 /
+  0.093 ns.
+- Port registers at slow: the 133 of the input stream from 1.974 to
+  2.332 ns round a mean of 2.311 ns, ``s_axis_tready``'s at 2.321 ns; the
+  output stream's 67 and ``m_axis_tready``'s 69 from 1.667 to 1.675 ns
+  round 1.672 ns.
+- RAM clock lead at slow, mean over each RAM's registers: 0.67
+  (``u_levels_frame``) to 0.96 ns (``u_above_luma_field``).
+- 1,885 hold buffers, 0.72% of standard-cell area; utilization 59.26%.
+- Idle over full load at slow 11.31% (16.84 of 148.86 mW in standard
+  cells), at typical 11.44%; the whole workload run 146.04 mW at slow and
+  179.63 mW at typical, clock 60.79 mW of it.
+
+The kit-update ECO on route-09
+------------------------------
+
+Three ECO rounds ran on route-09 in the same folder, eight threads each,
+with the ECO's own extraction on the revised rules (10% more wire
+capacitance) judging each:
+
+.. list-table:: ECO rounds on route-09
+   :header-rows: 1
+
+   * - run
+     - ECO script
+     - setup at slow / hold at fast (ECO's extraction)
+     - result
+   * - eco-06
+     - commit 656a888: the frozen rules, with the nets of non-default rules
+       redrawn
+     - +0.043 / +0.069 ns
+     - 5,428 mux2_1 and 1 dlygate4sd3_1 swapped, 2 mux4_1 outputs buffered,
+       268 hold buffers, 14,188 nets and the 387 rule nets redrawn, 24
+       antenna diodes; audit 0 banned of 294,754, 99.41% kept. Sign-off:
+       electrical failed, ``slew/func/slow_1p08V_125C: 2 pins over; worst
+       u_rate.entry[2]$_DFF_PN0_/D 2.556 ns (at most 2.507)``, on the
+       output of ``_131774_``, an ``sg13g2_xnor2_1``, which has no stronger
+       drive. The run itself was then stopped by the kernel for want of
+       memory beside the frozen design's sign-off run.
+   * - eco-07
+     - commit 3b1212d: the buffering repair also takes drivers without a
+       stronger drive within 10% of their slew limit
+     - -0.044 / +0.077 ns
+     - 4 drivers buffered (2 mux4_1, 1 xnor2_1, 1 a22oi_1), no slew or
+       capacitance miss; 5 setup misses from
+       ``u_result_store.packet_area[0]`` to ``u_stream_out.memory_data``,
+       whose paths had +0.062 ns in eco-06: the reroute of some 14,000 nets
+       moved them by 106 ps. Not signed off.
+   * - eco-08
+     - commit 0b6103d: setup sized to 0.15 ns of margin before the reroute
+       (0.05 before)
+     - +0.105 / +0.075 ns
+     - 153 endpoints under the margin, 22 cells resized (+0.137 ns before
+       the reroute), 268 hold buffers, 15 antenna diodes; no slew or
+       capacitance miss in the ECO's report; no net in pieces.
+
+The ECO round took 43 minutes for eco-08 (16:10 to 16:53), its extraction
+4 minutes and its views 8.

@@ -65,3 +65,6 @@ release-1.0.1-imd,2026-12-26,60cf866,make release on a clean clone with an empty
 release-1.0.1-imd_eco,2026-12-26,60cf866,make release on a clean clone with an empty build folder: eco-05 rebuilt and signed off with --release (SIGNOFF PASS imd_eco: 30 passed; lock not applicable in the clone; audit pass),0.040,0.000,0.021,0,0,1939976
 route-08,2026-12-26,3a8bbf8,whole frozen flow with the drawn clock distribution on a clean clone to GDS (own clock check passes; flow's final report: hold -0.013 ns at fast on one RAM input; ECO and sign-off not run),0.104,0.000,-0.013,0,,
 route-08-partial,2026-12-26,3a8bbf8,"sign-off checks alone on route-08 (--only slack,clocks,power,electrical: hold -0.013 ns at fast on 6 endpoints, clock power 59.50 mW, total 177.08 mW; --only routing,lvs: 41 clock trunk nets open, 54 Min_Area markers); not a sign-off",0.104,0.000,-0.013,0,,
+route-09,2026-12-26,656a888,"closing round with the nets of non-default rules redrawn, on route-08's routed database, to GDS; sign-off with --record and the extra DRC rules: 27 passed, rtl failed under load and passed alone (7 of 7); own checks all pass; clock power 59.87 mW, total 177.45 mW",0.106,0.000,0.053,0,0,1900753
+eco-06,2026-12-26,656a888,"kit-update ECO on route-09 (ECO extraction: setup +0.043, hold +0.069 ns); sign-off electrical failed on one xnor2_1 output at 2.556 ns against 2.507 ns; run stopped by the kernel for want of memory",0.043,0.000,0.069,0,,
+eco-07,2026-12-26,3b1212d,"kit-update ECO on route-09 with slew buffering (4 drivers buffered); ECO extraction: setup -0.044 ns on 5 paths from u_result_store.packet_area[0], moved 106 ps by the reroute; not signed off",-0.044,,0.077,0,,
