@@ -47,7 +47,7 @@ and the output stream the frame-store writer across the die on the east.
 
 The regions are the floorplan's constraints. The pins are placed inside them
 at least four tracks apart, and the LEF abstract gives every pin shape. In
-the views of run route-06 the stream pins occupy
+the views of run route-09, as in route-06's, the stream pins occupy
 y 1,293.60 to 1,406.16 um on both edges and the south pins x 835.20 to
 1,319.04 um.
 
@@ -71,12 +71,12 @@ grid runs its TopMetal2 straps east to west across the block and connects
 them to the block's TopMetal1 pins with TopVia2 wherever a strap crosses a
 pin of its own net.
 
-- The block's own static drop is 0.782 mV on ``VDD`` (0.07%) and 1.05 mV
-  on ``VSS`` (0.09%) at the workload's power, with every TopMetal1 pin
-  fed (route-06 sign-off).
+- The block's own static drop is 0.94 mV on ``VDD`` (0.08%) and 0.67 mV
+  on ``VSS`` (0.06%) at the workload's power, with every TopMetal1 pin
+  fed (route-09 sign-off; route-06 had 0.78 and 1.05 mV).
 - The specification allows 3% per rail in all, and the drops of the block
   and the chip grid add. The feed pitch of the chip's TopMetal2 straps has
-  not been analysed with the block's grid: the 0.09% holds only where every
+  not been analysed with the block's grid: the 0.08% holds only where every
   TopMetal1 pin is reached from TopMetal2 close by.
 - There is no decap cell and no metal fill in the block. Density fill of the
   block's area is left to the chip's fill step.
@@ -132,18 +132,34 @@ clock after the pin (route-06: -3.46 ns and 3.85 ns).
      - slow
      - typical
      - fast
-   * - ``core_clk``
-     - 5.41
-     - 3.39
-     - 2.31
-   * - ``fabric_clk``
-     - 3.09
-     - 1.93
-     - 1.31
+   * - ``core_clk``, frozen design (route-09)
+     - 2.10
+     - 1.35
+     - 0.93
+   * - ``core_clk``, ECO (eco-08)
+     - 2.15
+     - 1.38
+     - 0.95
+   * - ``fabric_clk``, frozen design
+     - 1.57
+     - 1.01
+     - 0.70
+   * - ``fabric_clk``, ECO
+     - 1.60
+     - 1.02
+     - 0.71
 
-The arrivals are sign-off's figures on run route-06. On run eco-02 the
-port registers of each stream lay within 0.24 ns of their mean; that
-spread was not measured again on route-06.
+The arrivals are sign-off's figures on runs route-09 and eco-08; release
+1.0's route-06 had 5.41, 3.39 and 2.31 ns for ``core_clk`` and 3.09, 1.93
+and 1.31 ns for ``fabric_clk``. The arrival moves by 1.2 ns between the slow
+and the fast corner (3.1 ns on route-06). The port registers lie close to
+their mean (own clock check at slow, with the constraints' derates): on
+route-09 the 133 registers of the input stream from 1.974 to 2.332 ns round
+a mean of 2.311 ns, so the earliest is 0.34 ns ahead of it, and the output
+stream's registers and ``m_axis_tready``'s from 1.667 to 1.675 ns round
+1.672 ns; on eco-08 the input stream's from 2.003 to 2.374 ns round 2.353 ns
+and the output stream's from 1.697 to 1.706 ns round 1.702 ns. Sign-off's
+clocks check allows a block with RAMs 0.5 ns round the mean.
 
 Port budgets
 ------------
@@ -273,7 +289,7 @@ Test
      - held high by the tester
 
 Every flop is on one of eight chains, balanced to 1,718 to 1,719 flops each
-(route-06). Chain 0 starts with the ``fabric_clk`` flops and passes to the
+(route-09). Chain 0 starts with the ``fabric_clk`` flops and passes to the
 ``core_clk`` flops through a lockup latch that is open while ``fabric_clk``
 is low, so with both clocks from one source it adds no shift cycle. The
 other chains hold ``core_clk`` flops only. No chain ends on the first stage
@@ -349,76 +365,68 @@ of full load in standard cells alone.
      - ECO, slow
      - ECO, typical
    * - standard cells at full load
-     - 155.88 mW
-     - 191.98 mW
-     - 158.38 mW
-     - 194.79 mW
+     - 148.86 mW
+     - 183.38 mW
+     - 151.14 mW
+     - 185.95 mW
    * - standard cells at idle
-     - 20.45 mW (13.12%)
-     - 25.42 mW (13.24%)
-     - 20.70 mW (13.07%)
-     - 25.69 mW (13.19%)
+     - 16.84 mW (11.31%)
+     - 20.99 mW (11.44%)
+     - 16.96 mW (11.22%)
+     - 21.13 mW (11.36%)
    * - RAMs at full load
      - 13.14 mW
      - 15.85 mW
      - 13.14 mW
      - 15.85 mW
    * - whole run, RAMs included
-     - 152.71 mW
-     - 187.80 mW
-     - 154.96 mW
-     - 190.34 mW
+     - 146.04 mW
+     - 179.63 mW
+     - 148.09 mW
+     - 181.94 mW
 
-These are the figures of runs route-06 and eco-05 in the release run
-(``make release``, commit 1aea392). The ECO's extraction carries the kit
-update's 10% more wire capacitance. The sign-off power check reads the whole
-workload run at typical, RAMs included, with its own extraction, and gave
-185.42 mW on route-06 (clock 67.68, sequential 76.60, combinational 27.92,
-RAMs 13.22, leakage 0.03) and 187.96 mW on eco-05 (clock 68.86, sequential
-76.83, combinational 29.05, RAMs 13.22, leakage 0.03). The own check's
-whole-run figures at typical differ from them by +1.3% in both, from the
-flow's extraction in place of sign-off's own. The full-load figure is
-higher than either because it leaves out the start of the run and the idle
-stretch.
+These are the figures of runs route-09 and eco-08. The ECO's extraction
+carries the kit update's 10% more wire capacitance. The sign-off power check
+reads the whole workload run at typical, RAMs included, with its own
+extraction, and gave 177.45 mW on route-09 (clock 59.87, sequential 76.66,
+combinational 27.71, RAMs 13.22, leakage 0.03) and 179.76 mW on eco-08
+(clock 60.82, sequential 76.88, combinational 28.84, RAMs 13.22, leakage
+0.03). On release 1.0's route-06 it gave 185.42 mW, 67.68 of it in the clock
+network. The full-load figure is higher than the whole run's because it
+leaves out the start of the run and the idle stretch.
 
 Kit-update ECO
 --------------
 
 The ECO keeps the outline, the pins, the supply pins, the ports and the
-logic of the frozen design. It swaps every banned cell for an allowed one
-of the same function, resizes cells, adds hold buffers and a buffer after
-each of three ``sg13g2_mux4_1`` outputs whose wires the new capacitance
-takes over the cell's 300 fF limit, and moves three wire buffers of the
-clock tree off the detours that their input wires take round
-``u_levels_frame``. The tree keeps its cells and connections. Its views
-replace the frozen design's one for one and are timed with the kit
+logic of the frozen design. It swaps every banned cell for an allowed one of
+the same function, resizes cells, adds hold buffers, and puts a buffer after
+each driver that has no stronger drive in the kit and stays within 10% of
+its capacitance or slew limit on the new capacitance (two ``sg13g2_mux4_1``,
+one ``sg13g2_xnor2_1`` and one ``sg13g2_a22oi_1`` output in eco-08). The
+clock tree keeps its cells and connections, and its trunks are routed again.
+Its views replace the frozen design's one for one and are timed with the kit
 update's extraction rules.
 
-In run eco-05, on route-06, 99.24% of the frozen instances kept their place
-and no banned instance is left (0 of 296,180). On sign-off's extraction
-``core_clk`` setup is +0.040 ns at slow and hold +0.021 ns at fast, and
-every capacitance and slew limit is met. Its mean clock arrivals lie
-within 0.05 ns of the frozen design's (``core_clk`` at slow 5.46 ns
-against 5.41 ns, at fast 2.31 ns for both), so the port budgets above hold
-for either database.
+In run eco-08, on route-09, 99.41% of the frozen instances kept their place
+and no banned instance is left (0 of 294,742). On sign-off's extraction
+``core_clk`` setup is +0.105 ns at slow and hold +0.075 ns at fast, and
+every capacitance and slew limit is met. Its mean clock arrivals lie within
+0.05 ns (``core_clk`` at slow 2.15 ns against 2.10 ns) of the frozen
+design's, so the port budgets above hold for either database.
 
 Known limitations
 -----------------
 
-- The frozen design is signed off on route-06 (``SIGNOFF PASS imd``):
-  ``core_clk`` setup +0.105 ns at slow, hold +0.023 ns at fast. The
-  project's own clock check fails on one tree pin: 0.171 ns of clock slew
-  at typical against the plan's 150 ps, on a ``core_clk`` trunk net routed
-  round ``u_levels_frame``. Register clock pins are at 0.065 ns and RAM
-  clock pins at 0.028 ns.
-- The ECO (eco-05) passes the project's clock check, with 0.146 ns at
-  typical at worst, and the frozen design does not. Its input-port hold
-  at fast is +0.021 ns, the smallest margin of either database.
-- The clock insertion delay grew with route-06's wire buffers every 150 um
-  of trunk: the mean ``core_clk`` arrival at slow is 5.41 ns (3.74 ns on
-  route-05). The port budgets count from that arrival.
+- Release 1.1 has not yet been made by ``make release`` on a clean clone.
+  Route-09 and eco-08 are signed off in runs with ``--record`` in a kept
+  build folder: route-09's run failed only its rtl check, which passed when
+  run alone, and eco-08's run left out the lock and DRC checks. The ECO's
+  clock network draws 60.82 mW at typical, over the 60 mW aimed at.
+- The clock network draws 59.87 mW of route-09's 177.45 mW at typical, under
+  the 60 mW aimed at for release 1.1 but above the 54 mW hoped for.
 - After reset in functional mode every ``scan_out`` bit is known on
-  route-06's final netlist. Chains end on flops that no RAM output reaches,
+  route-09's final netlist. Chains end on flops that no RAM output reaches,
   since a RAM word that was never written is unknown in simulation.
 - Only functional and shift modes are timed. Capture with ``scan_en`` low
   and ``scan_mode`` high, and at-speed test, have no constraints and no

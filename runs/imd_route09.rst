@@ -269,3 +269,35 @@ capacitance) judging each:
 
 The ECO round took 43 minutes for eco-08 (16:10 to 16:53), its extraction
 4 minutes and its views 8.
+
+Sign-off and own checks of eco-08
+---------------------------------
+
+``signoff run signoff/imd_eco.toml --record --only`` with every check but
+lock and drc (six jobs, 17:07 to 17:41, after route-09's run had ended)::
+
+   SIGNOFF PARTIAL imd_eco (not signed off): 28 passed; not applicable:
+   rebuilt, levels, faults, record; not run: lock, drc
+
+Setup +0.105 / +2.275 / +2.976 ns in func and +2.784 / +4.583 / +5.610 ns
+in shift at slow / typical / fast; hold +0.231 / +0.147 / +0.075 ns in both
+modes; electrical 19 of 19; frozen 6 of 6; routing 6 of 6 and LVS 11 of 11;
+``clock_latency_ns`` 2.151, ``clock_skew_ns`` 0.887, ``port_skew_ns``
+0.318; ``clock_power_mw`` 60.82 of ``power_mw`` 179.76; IR 0.94 mV;
+``eco_moved_pct`` 0.59. The record check wrote 19 figures. DRC was not run:
+``--release`` cannot be given with ``--only``, and a run with the kit's
+extra rules takes about two hours.
+
+``make eco-audit``: ``AUDIT PASS``, 0 banned instances of 294,742, 107,362
+of 108,004 frozen instances kept (99.41%).
+
+``make eco-checks``: ``SCAN PASS 8 chains``, ``XCHECK PASS``, ``CLOCK
+PASS`` at every corner and mode (0.115 / 0.149 / 0.096 ns at typical / slow
+/ fast, ``clock_trunk_datapath_253/A`` at typical; no tree net over or
+round a RAM; ``core_clk`` mean 2.258 / 1.453 / 0.901 ns, skew 0.932 /
+0.597 / 0.383 ns), ``CELL PASS`` (2,153 hold buffers, 0.82%; utilization
+59.53%), ``POWER PASS`` (idle 11.22% of full load at slow, 11.36% at
+typical; whole run 148.09 mW at slow, 181.94 mW at typical).
+
+The ECO's clock network is 0.95 mW over route-09's in sign-off's power
+check (60.82 against 59.87 mW) and over the 60 mW aimed at for release 1.1.

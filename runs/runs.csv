@@ -68,3 +68,4 @@ route-08-partial,2026-12-26,3a8bbf8,"sign-off checks alone on route-08 (--only s
 route-09,2026-12-26,656a888,"closing round with the nets of non-default rules redrawn, on route-08's routed database, to GDS; sign-off with --record and the extra DRC rules: 27 passed, rtl failed under load and passed alone (7 of 7); own checks all pass; clock power 59.87 mW, total 177.45 mW",0.106,0.000,0.053,0,0,1900753
 eco-06,2026-12-26,656a888,"kit-update ECO on route-09 (ECO extraction: setup +0.043, hold +0.069 ns); sign-off electrical failed on one xnor2_1 output at 2.556 ns against 2.507 ns; run stopped by the kernel for want of memory",0.043,0.000,0.069,0,,
 eco-07,2026-12-26,3b1212d,"kit-update ECO on route-09 with slew buffering (4 drivers buffered); ECO extraction: setup -0.044 ns on 5 paths from u_result_store.packet_area[0], moved 106 ps by the reroute; not signed off",-0.044,,0.077,0,,
+eco-08,2026-12-26,0b6103d,"kit-update ECO on route-09 with setup sized to 0.15 ns of margin; sign-off --record --only (all but lock and drc): 28 passed; audit pass 0 banned 99.41% kept; own checks all pass; clock power 60.82 mW over the 60 aimed at",0.105,0.000,0.075,0,,1912782

@@ -9,14 +9,15 @@ the picture costs out on a second 64-bit AXI4-Stream on an asynchronous
 fabric clock. It is hardened flat in IHP SG13G2 as the level `imd`, at
 135 MHz, with eight single-port SRAM macros.
 
-![Routed imd, run route-06](runs/imd_routed.png)
+![Routed imd, run route-09](runs/imd_routed.png)
 
-The picture is the routed block of run route-06, without fill: the frame
+The picture is the routed block of run route-09, without fill: the frame
 above-row RAMs on the north edge, the field ones on the south edge, the input
 RAM on the west edge, the recon RAM on the east edge and the two level RAMs
 upright in the east third. Cells that keep a unit's name are coloured by
 unit, as the key on the right gives; the rest (flattened logic, buffers and
-the clock tree) are grey.
+the clock tree) are grey. The clock distribution of the same run is drawn
+in runs/imd_clock_tree.png.
 
 ## Status
 
@@ -30,92 +31,94 @@ empty build folder: one make builds the flow, its views, the ECO and its
 views in that order, then signs off both databases side by side with the
 release bars and runs the project's checks on each.
 
-### Release 1.0.1
+### Release 1.1 candidate: route-09 and eco-08
 
-Release 1.0.1 is commit 60cf866. Its flow builds the frozen design as run
-route-06 and its ECO as run eco-05, the databases of release 1.0, and it
-differs from release 1.0 only in the build rules of `make signoff`, so that
-a clean build makes every file once and every view after the extraction that
-it reads. `make release` on a clean clone of it with an empty build folder
-ran from 05:28 to 12:03 in one run (6 hours 35 minutes) and gave:
+The flow at the current commit builds the frozen design as run route-09
+and its ECO as run eco-08, with the clock distribution drawn from the
+floorplan (plan, Clock distribution). Both were built in one kept build
+folder, a clean clone of commit 3a8bbf8 whose flow was run again from the
+closing round on with commit 656a888's closing round, and whose ECO was
+commit 0b6103d's (Route-09: the closing round redraws the clock trunks).
+Both were signed off there with `signoff run --record`, which renews
+runs/signoff.csv and cannot be combined with `--release`:
 
-- `SIGNOFF PASS imd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`
-  (`signoff run signoff/imd.toml --release`, 46.6 minutes on six jobs).
-- `SIGNOFF PASS imd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`
-  (`signoff run signoff/imd_eco.toml --release`, 48.3 minutes on six jobs).
-  The lock check is not applicable in a clone that has no locked files
-  beside it; `signoff lock` in the project's own checkout gave `LOCK PASS`.
-- `AUDIT PASS`: 0 banned instances of 296,180, and 110,630 of 111,480
-  frozen instances (99.24%) kept in place.
-- The ECO's own checks all pass: scan shift (8 chains), reset, clock
-  (0.146 ns at typical at worst), cell (1.37% hold buffers) and power
-  (idle 13.07% of full load at slow).
-- The frozen design's own checks: scan shift, reset and cell pass, the
-  clock check fails on one tree pin as listed (0.171 ns at typical at
-  `wire39563/A`), and the power check **failed** because its simulator
-  build hit the check's 30-minute time-out; it began while both sign-off
-  runs were still running.
-  The same check run again alone on that build folder afterwards, with
-  eight threads and the machine otherwise idle, built in about ten minutes
-  and passed (idle 13.12% of full load at slow, 13.24% at typical), so the
-  miss is the time-out under load, not the design.
-- Every figure that sign-off records (setup, hold, power, areas, wire
-  length, bench cycles, ECO moves) is release 1.0's to the digits of
-  runs/signoff.csv: setup +0.105 / +0.040 ns at slow and hold +0.023 /
-  +0.021 ns at fast, 185.42 / 187.96 mW at typical (frozen / ECO).
+- `SIGNOFF FAIL imd (not signed off): 27 passed; failed: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record`
+  (route-09, with the kit's extra DRC rules, 113 minutes on five jobs).
+  The rtl check reported 9,287 registers whose next state differed from the
+  RTL while the machine ran the ECO's sign-off run beside it, which the
+  kernel stopped for want of memory. Run again alone on the same databases
+  it passed (`PASS rtl 7 of 7`); the final netlist is proved equal to the
+  synthesized one, which is byte for byte route-06's. Listed in
+  signoff/pending.
+- `SIGNOFF PARTIAL imd_eco (not signed off): 28 passed; not applicable: rebuilt, levels, faults, record; not run: lock, drc`
+  (eco-08, with `--only` naming every check but lock and drc, 35 minutes on
+  six jobs). Sign-off's DRC of eco-08 has not been run: `--release`, which
+  leaves the extra rules out, cannot be given with `--only`, and a run with
+  the extra rules takes about two hours.
+- `AUDIT PASS`: 0 banned instances of 294,742, and 107,362 of 108,004 frozen instances
+  (99.41%) kept in place (eco-08).
+- Own checks of route-09 all pass: scan shift (8 chains), reset, clock
+  (0.099 ns at typical at worst, no tree net over or round a RAM), cell
+  (0.72% hold buffers) and power (idle 11.31% of full load at slow).
+  Own checks of eco-08 all pass: scan shift (8 chains), reset, clock
+  (0.115 ns at typical at worst, no tree net over or round a RAM), cell
+  (0.82% hold buffers) and power (idle 11.22% of full load at slow).
 
-The times were 3 hours 13 minutes for the flow from synthesis to GDS,
-12 minutes for the frozen views, 78 minutes for the ECO, 8 minutes for the
-ECO views, and 91 minutes (frozen) and 102 minutes (ECO) for the two
-sign-off halves side by side. The machine was shared with clock tree trials
-and with the flow of route-08 on eight threads for most of that time, so the
-times are longer than on an idle machine, where an earlier clean-clone run
-of commit df220f7 took 1 hour 36 minutes for the same flow (Release 1.0.1
-from a clean clone).
+Release 1.1 itself, `make release` on a clean clone of the release commit
+with an empty build folder, has not been run yet (Open items).
 
-Release 1.0.1 is **not signed off** in full, as release 1.0 was not: the
-frozen design's own clock check fails on one tree pin (0.171 ns at typical
-against 0.150 ns), and it stays in signoff/pending. In the same run the
-frozen design's power check could not run to the end, which counts as a
-failure of that run. At later commits the
-clock check also fails any tree net routed over or round a RAM, which route-06
-has 19 of and eco-05 16.
-
-### Clock distribution for release 1.1
+### Clock distribution
 
 From commit 3a8bbf8 the clock stage draws the distribution from the
-floorplan (plan, Clock distribution). A root buffer at the `core_clk` pin
-drives the three root gates, which are placed beside it, and the ungated
-branch. Each branch has a trunk of `sg13g2_buf_16` on Metal4 and Metal5,
-with twice the width and spacing, kept off the RAMs by construction, down to
-taps over groups of at most 600 registers within 400 um that never straddle a
-RAM, and the tree builder builds only below the taps. Run route-08 is that
-commit's flow from a clean clone, to GDS:
+floorplan. A root buffer at the `core_clk` pin drives the three root gates,
+which are placed beside it, and the ungated branch. Each branch has a trunk
+of `sg13g2_buf_16` on Metal4 and Metal5, with twice the width and spacing,
+kept off the RAMs by construction, down to taps over groups of at most 600
+registers within 400 um that never straddle a RAM, and the tree builder
+builds only below the taps. Route-08 was that commit's flow on a clean
+clone; its closing round left 41 trunk nets open, which sign-off's routing
+and LVS checks find, and put a hold miss of 13 ps on a RAM input. From
+commit 656a888 the closing round and the ECO draw every net with a
+non-default rule again, and route-09 has no open net. Against route-06
+(sign-off figures at slow unless noted):
 
-- mean `core_clk` register arrival 2.100 ns at slow (route-06 5.678 ns, both
-  with derates), `fabric_clk` 1.619 ns (3.245 ns);
-- the own clock check passes at every corner and mode, 0.098 ns at typical
-  at worst, and no tree net is routed over or round a RAM (route-06: 19);
-- 1,885 hold buffers, 0.72% of standard-cell area (route-06: 3,573, 1.34%);
-- setup +0.104 ns at slow, and hold **-0.013 ns** at fast on one RAM input
-  (`u_above_chroma_field.u_macro/A_DIN[54]`) in the flow's final report.
+- mean `core_clk` register arrival 2.102 ns (5.408 ns), `fabric_clk`
+  1.572 ns (3.09 ns); `clock_skew_ns` 0.861 ns (1.12), `port_skew_ns`
+  0.312 ns (0.34);
+- clock network power 59.87 mW at typical (67.68 mW), total 177.45 mW
+  (185.42 mW);
+- the own clock check passes at every corner and mode, 0.099 ns at typical
+  at worst (route-06 fails at 0.171 ns), and no tree net is routed over or
+  round a RAM (19);
+- 1,885 hold buffers, 0.72% of standard-cell area (3,573, 1.34%);
+- setup +0.106 ns at slow and hold +0.053 ns at fast (+0.105 and
+  +0.023 ns).
 
-The ECO on route-08, the sign-off runs of both databases, the power of the
-new tree and the release 1.1 run are still to be made (Route-08). The flow at
-the current commit builds route-08, not route-06: release 1.0.1's databases
-are built from its own commit.
+### Release 1.0.1
+
+Release 1.0.1 is commit 60cf866, which builds route-06 and eco-05, the
+databases of release 1.0, with the build rules that make every file once.
+`make release` on a clean clone of it ran in 6 hours 35 minutes on a shared
+machine and gave `SIGNOFF PASS imd` (29 passed) and `SIGNOFF PASS imd_eco`
+(30 passed) with `--release`, `AUDIT PASS` and the ECO's own checks
+passing, with release 1.0's figures to the digits of runs/signoff.csv as it
+was then. The frozen design's clock check failed as listed, and its power
+check failed on the simulator build's 30-minute time-out beside the two
+sign-off runs; alone it passed. The time-out is 90 minutes from commit
+eaac676 (Release 1.0.1 from a clean clone).
 
 The design is one flat level, so the timing that `signoff` reports is the
 flat timing of the whole block and no separate flat-timing script is needed.
 
-The flow's stages for route-06 took 2 hours 47 minutes from the floorplan
-to GDS on eight threads (placement 16 minutes, clock tree 16, global route
-15, detailed route 80 with two antenna rounds, extraction 4, closing round
-31, final database and GDS 4), with synthesis 3 minutes before them. The
-ECO took 71 minutes on eight threads. A whole sign-off run took 2 hours
-15 minutes on eight jobs, most of it in DRC with the kit's extra rules; a
-release run leaves those out for a block of this size and took about
-50 minutes on six jobs.
+Route-09's closing round took 31 minutes and its final database and GDS
+3 minutes on eight threads; route-08's stages before it took 2 hours 33
+minutes from synthesis to the routed database on a shared machine
+(Route-08: the frozen flow with the drawn clock distribution). The ECO took
+43 minutes on eight threads (eco-08), with 4 minutes of extraction and
+8 minutes of views. The sign-off run of route-09 with the kit's extra DRC rules took
+1 hour 53 minutes on five jobs, most of it in DRC; a release run leaves the
+extra rules out for a block of this size and took about 50 minutes on six
+jobs in the release 1.0.1 run.
 
 ### RTL freeze
 
@@ -134,38 +137,44 @@ from 52.0% to 53.8%.
 
 ## Targets and measured results
 
-Figures are from the release 1.0.1 run on a clean clone of commit 60cf866,
-which gave release 1.0's figures again, unless marked as an own
-check (`make checks-final` and `make eco-checks`, with the flow's or the
-ECO's extraction and each corner's wire capacitance, slow 1.12 and fast
-0.88) or as the flow's own; corners are slow (1.08 V, 125 C), typical and
-fast. The ECO's figures are on the kit update's capacitance. Recorded
-sign-off figures are in runs/signoff.csv.
+Figures are from the sign-off runs of route-09 (commit 656a888's closing
+round on route-08's routed database) and eco-08 (the ECO of commit 0b6103d
+on route-09), made with `--record` in one kept build folder, unless marked
+as an own check (`make checks-final` and `make eco-checks`, with the flow's
+or the ECO's extraction and each corner's wire capacitance, slow 1.12 and
+fast 0.88) or as the flow's own; corners are slow (1.08 V, 125 C), typical
+and fast. The ECO's figures are on the kit update's capacitance. Recorded
+sign-off figures are in runs/signoff.csv. Release 1.0 (route-06 and eco-05)
+for comparison: setup +0.105 / +0.040 ns at slow, hold +0.023 / +0.021 ns
+at fast, 185.42 / 187.96 mW with 67.68 / 68.86 mW in the clock network,
+mean `core_clk` arrival 5.41 ns at slow, own clock check failing at
+0.171 ns on the frozen design, 3,573 / 3,661 hold buffers.
 
-| target | required | frozen design (route-06) | ECO (eco-05) |
+| target | required | frozen design (route-09) | ECO (eco-08) |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns | setup WNS in func +0.105 / +2.007 / +2.817 ns at slow / typical / fast, in shift +2.713 / +4.528 / +5.576 ns | func +0.040 / +1.873 / +2.747 ns, shift +2.526 / +4.427 / +5.512 ns |
+| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns; setup WNS no worse than release 1.0 | setup WNS in func +0.106 / +2.350 / +3.019 ns at slow / typical / fast, in shift +2.900 / +4.658 / +5.639 ns | func +0.105 / +2.275 / +2.976 ns, shift +2.784 / +4.583 / +5.610 ns |
 | fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | met in every mode and corner (sign-off slack check) | met in every mode and corner |
 | scan shift clock | 25 MHz | setup and hold met in shift at every corner | setup and hold met in shift at every corner |
-| hold uncertainty | 50 ps, slow and fast | hold WNS +0.175 / +0.079 / +0.023 ns in both modes | +0.186 / +0.079 / +0.021 ns in both modes |
+| hold uncertainty | 50 ps, slow and fast; smallest margin aimed at +0.05 ns | hold WNS +0.162 / +0.091 / +0.053 ns in both modes | +0.231 / +0.147 / +0.075 ns in both modes |
 | throughput | at most 1,080 core cycles per macroblock pair | 898 cycles (`bench_mb_cycles`) | 898 cycles |
-| input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; sign-off clocks check passes | same |
-| output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; sign-off clocks check passes | same |
+| clock insertion | mean `core_clk` arrival at slow at most 3.5 ns (aim 3.0), `fabric_clk` no later than 3.09 ns | `clock_latency_ns` 2.102 ns (1.352 / 0.927 ns at typical / fast), `fabric_clk` 1.572 ns; `clock_skew_ns` 0.861 ns, `port_skew_ns` 0.312 ns | 2.151 ns (1.384 / 0.948 ns), `fabric_clk` 1.601 ns; `clock_skew_ns` 0.887 ns, `port_skew_ns` 0.318 ns |
+| input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers 1.974 to 2.332 ns round their mean of 2.311 ns at slow (own check) | sign-off clocks check passes; port registers 2.003 to 2.374 ns round 2.353 ns at slow (own check) |
+| output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers within 8 ps of their mean (own check) | sign-off clocks check passes; port registers within 5 ps of their mean (own check) |
 | modes | functional and scan shift, eight chains | two SDCs; eight chains, shifted through on the final netlist (own check); crossings pass | same |
-| outline | 1.5:1 rectangle, 52% starting utilization, die at most 4,555,000 um2 | die 2,613.87 x 1,742.58 um (4,554,887 um2); 53.8% at the floorplan, 59.91% routed | same outline; 60.15% |
+| outline | 1.5:1 rectangle, 52% starting utilization, die at most 4,555,000 um2 | die 2,613.87 x 1,742.58 um (4,554,878 um2); 53.8% at the floorplan, 59.26% routed | same outline; 59.53% |
 | pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | unchanged (frozen check) |
-| placement density | no 50 um bin above about 70% (plan) | worst bin 71.5%, none over the floorplan check's 72% (flow, route-06 placement) | not measured again |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; sign-off routing check passes | same |
-| RAM pins and electrical | Liberty slew and capacitance limits (A_DIN 0.595 ns, A_DOUT 64 fF) | sign-off electrical check passes (19 of 19) | passes (19 of 19), with a buffer after each of three mux4_1 outputs that the new capacitance took over 300 fF (eco-04: up to 322 fF) |
-| DRC and LVS | kit decks clean | no marker (3 of 3 items); LVS 11 of 11 | no marker (3 of 3 items); LVS 11 of 11 |
-| clock tree | slew at most 150 ps at typical; RAMs about 0.8 ns ahead of their registers at slow | **fails**: 0.171 ns at typical on `wire39563/A`, the only pin over (registers 0.065 ns, RAM pins 0.028 ns); RAM leads 0.61 to 1.00 ns mean at slow (own check) | passes: 0.146 ns at typical at worst (`wire39362/A`), registers 0.068 ns, RAM pins 0.029 ns; RAM leads 0.62 to 1.02 ns mean at slow (own check of commit 60cf866; the check of later commits also fails 16 tree nets routed round the level RAMs) |
-| static IR drop | at most 3% per rail | VDD 0.782 mV (0.07%), VSS 1.05 mV (0.09%) | 1.069 mV (0.09%) at worst |
-| power | no limit | 185.42 mW at typical (sign-off power check, workload activity); own check, whole workload run 187.80 mW at typical, 152.71 mW at slow | 187.96 mW at typical; own check 190.34 mW at typical, 154.96 mW at slow |
-| idle power | standard-cell power at most 15% of full load, at slow | 13.12% at slow (idle 20.45 mW, full load 155.88 mW), 13.24% at typical (own check, workload SAIF) | 13.07% at slow (idle 20.70 mW, full load 158.38 mW), 13.19% at typical (own check, workload SAIF, ECO extraction) |
-| hold buffers | under 8% of cell area | 3,573 buffers, 1.34% of standard-cell area (own check) | 3,661 buffers, 1.37% (own check) |
-| clock distribution (route-08, not signed off) | as for the clock tree, with the trunks of the plan (Clock distribution) off the RAMs | route-08 own checks: clock check passes at every corner and mode (0.098 ns at typical), no tree net over or round a RAM, mean `core_clk` arrival 2.100 ns at slow (route-06 5.678 ns), 1,885 hold buffers (0.72%); power not measured | ECO not yet run on route-08 |
-| cell count | about 32,000 (estimate) | 85,474 cells at synthesis, without buffers; 111,472 instances routed, fill aside; LANES = 4 | 111,591 instances placed |
-| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not applicable | 5,429 mux2_1 and 1 dlygate4sd3_1 swapped; 0 banned of 296,180 instances; 99.24% of instances kept (`make eco-audit`); frozen check passes |
+| placement density | no 50 um bin above about 70% (plan) | worst bin 71.5%, none over the floorplan check's 72% (flow; route-09's placement is route-06's) | not measured again |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; sign-off routing check passes, no open | same; sign-off routing check passes, no open |
+| RAM pins and electrical | Liberty slew and capacitance limits (A_DIN 0.595 ns, A_DOUT 64 fF) | sign-off electrical check passes (19 of 19) | passes (19 of 19), with a buffer after two mux4_1, one xnor2_1 and one a22oi_1 outputs that have no stronger drive |
+| DRC and LVS | kit decks clean | no marker with the kit's extra rules (3 of 3 items); LVS 11 of 11 | DRC **not run** (see Status); LVS 11 of 11 |
+| clock tree | slew at most 150 ps at typical at every tree pin in each mode; no tree net routed round a RAM; RAMs 0.5 to 1.1 ns ahead of their registers at slow | passes: 0.099 / 0.141 / 0.076 ns at typical / slow / fast at worst (`clock_trunk_neighbour_112/A`), registers 0.061 ns, RAM pins 0.026 ns; 0 tree nets over or round a RAM; RAM leads 0.67 to 0.96 ns mean at slow (own check) | passes: 0.115 / 0.149 / 0.096 ns at typical / slow / fast at worst (`clock_trunk_datapath_253/A` at typical), registers 0.063 ns, RAM pins 0.027 ns; 0 tree nets over or round a RAM; RAM leads 0.71 to 0.99 ns mean at slow (own check) |
+| clock power | clock network at most 60 mW at typical (aim 54), total under 185.42 mW | 59.87 mW of 177.45 mW (sign-off power check) | **misses**: 60.82 mW of 179.76 mW (sign-off power check) |
+| static IR drop | at most 3% per rail | 0.94 mV (0.08%) at worst | 0.94 mV (0.08%) at worst |
+| power | no limit | own check, whole workload run 179.63 mW at typical, 146.04 mW at slow | own check, whole workload run 181.94 mW at typical, 148.09 mW at slow |
+| idle power | standard-cell power at most 15% of full load, at slow | 11.31% at slow (idle 16.84 mW, full load 148.86 mW), 11.44% at typical (own check, workload SAIF) | 11.22% at slow (idle 16.96 mW, full load 151.14 mW), 11.36% at typical (own check, workload SAIF, ECO extraction) |
+| hold buffers | under 8% of cell area; fewer than route-06's 3,573 | 1,885 buffers, 0.72% of standard-cell area (own check) | 2,153 buffers, 0.82% of standard-cell area (own check) |
+| cell count | about 32,000 (estimate) | 85,474 cells at synthesis, without buffers; 107,996 placed cells (sign-off `placed_cells`); LANES = 4 | 108,283 placed cells |
+| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not applicable | 5,428 mux2_1 and 1 dlygate4sd3_1 swapped; 0 banned of 294,742 instances; 99.41% of instances kept (`make eco-audit`), `eco_moved_pct` 0.59; frozen check passes |
 
 The cell count is far above the estimate. The function as specified needs
 eight real multipliers in the quantizer and dequantizer, two 64-word
@@ -177,56 +186,57 @@ the smallest lane count the architecture accepts, so LANES stays at 4
 
 signoff/pending lists each miss with its figure.
 
-- Clock tree of the frozen design (own clock check): one pin over 0.150 ns
-  at typical, 0.171 ns at ``wire39563/A`` (0.235 ns at slow), on a trunk
-  net that crosses ``u_levels_frame`` and is routed 992 um round the RAM's
-  south end, because the RAM grids' via stacks leave Metal5 short of tracks
-  there. Three attempts in the tree stage missed it (route-03, route-05,
-  route-06) and a fourth in the closing round (route-07) stopped on a
-  script error. The clock check at later commits also fails the 19 tree
-  nets that route-06 routes round the level RAMs, and the 16 of eco-05.
-  The drawn distribution of route-08 passes the check at every corner and
-  mode, but route-08 is not yet signed off.
-- The frozen design's power check failed in the release 1.0.1 run because
-  its simulator build reached the 30-minute time-out beside the two
-  sign-off runs; alone it built in about ten minutes and passed. The
-  time-out leaves little room in a release run.
-- Route-08 misses hold at fast by 13 ps on one RAM input
-  (``u_above_chroma_field.u_macro/A_DIN[54]``) in the flow's final report,
-  after the closing round's reroute; the RAM input had +0.048 ns on the
-  routed database before it (Route-08).
-- Route-08's worst clock tree pins are the four loads of one neighbour
-  trunk node at 0.141 ns at slow (0.098 ns at typical); a node drives up to
-  four trunk paths of 600 um each.
-- runs/signoff.csv holds route-06's and eco-05's figures, so a sign-off
-  run of route-08 and its ECO will fail the record check until
-  ``signoff run --record`` renews them.
-- The ECO's input-port hold at fast is +0.021 ns (``scan_in[6]`` into the
-  first flop of its chain), the smallest margin in either database.
+- Release 1.1 has not been made: `make release` on a clean clone of the
+  release commit with an empty build folder, which should give
+  `SIGNOFF PASS imd` and `SIGNOFF PASS imd_eco` with `--release`, every own
+  check passing, the audit and `signoff lock`, is the next run. Route-09's
+  and eco-08's figures now stand in runs/signoff.csv, so that run's record
+  check compares with them. The same run is also the one that shows the
+  power check's longer simulator-build time-out under the load of a
+  release, which release 1.0.1's run missed.
+- The rtl check of route-09's whole sign-off run reported 9,287 registers
+  differing from the RTL beside a second sign-off run that the kernel
+  stopped for want of memory; alone it passed (signoff/pending, a tool
+  row). Two whole sign-off runs without `--release` (with the kit's extra
+  DRC rules) do not fit side by side in the machine's 47 GB; `make
+  signoff` and `make release` run the two halves side by side, which
+  release 1.0.1's release run did within 41 GB.
+- The ECO's clock network draws 60.82 mW at typical in its sign-off power
+  check (eco-08), over the 60 mW aimed at for release 1.1 (frozen design
+  59.87 mW); the kit update's 10% more wire capacitance adds about 1 mW.
+  No attempt at the clock power has been made since the distribution was
+  drawn; it stays listed in signoff/pending.
+- Sign-off's DRC has not been run on eco-08 (LVS, routing and antenna
+  pass); the release run will run it.
+- Clock network power is 59.87 mW at typical on route-09, under the
+  60 mW aimed at and above the 54 mW hoped for; the tree stage's levels
+  below the taps (leaf and cluster buffers of `sg13g2_buf_4` and
+  `sg13g2_buf_8`) and the trunks' double-width wires are where it could
+  come down.
+- Route-09's worst clock tree pins are the loads of one neighbour trunk
+  node at 0.141 ns at slow (0.099 ns at typical); a node drives up to four
+  trunk paths of 600 um each.
 - Setup at placement was -0.136 ns at slow on route-06 (one inverse
   transform path of 21 cells, ``row_term`` to ``sum_odd``), short of the
-  +0.3 ns aimed at; repair at global route and the closing round still met
-  sign-off. The inverse transform's row sums (21 to 24 cells at global
-  route) and the dequantizer's output into the inverse transform (15 to 19)
-  are the deepest paths left.
+  +0.3 ns aimed at, and route-09's placement is route-06's; repair at
+  global route and the closing round still met sign-off. The inverse
+  transform's row sums (21 to 24 cells at global route) and the
+  dequantizer's output into the inverse transform (15 to 19) are the
+  deepest paths left.
 - The flow's final report lists drivers over the Liberty fanout limit of 8
-  (the worst ``place35916`` with 18), where antenna diodes count as loads;
+  (the worst ``place35988`` with 17), where antenna diodes count as loads;
   sign-off's electrical check, which does not count diodes as fanout,
   passes.
-- The ECO's hold repair on eight threads added 88 buffers where the same
-  round on four threads had added 5 (eco-04); the thread count is now
-  pinned at eight.
-- Hold buffers rose from 2,245 (route-05) to 3,573 (route-06), 1.34% of
-  standard-cell area. The tree stage's hold repair added the rise, on scan
-  inputs and input ports behind the deeper route-06 tree (the 5% derates
-  act on the unshared clock path) and at the RAM write registers that
-  route-06 put at the pin faces (hold buffer record). Route-08 has 1,885.
-- CI: the last CI run on record (on commit 2f0c07b) took 25 minutes
-  8 seconds with its parts side by side, against 20 aimed at. `bash .ci/run`
-  on a clean clone of commit b334c60, with an empty HOME, passed in 26
-  minutes 41 seconds, beside a sign-off run on the same machine, and on a
-  clean clone of the release commit 1aea392 in 29 minutes 31 seconds,
-  beside a rebuild of the views; both are over the 20 minutes aimed at.
+- The ECO's result moves with its reroute: two rounds on route-09 that
+  differed by two buffers gave the same paths +0.062 and -0.044 ns (eco-06,
+  eco-07), which the 0.15 ns sizing margin of eco-08 covers. Its hold
+  repair on eight threads added 88 buffers where the same round on four
+  threads had added 5 (eco-04); the thread count is pinned at eight.
+- CI: the CI run of the last landing (commit 8a8c012) passed in
+  21 minutes 7 seconds with its parts side by side, against 20 aimed at.
+  `bash .ci/run` on a clean clone of the release commit 1aea392, with an
+  empty HOME, passed in 29 minutes 31 seconds beside a rebuild of the
+  views.
 
 ## Verification
 
@@ -237,7 +247,9 @@ across the clock crossing, and resets in `scan_mode` with the clocks
 stopped). Every output beat is compared with the reference model, and
 `s_axis_tready` is also checked in cycles where no beat moves (from the
 third `core_clk` edge after a core reset, and while nothing is pending).
-In the release run on route-06 the bench passed (16 of 16 items,
+In route-09's and eco-08's sign-off runs the bench, coverage, mutant, gate
+simulation and equivalence checks gave the same results as in the
+release run on route-06, where the bench passed (16 of 16 items,
 `bench_mb_cycles` 898), coverage passed (3 of 3 items; 99.7% of lines and
 99.6% of branches in the whole run at 28cedae), the mutant check passed
 with 26 of 30 caught over all modules and 18 of 20 in control logic, by the
@@ -268,7 +280,7 @@ a clean clone of commit b334c60 passed in 26 minutes 41 seconds.
 | `flow/` | synthesis script and the Tcl flow (setup, floorplan, power grid, placement, clock, routing, final, views, ECO) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | the project's own checks and the layout picture |
-| `runs/` | table of runs, run records, the layout picture with its key, and signoff.csv, the main sign-off figures of route-06 and eco-05 as written by `signoff run --record` |
+| `runs/` | table of runs, run records, the layout picture with its key, and signoff.csv, the main sign-off figures of route-09 and eco-08 as written by `signoff run --record` |
 
 ## Tools
 
