@@ -61,13 +61,12 @@ routing,lvs`` (two jobs, 29 minutes), find the same nets::
 The Min_Area markers are the stubs that the removed wires left on the same
 trunk nets.
 
-The same timing-only run gave route-08's clock figures, which the closing
-round's cut trunks move by a few picoseconds only on the branches they
-cut: ``clock_latency_ns`` 2.000 ns (route-06 5.408), ``clock_skew_ns``
-0.908 ns (1.12), ``port_skew_ns`` 0.349 ns (0.34), ``clock_power_mw``
-59.50 mW (67.68) and ``power_mw`` 177.08 mW (185.42). Route-08 is not a
-candidate for sign-off because of the opens, so these figures are not
-recorded as its result.
+The same timing-only run gave route-08's clock figures, taken with its 41
+open trunk nets: ``clock_latency_ns`` 2.000 ns (route-06 5.408),
+``clock_skew_ns`` 0.908 ns (1.12), ``port_skew_ns`` 0.349 ns (0.34),
+``clock_power_mw`` 59.50 mW (67.68) and ``power_mw`` 177.08 mW (185.42).
+Because of the opens they are not recorded as route-08's result; route-09's
+are below.
 
 Fix
 ---
