@@ -114,7 +114,7 @@ CLOCK_REPORTS := clock-report-slow clock-report-typ clock-report-fast
 .NOTPARALLEL: clock-report
 
 clock-report: $(CLOCK_REPORTS)
-	@grep -h "^register arrival\|^tree nets crossing\|^clock net capacitance" \
+	@grep -h "^register arrival\|^tree nets crossing\|^clock net capacitance\|^clock network power" \
 	  $(foreach corner,slow typ fast,$(CLOCK_REPORT_DIR)/clock_tree_$(corner).log)
 
 $(CLOCK_REPORTS): clock-report-%: $(CLOCK_VIEWS)

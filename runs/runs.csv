@@ -69,3 +69,4 @@ route-09,2026-12-26,656a888,"closing round with the nets of non-default rules re
 eco-06,2026-12-26,656a888,"kit-update ECO on route-09 (ECO extraction: setup +0.043, hold +0.069 ns); sign-off electrical failed on one xnor2_1 output at 2.556 ns against 2.507 ns; run stopped by the kernel for want of memory",0.043,0.000,0.069,0,,
 eco-07,2026-12-26,3b1212d,"kit-update ECO on route-09 with slew buffering (4 drivers buffered); ECO extraction: setup -0.044 ns on 5 paths from u_result_store.packet_area[0], moved 106 ps by the reroute; not signed off",-0.044,,0.077,0,,
 eco-08,2026-12-26,0b6103d,"kit-update ECO on route-09 with setup sized to 0.15 ns of margin; sign-off --record --only (all but lock and drc): 28 passed; audit pass 0 banned 99.41% kept; own checks all pass; clock power 60.82 mW over the 60 aimed at",0.105,0.000,0.075,0,,1912782
+leaf-4,2026-12-26,b648aec,"attempt at clock power: every leaf clock buffer as buf_4 (a change to the clock stage given in runs/imd_clock_power.rst, not in the flow), from route-08 placement to the final database on six threads; clock network 49.22 mW at typical against route-09 61.14 (clock tree report, flow extraction); setup +0.041 ns at slow, under the +0.105 ns of release 1.0, and hold +0.034 ns at fast: not taken",0.041,0.000,0.034,0,0,

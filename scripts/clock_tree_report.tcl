@@ -448,6 +448,25 @@ out "%-11s %-24s %6d %8.3f %8.3f %8.3f %7d %12.2f" total "" [dict get $totals ne
 puts [format "clock net capacitance %-4s wire %.3f pF pin %.3f pF, %d clock pins" $corner [dict get $totals wire] \
   [dict get $totals pin] [dict get $totals pins]]
 
+# CLOCK NETWORK POWER
+# The timer's clock group: the clock buffers and gates, internal, switching and leakage, at the clocks'
+# own activity. Data nets keep the timer's default activity, so only this group is read. It compares
+# trees from the tree stage on; sign-off's clock power figure comes from its own extraction.
+set power_file [file rootname $::env(CLOCK_REPORT)]_power.txt
+report_power -digits 5 > $power_file
+set power_channel [open $power_file]
+set power_text [read $power_channel]
+close $power_channel
+if {[regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total] &&
+    [llength [lsearch -all -not -regexp [list $internal $switching $leakage $total] {^[-+0-9.eE]+$}]] == 0} {
+  out "\nClock network power at the %s corner: %.2f mW (internal %.2f, switching %.2f, leakage %.4f)" $corner \
+    [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]
+  puts [format "clock network power %-4s %.2f mW, internal %.2f mW, switching %.2f mW" $corner [expr {$total * 1e3}] \
+    [expr {$internal * 1e3}] [expr {$switching * 1e3}]]
+} else {
+  fail "no clock group in the power report $power_file"
+}
+
 # ARRIVALS WITHOUT DERATES
 # The sign-off clock latency figure leaves out the 5% derates of the constraints, so the register
 # arrivals are read again without them.

@@ -299,7 +299,7 @@ the project needs and does not contain.
 | `make flow` | synthesis, floorplan, power grid, placement, clock tree, global and detailed route, final database and GDS into `build/flow` |
 | `make checks` | scan shift through every chain and the four-state reset check (on the placed design) |
 | `make clock-check cell-check power-check` | clock slew at every tree pin, register arrival and skew by clock, RAM clock lead at each corner and mode, and tree nets routed over or round a RAM; hold-buffer share and utilization; full-load, idle and whole-workload power at slow and typical, idle over full-load standard-cell power judged at both (on the final database) |
-| `make clock-report` | insertion delay of each clock branch split by stage, buffers in series and by kind and place, tree nets over or round a RAM, clock net capacitance, at slow, typical and fast (`CLOCK_ODB`, `CLOCK_SPEF`; an empty `CLOCK_SPEF` takes placement estimates) |
+| `make clock-report` | insertion delay of each clock branch split by stage, buffers in series and by kind and place, tree nets over or round a RAM, clock net capacitance and clock network power (the timer's clock group), at slow, typical and fast (`CLOCK_ODB`, `CLOCK_SPEF`; an empty `CLOCK_SPEF` takes placement estimates) |
 | `make flow-picture flow-clock-picture` | the layout picture and the clock tree picture of a database for runs/ |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF with supply pins, netlist without physical-only cells, Liberty at slow, typical and fast (functional mode, each corner in its own session), the extracted SPEF of each corner (the kit's rules at typical, 12% more wire capacitance at slow and 12% less at fast) and the written functional and shift SDCs |
 | `make eco` | the kit-update ECO on the final database into `build/eco`: banned cells derived from the kit's Liberty, the kit's extraction rules with 10% more wire capacitance on Metal1 to Metal5, the ECO round, its extraction and GDS |
