@@ -418,11 +418,10 @@ design's, so the port budgets above hold for either database.
 Known limitations
 -----------------
 
-- Release 1.1 has not yet been made by ``make release`` on a clean clone.
-  Route-09 and eco-08 are signed off in runs with ``--record`` in a kept
-  build folder: route-09's run failed only its rtl check, which passed when
-  run alone, and eco-08's run left out the lock and DRC checks. The ECO's
-  clock network draws 60.82 mW at typical, over the 60 mW aimed at.
+- Release 1.1 (commit b648aec) was made by ``make release`` on a clean
+  clone, which rebuilt route-09 and eco-08 and signed both off with the
+  release bars. The ECO's clock network draws 60.82 mW at typical, over the
+  60 mW aimed at.
 - The clock network draws 59.87 mW of route-09's 177.45 mW at typical, under
   the 60 mW aimed at for release 1.1 but above the 54 mW hoped for.
 - After reset in functional mode every ``scan_out`` bit is known on

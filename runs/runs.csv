@@ -70,3 +70,5 @@ eco-06,2026-12-26,656a888,"kit-update ECO on route-09 (ECO extraction: setup +0.
 eco-07,2026-12-26,3b1212d,"kit-update ECO on route-09 with slew buffering (4 drivers buffered); ECO extraction: setup -0.044 ns on 5 paths from u_result_store.packet_area[0], moved 106 ps by the reroute; not signed off",-0.044,,0.077,0,,
 eco-08,2026-12-26,0b6103d,"kit-update ECO on route-09 with setup sized to 0.15 ns of margin; sign-off --record --only (all but lock and drc): 28 passed; audit pass 0 banned 99.41% kept; own checks all pass; clock power 60.82 mW over the 60 aimed at",0.105,0.000,0.075,0,,1912782
 leaf-4,2026-12-26,b648aec,"attempt at clock power: every leaf clock buffer as buf_4 (a change to the clock stage given in runs/imd_clock_power.rst, not in the flow), from route-08 placement to the final database on six threads; clock network 49.22 mW at typical against route-09 61.14 (clock tree report, flow extraction); setup +0.041 ns at slow, under the +0.105 ns of release 1.0, and hold +0.034 ns at fast: not taken",0.041,0.000,0.034,0,0,
+release-1.1-imd,2026-12-26,b648aec,"make release on a clean clone with an empty build folder: route-09 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd: 29 passed; lock not applicable in the clone); own checks all pass (clock 0.099 ns at typical, idle 11.31%); whole run 6 h 0 min",0.106,0.000,0.053,0,0,1900753
+release-1.1-imd_eco,2026-12-26,b648aec,"make release on a clean clone with an empty build folder: eco-08 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd_eco: 30 passed; lock not applicable in the clone; DRC 0); audit pass (0 banned of 294742, 99.41% kept); own checks all pass; clock power 60.82 mW over the 60 aimed at",0.105,0.000,0.075,0,0,1912782

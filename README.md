@@ -31,41 +31,36 @@ empty build folder: one make builds the flow, its views, the ECO and its
 views in that order, then signs off both databases side by side with the
 release bars and runs the project's checks on each.
 
-### Release 1.1 candidate: route-09 and eco-08
+### Release 1.1: route-09 and eco-08
 
-The flow at the current commit builds the frozen design as run route-09
-and its ECO as run eco-08, with the clock distribution drawn from the
-floorplan (plan, Clock distribution). Both were built in one kept build
-folder, a clean clone of commit 3a8bbf8 whose flow was run again from the
-closing round on with commit 656a888's closing round, and whose ECO was
-commit 0b6103d's (Route-09: the closing round redraws the clock trunks).
-Both were signed off there with `signoff run --record`, which renews
-runs/signoff.csv and cannot be combined with `--release`:
+Release 1.1 is commit b648aec. `make release` on a clean clone of it with
+an empty build folder ran in 6 hours 0 minutes on the 15-core machine
+(flow 2 hours 50 minutes on eight threads, ECO 58 minutes, each sign-off
+half about 2 hours with its own checks), with the attempt at the clock
+power leaf-4 on six threads beside the flow, and exited with 0 (Release
+1.1 from a clean clone):
 
-- `SIGNOFF FAIL imd (not signed off): 27 passed; failed: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record`
-  (route-09, with the kit's extra DRC rules, 113 minutes on five jobs).
-  The rtl check reported 9,287 registers whose next state differed from the
-  RTL while the machine ran the ECO's sign-off run beside it, which the
-  kernel stopped for want of memory. Run again alone on the same databases
-  it passed (`PASS rtl 7 of 7`); the final netlist is proved equal to the
-  synthesized one, which is byte for byte route-06's. Listed in
-  signoff/pending.
-- `SIGNOFF PARTIAL imd_eco (not signed off): 28 passed; not applicable: rebuilt, levels, faults, record; not run: lock, drc`
-  (eco-08, with `--only` naming every check but lock and drc, 35 minutes on
-  six jobs). Sign-off's DRC of eco-08 has not been run: `--release`, which
-  leaves the extra rules out, cannot be given with `--only`, and a run with
-  the extra rules takes about two hours.
-- `AUDIT PASS`: 0 banned instances of 294,742, and 107,362 of 108,004 frozen instances
-  (99.41%) kept in place (eco-08).
-- Own checks of route-09 all pass: scan shift (8 chains), reset, clock
-  (0.099 ns at typical at worst, no tree net over or round a RAM), cell
-  (0.72% hold buffers) and power (idle 11.31% of full load at slow).
-  Own checks of eco-08 all pass: scan shift (8 chains), reset, clock
-  (0.115 ns at typical at worst, no tree net over or round a RAM), cell
-  (0.82% hold buffers) and power (idle 11.22% of full load at slow).
+- `SIGNOFF PASS imd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`
+  (route-09, 49 minutes on six jobs);
+- `SIGNOFF PASS imd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`
+  (eco-08, 53 minutes on six jobs; DRC 0 with the release's rules);
+- `AUDIT PASS`: 0 banned instances of 294,742, and 107,362 of 108,004
+  frozen instances (99.41%) kept in place;
+- own checks of both databases all pass: scan shift (8 chains), reset,
+  clock (0.099 and 0.115 ns at typical at worst, no tree net over or round
+  a RAM), cell (0.72% and 0.82% hold buffers) and power (idle 11.31% and
+  11.22% of full load at slow).
 
-Release 1.1 itself, `make release` on a clean clone of the release commit
-with an empty build folder, has not been run yet (Open items).
+The lock check is not applicable in a clone with no locked files beside it;
+`signoff lock` in the project's checkout gives `LOCK PASS` (0 of 17 locked
+files missing or changed). The run rebuilt route-09 and eco-08 byte for
+byte: both were first built in a kept folder (a clean clone of commit
+3a8bbf8 whose flow was run again from the closing round on with commit
+656a888's closing round, and whose ECO was commit 0b6103d's) and signed off
+there with `signoff run --record`, which wrote runs/signoff.csv and which
+the release run's record check matched (Route-09: the closing round redraws
+the clock trunks). Every sign-off figure of the release run equals those
+runs' figures.
 
 ### Clock distribution
 
@@ -139,7 +134,8 @@ from 52.0% to 53.8%.
 
 Figures are from the sign-off runs of route-09 (commit 656a888's closing
 round on route-08's routed database) and eco-08 (the ECO of commit 0b6103d
-on route-09), made with `--record` in one kept build folder, unless marked
+on route-09), made with `--record` in one kept build folder, which the release 1.1 run
+(commit b648aec) gave again to the last digit, unless marked
 as an own check (`make checks-final` and `make eco-checks`, with the flow's
 or the ECO's extraction and each corner's wire capacitance, slow 1.12 and
 fast 0.88) or as the flow's own; corners are slow (1.08 V, 125 C), typical
@@ -166,7 +162,7 @@ mean `core_clk` arrival 5.41 ns at slow, own clock check failing at
 | placement density | no 50 um bin above about 70% (plan) | worst bin 71.5%, none over the floorplan check's 72% (flow; route-09's placement is route-06's) | not measured again |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; sign-off routing check passes, no open | same; sign-off routing check passes, no open |
 | RAM pins and electrical | Liberty slew and capacitance limits (A_DIN 0.595 ns, A_DOUT 64 fF) | sign-off electrical check passes (19 of 19) | passes (19 of 19), with a buffer after two mux4_1, one xnor2_1 and one a22oi_1 outputs that have no stronger drive |
-| DRC and LVS | kit decks clean | no marker with the kit's extra rules (3 of 3 items); LVS 11 of 11 | DRC **not run** (see Status); LVS 11 of 11 |
+| DRC and LVS | kit decks clean | no marker with the kit's extra rules (3 of 3 items); LVS 11 of 11 | DRC 0 markers with the release's rules (release 1.1 run), the extra rules not run; LVS 11 of 11 |
 | clock tree | slew at most 150 ps at typical at every tree pin in each mode; no tree net routed round a RAM; RAMs 0.5 to 1.1 ns ahead of their registers at slow | passes: 0.099 / 0.141 / 0.076 ns at typical / slow / fast at worst (`clock_trunk_neighbour_112/A`), registers 0.061 ns, RAM pins 0.026 ns; 0 tree nets over or round a RAM; RAM leads 0.67 to 0.96 ns mean at slow (own check) | passes: 0.115 / 0.149 / 0.096 ns at typical / slow / fast at worst (`clock_trunk_datapath_253/A` at typical), registers 0.063 ns, RAM pins 0.027 ns; 0 tree nets over or round a RAM; RAM leads 0.71 to 0.99 ns mean at slow (own check) |
 | clock power | clock network at most 60 mW at typical (aim 54), total under 185.42 mW | 59.87 mW of 177.45 mW (sign-off power check) | **misses**: 60.82 mW of 179.76 mW (sign-off power check) |
 | static IR drop | at most 3% per rail | 0.94 mV (0.08%) at worst | 0.94 mV (0.08%) at worst |
@@ -186,33 +182,20 @@ the smallest lane count the architecture accepts, so LANES stays at 4
 
 signoff/pending lists each miss with its figure.
 
-- Release 1.1 has not been made: `make release` on a clean clone of the
-  release commit with an empty build folder, which should give
-  `SIGNOFF PASS imd` and `SIGNOFF PASS imd_eco` with `--release`, every own
-  check passing, the audit and `signoff lock`, is the next run. Route-09's
-  and eco-08's figures now stand in runs/signoff.csv, so that run's record
-  check compares with them. The same run is also the one that shows the
-  power check's longer simulator-build time-out under the load of a
-  release, which release 1.0.1's run missed.
-- The rtl check of route-09's whole sign-off run reported 9,287 registers
-  differing from the RTL beside a second sign-off run that the kernel
-  stopped for want of memory; alone it passed (signoff/pending, a tool
-  row). Two whole sign-off runs without `--release` (with the kit's extra
-  DRC rules) do not fit side by side in the machine's 47 GB; `make
-  signoff` and `make release` run the two halves side by side, which
-  release 1.0.1's release run did within 41 GB.
 - The ECO's clock network draws 60.82 mW at typical in its sign-off power
   check (eco-08), over the 60 mW aimed at for release 1.1 (frozen design
   59.87 mW); the kit update's 10% more wire capacitance adds about 1 mW.
-  No attempt at the clock power has been made since the distribution was
-  drawn; it stays listed in signoff/pending.
-- Sign-off's DRC has not been run on eco-08 (LVS, routing and antenna
-  pass); the release run will run it.
+  One attempt is recorded (Clock power: leaf buffers as buf_4): every leaf
+  clock buffer as `sg13g2_buf_4` took the clock network from 61.14 to
+  49.22 mW at typical in the clock tree report, but setup at slow fell to
+  +0.041 ns, under release 1.0's +0.105 ns, so it was not taken. It stays
+  listed in signoff/pending.
+- Sign-off's DRC with the kit's extra rules has not been run on eco-08; the
+  release run's DRC, with the release's rules, gives 0 markers.
 - Clock network power is 59.87 mW at typical on route-09, under the
-  60 mW aimed at and above the 54 mW hoped for; the tree stage's levels
-  below the taps (leaf and cluster buffers of `sg13g2_buf_4` and
-  `sg13g2_buf_8`) and the trunks' double-width wires are where it could
-  come down.
+  60 mW aimed at and above the 54 mW hoped for. The leaf buffers
+  (`sg13g2_buf_8`; as buf_4 in leaf-4 they drew 11.9 mW less)
+  and the trunks' double-width wires are where it could come down.
 - Route-09's worst clock tree pins are the loads of one neighbour trunk
   node at 0.141 ns at slow (0.099 ns at typical); a node drives up to four
   trunk paths of 600 um each.
@@ -232,9 +215,9 @@ signoff/pending lists each miss with its figure.
   eco-07), which the 0.15 ns sizing margin of eco-08 covers. Its hold
   repair on eight threads added 88 buffers where the same round on four
   threads had added 5 (eco-04); the thread count is pinned at eight.
-- CI: the CI run of the last landing (commit 8a8c012) passed in
-  21 minutes 7 seconds with its parts side by side, against 20 aimed at.
-  `bash .ci/run` on a clean clone of the release commit 1aea392, with an
+- CI: the CI run of the landing of commit b648aec passed in 24 minutes
+  24 seconds with its parts side by side, against 20 aimed at.
+  `bash .ci/run` on a clean clone of release 1.0's commit 1aea392, with an
   empty HOME, passed in 29 minutes 31 seconds beside a rebuild of the
   views.
 
