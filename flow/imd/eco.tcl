@@ -206,6 +206,132 @@ if {!$routed} {
   estimate_parasitics -placement
 }
 
+# CLOCK LEAVES
+# Closing round only. The tree stage builds every level with buf_8, and the leaf buffers, 2,524 of
+# them on route-09, drive one to eight register clock pins each. As buf_4 they draw about 12 mW less
+# at typical (run leaf-4), and delay their registers' clock by 0.07 ns at most at slow, since their
+# driver then carries less load (route-09's routed database, every leaf swapped). A driver whose net
+# feeds leaves only is taken with all of them or not at all, so that no register outside its group
+# moves. A group becomes buf_4 when every path that the move shortens keeps leaf_setup_margin of setup
+# and leaf_hold_margin of hold on the routed start's extraction: later registers cost setup on the
+# paths they launch and hold on the paths they capture, earlier ones the reverse.
+set leaf_setup_margin 0.3  ;# the round's own setup repair reaches 0.05 ns, and a reroute moved
+                           ;# route-09's worst path by 0.15 ns in run leaf-4
+set leaf_hold_margin 0.05  ;# the round's hold margin
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  error "clock_pin: [$inst getName] has no clock pin"
+}
+
+# Registers behind a buf_8 whose output drives only register clock pins, or "" if it drives anything else.
+proc leaf_registers {inst} {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} { return "" }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} { return "" }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} { continue }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [[$iterm getMTerm] getSigType] ne "CLOCK"
+        || [string match *lgcp* [[$load getMaster] getName]]} {
+      return ""
+    }
+    lappend registers $load
+  }
+  return $registers
+}
+
+if {!$revision && $routed} {
+  set leaf_groups [dict create]
+  set leaf_loads [dict create]
+  foreach inst [$block getInsts] {
+    set registers [leaf_registers $inst]
+    if {$registers ne ""} {
+      dict lappend leaf_groups [[$inst findITerm A] getNet] $inst
+      dict set leaf_loads $inst $registers
+    }
+  }
+  # Groups whose driver also feeds something other than these leaves stay as they are.
+  set outside 0
+  dict for {net leaves} $leaf_groups {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != [llength $leaves]} {
+      dict unset leaf_groups $net
+      incr outside [llength $leaves]
+    }
+  }
+  # Slack through each register's clock pin (the paths it launches) and its data inputs (the paths it
+  # captures), and its clock arrival at slow (latest) and fast (earliest), before and after the swap.
+  set before [dict create]
+  dict for {net leaves} $leaf_groups {
+    foreach leaf $leaves {
+      foreach register [dict get $leaf_loads $leaf] {
+        set pin [clock_pin $register]
+        set capture_setup 1e9
+        set capture_hold 1e9
+        foreach iterm [$register getITerms] {
+          if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          set data [get_pins "[$register getName]/[[$iterm getMTerm] getName]"]
+          set slack [get_property $data slack_max]
+          if {$slack ne "" && $slack < $capture_setup} { set capture_setup $slack }
+          set slack [get_property $data slack_min]
+          if {$slack ne "" && $slack < $capture_hold} { set capture_hold $slack }
+        }
+        dict set before $register [list [get_property $pin slack_max] [get_property $pin slack_min] \
+          $capture_setup $capture_hold [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      }
+    }
+  }
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set wide_master [[ord::get_db] findMaster sg13g2_buf_8]
+  dict for {net leaves} $leaf_groups {
+    foreach leaf $leaves { $leaf swapMaster $leaf_master }
+  }
+  set swapped 0
+  set kept [dict create]
+  set out [open $reports/${stage}_clock_leaves.txt w]
+  dict for {net leaves} $leaf_groups {
+    set reasons {}
+    set late 0.0
+    foreach leaf $leaves {
+      foreach register [dict get $leaf_loads $leaf] {
+        set pin [clock_pin $register]
+        lassign [dict get $before $register] launch_setup launch_hold capture_setup capture_hold slow fast
+        set slow [expr {[get_property $pin arrival_max_rise] - $slow}]
+        set fast [expr {[get_property $pin arrival_min_rise] - $fast}]
+        if {$slow > $late} { set late $slow }
+        if {$slow > 0 && $launch_setup - $slow < $leaf_setup_margin} { lappend reasons "launch setup" }
+        if {$slow < 0 && $capture_setup + $slow < $leaf_setup_margin} { lappend reasons "capture setup" }
+        if {$fast > 0 && $capture_hold - $fast < $leaf_hold_margin} { lappend reasons "capture hold" }
+        if {$fast < 0 && $launch_hold + $fast < $leaf_hold_margin} { lappend reasons "launch hold" }
+      }
+    }
+    set reasons [lsort -unique $reasons]
+    if {[llength $reasons]} {
+      foreach leaf $leaves { $leaf swapMaster $wide_master }
+      foreach reason $reasons { dict incr kept $reason [llength $leaves] }
+      puts $out [format "kept  %-40s %d leaves, %s" [$net getName] [llength $leaves] [join $reasons ", "]]
+    } else {
+      incr swapped [llength $leaves]
+      puts $out [format "buf_4 %-40s %d leaves, latest register %.3f ns later at slow" [$net getName] \
+        [llength $leaves] $late]
+    }
+  }
+  close $out
+  puts "clock leaves as buf_4: $swapped of [dict size $leaf_loads]; kept as buf_8: $outside beside other loads,\
+ [join [lmap {reason count} $kept {string cat $count " for " $reason}] {, }]"
+}
+
 # ELECTRICAL REPAIR
 # Slew and capacitance are repaired by sizing drivers on each corner's extraction. The stage no longer
 # buffers here: a routed block has no estimator, so repair_design judged each net that it split by
