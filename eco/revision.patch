@@ -9,17 +9,7 @@
 +set revised [dict create]
  if {$revision} {
 -set_dont_use {sg13g2_dlygate* sg13g2_mux2_1}
-+  set file [open $::env(ECO_BANNED)]
-+  foreach {name equivalent kind} [read $file] {
-+    dict set revised $name $equivalent
-+  }
-+  close $file
-+  if {![dict size $revised]} {
-+    error "no banned cell in $::env(ECO_BANNED)"
-+  }
-+  lappend dont_use {*}[dict keys $revised]
-+  set_dont_use $dont_use
- 
+-
 -# REVISED EXTRACTION
 -set resistance_unit [expr {[sta::resistance_sta_ui 1.0] / [sta::distance_sta_ui 1.0]}]
 -set capacitance_unit [expr {[sta::capacitance_sta_ui 1.0] / [sta::distance_sta_ui 1.0]}]
@@ -33,6 +23,17 @@
 -  -capacitance [expr {1.1 * [est::wire_signal_capacitance $scene] * $capacitance_unit}]
 -set_wire_rc -clock -resistance [expr {[est::wire_clk_resistance $scene] * $resistance_unit}] \
 -  -capacitance [expr {1.1 * [est::wire_clk_capacitance $scene] * $capacitance_unit}]
++  set file [open $::env(ECO_BANNED)]
++  foreach {name equivalent kind} [read $file] {
++    dict set revised $name $equivalent
++  }
++  close $file
++  if {![dict size $revised]} {
++    error "no banned cell in $::env(ECO_BANNED)"
++  }
++  lappend dont_use {*}[dict keys $revised]
++  set_dont_use $dont_use
++
 +  # REVISED EXTRACTION
 +  # Wire capacitance of the estimates on Metal1 to Metal5 times 1.1, on top of each corner's spread.
 +  dict for {corner scale} $corner_rc_scale {
@@ -133,7 +134,7 @@
    $inst swapMaster [[ord::get_db] findMaster $allowed]
    dict incr swaps "$master $allowed"
  }
-@@ -207,13 +277,15 @@
+@@ -333,13 +403,15 @@
  }
  
  # ELECTRICAL REPAIR
@@ -151,17 +152,3 @@
  # On placement estimates the sized cells leave the estimator out of date (EST-0104 in the next repair).
  if {!$routed} {
    estimate_parasitics -placement
-@@ -223,8 +295,11 @@
- # Setup is repaired by sizing alone. A sized cell keeps its nets and so their extracted parasitics,
- # while a pin swap or a clone leaves nets without any, and the repair then counts on slack that the
- # routed block does not have. Buffering needs global routes, which a routed start does not have
--# (RSZ-0074), and buffer removal crashed there.
--repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-+# (RSZ-0074), and buffer removal crashed there. The kit-update ECO reroutes some 14,000 nets, and
-+# between two ECO rounds on route-09 that differed only by two buffers the same paths from
-+# u_result_store.packet_area[0] to u_stream_out.memory_data moved by 106 ps after the reroute
-+# (+0.062 ns in eco-06, -0.044 ns in eco-07), so paths are sized up to 0.15 ns of margin.
-+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
- 
- # HOLD
- # Hold repair legalizes its buffers itself, which moved clock buffers by a site on the routed block.

@@ -349,8 +349,15 @@ if {!$routed} {
 # Setup is repaired by sizing alone. A sized cell keeps its nets and so their extracted parasitics,
 # while a pin swap or a clone leaves nets without any, and the repair then counts on slack that the
 # routed block does not have. Buffering needs global routes, which a routed start does not have
-# (RSZ-0074), and buffer removal crashed there.
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# (RSZ-0074), and buffer removal crashed there. Paths are sized up to 0.15 ns of margin, because
+# slack moves between the start's extraction and the final one. The kit-update ECO reroutes some
+# 14,000 nets, and between two ECO rounds on route-09 that differed only by two buffers the same paths
+# from u_result_store.packet_area[0] to u_stream_out.memory_data moved by 106 ps after the reroute
+# (+0.062 ns in eco-06, -0.044 ns in eco-07). In the closing round, a margin of 0.05 ns left route-10's
+# path to u_inverse_transform.sum_even[41] unsized at +0.064 ns, and it ended at +0.054 ns on the final
+# extraction, where route-09's round had sized an a21oi of the same path at +0.039 ns and it ended at
+# +0.205 ns.
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
 # HOLD
 # Hold repair legalizes its buffers itself, which moved clock buffers by a site on the routed block.
