@@ -10,7 +10,11 @@ ECO_RULES := $(ECO_BUILD)/rcx/IHP_rcx_patterns.rules
 ECO_BANNED := $(ECO_BUILD)/banned_cells.txt
 ECO_FLOW := $(patsubst %/,%,$(dir $(ECO_ODB)))
 ECO_ENV := $(FLOW_ENV) FLOW_THREADS=$(ECO_THREADS) ECO_ODB=$(ECO_ODB) ECO_BUILD=$(ECO_BUILD) ECO_RULES=$(ECO_RULES) \
-  ECO_BANNED=$(ECO_BANNED) ECO_REVISION=$(ECO_REVISION) ECO_NAME=7_eco ECO_START=frozen
+  ECO_BANNED=$(ECO_BANNED) ECO_REVISION=$(ECO_REVISION)
+# The first round starts from the frozen database and its extraction on the revised rules; the second
+# starts from the first round's database and its own extraction.
+ECO_ROUND1_ENV := $(ECO_ENV) ECO_NAME=7_eco_1 ECO_START=frozen
+ECO_ROUND2_ENV := $(ECO_ENV) ECO_ODB=$(ECO_BUILD)/7_eco_1.odb ECO_NAME=7_eco ECO_START=7_eco_1
 
 # STAMPS
 # As in the flow, a step is redone when the hash of its inputs or settings changes, not their dates,
@@ -27,8 +31,12 @@ $(ECO_BUILD)/banned.hash: FORCE
 	$(call eco_stamp,$(ECO_LIBERTY) eco/banned_cells.tcl)
 $(ECO_BUILD)/frozen_timing.hash: $(ECO_ODB) $(ECO_RULES) $(FLOW_VIEWS) FORCE
 	$(call eco_stamp,$(ECO_ODB) $(ECO_RULES) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) eco/timing.tcl,$(ECO_ENV))
-$(ECO_BUILD)/7_eco.hash: $(ECO_BUILD)/frozen_slow.spef $(ECO_BANNED) $(ECO_SCRIPT) FORCE
-	$(call eco_stamp,$(ECO_BUILD)/frozen_slow.spef $(ECO_BANNED) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) $(ECO_SCRIPT),$(ECO_ENV))
+$(ECO_BUILD)/7_eco_1.hash: $(ECO_BUILD)/frozen_slow.spef $(ECO_BANNED) $(ECO_SCRIPT) FORCE
+	$(call eco_stamp,$(ECO_BUILD)/frozen_slow.spef $(ECO_BANNED) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) $(ECO_SCRIPT),$(ECO_ROUND1_ENV))
+$(ECO_BUILD)/7_eco_1_timing.hash: $(ECO_BUILD)/7_eco_1.odb $(ECO_RULES) FORCE
+	$(call eco_stamp,$(ECO_BUILD)/7_eco_1.odb $(ECO_RULES) eco/timing.tcl,$(ECO_ENV))
+$(ECO_BUILD)/7_eco.hash: $(ECO_BUILD)/7_eco_1_slow.spef $(ECO_BANNED) $(ECO_SCRIPT) FORCE
+	$(call eco_stamp,$(ECO_BUILD)/7_eco_1_slow.spef $(ECO_BUILD)/7_eco_1_fast.spef $(ECO_BANNED) $(FLOW_VIEWS) $(FLOW_SDC) $(FLOW_LIB) $(ECO_SCRIPT),$(ECO_ROUND2_ENV))
 $(ECO_BUILD)/7_eco_timing.hash: $(ECO_BUILD)/7_eco.odb $(ECO_RULES) FORCE
 	$(call eco_stamp,$(ECO_BUILD)/7_eco.odb $(ECO_RULES) eco/timing.tcl,$(ECO_ENV))
 
@@ -74,9 +82,26 @@ $(ECO_BUILD)/frozen_slow.spef: $(ECO_BUILD)/frozen_timing.hash
 	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/frozen_timing.log; then rm -f $@; exit 1; fi
 
 # ECO
+# Two rounds of the same script. The first swaps the banned cells and repairs on the frozen design's
+# extraction; the nets that its swaps and buffers touch are drawn again, so it judges them on wires
+# that the reroute replaces, and on route-11 a path that it saw at +0.173 ns came out at +0.014 ns
+# (eco-09). The second round, with nothing left to swap, repairs again on the first round's own
+# extraction and reroutes only what it touches (eco-10: 3 cells sized, 6 hold buffers, +0.135 ns).
+$(ECO_BUILD)/7_eco_1.odb: $(ECO_BUILD)/7_eco_1.hash
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ROUND1_ENV) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/7_eco_1.log \
+	  $(ECO_SCRIPT)
+	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/7_eco_1.log; then rm -f $@; exit 1; fi
+	@test -f $@ || { echo "eco: $@ was not written"; exit 1; }
+
+$(addprefix $(ECO_BUILD)/7_eco_1,_slow.spef _fast.spef) &: $(ECO_BUILD)/7_eco_1_timing.hash
+	$(ECO_ENV) TIMING_ODB=$(ECO_BUILD)/7_eco_1.odb TIMING_NAME=7_eco_1 openroad -threads $(ECO_THREADS) -no_init \
+	  -no_splash -exit -log $(ECO_BUILD)/logs/7_eco_1_timing.log eco/timing.tcl
+	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/7_eco_1_timing.log; then rm -f $@; exit 1; fi
+
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.hash
 	@mkdir -p $(ECO_BUILD)/logs
-	$(ECO_ENV) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/7_eco.log \
+	$(ECO_ROUND2_ENV) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/7_eco.log \
 	  $(ECO_SCRIPT)
 	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/7_eco.log; then rm -f $@; exit 1; fi
 	@test -f $@ || { echo "eco: $@ was not written"; exit 1; }
@@ -134,7 +159,7 @@ eco-checks:
 	$(MAKE) -k checks $(ECO_CHECKS) SCAN_ODB=$(ECO_BUILD)/7_eco.odb RESET_NETLIST=$(ECO_BUILD)/7_eco.v || status=1; \
 	$(MAKE) clock-check $(ECO_CHECKS) CLOCK_ODB=$(ECO_BUILD)/7_eco.odb CLOCK_SPEF=$(ECO_BUILD)/7_eco.spef || status=1; \
 	$(MAKE) cell-check $(ECO_CHECKS) CELL_ODB=$(ECO_BUILD)/7_eco.odb \
-	  CELL_HOLD_LOGS="$(addprefix $(ECO_FLOW)/logs/,4_cts.log 5_grt.log 5_close.log) $(ECO_BUILD)/logs/7_eco.log" || status=1; \
+	  CELL_HOLD_LOGS="$(addprefix $(ECO_FLOW)/logs/,4_cts.log 5_grt.log 5_close.log) $(addprefix $(ECO_BUILD)/logs/,7_eco_1.log 7_eco.log)" || status=1; \
 	$(MAKE) power-check $(ECO_CHECKS) POWER_NETLIST=$(ECO_BUILD)/7_eco.v POWER_SPEF=$(ECO_BUILD)/7_eco.spef || status=1; \
 	exit $$status
 
