@@ -87,12 +87,15 @@ $(ECO_BUILD)/frozen_slow.spef: $(ECO_BUILD)/frozen_timing.hash
 # that the reroute replaces, and on route-11 a path that it saw at +0.173 ns came out at +0.014 ns
 # (eco-09). The second round, with nothing left to swap, repairs again on the first round's own
 # extraction and reroutes only what it touches (eco-10: 3 cells sized, 6 hold buffers, +0.135 ns).
-$(ECO_BUILD)/7_eco_1.odb: $(ECO_BUILD)/7_eco_1.hash
+define eco_round
 	@mkdir -p $(ECO_BUILD)/logs
-	$(ECO_ROUND1_ENV) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/7_eco_1.log \
-	  $(ECO_SCRIPT)
-	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/7_eco_1.log; then rm -f $@; exit 1; fi
+	$(1) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/$(2).log $(ECO_SCRIPT)
+	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/$(2).log; then rm -f $@; exit 1; fi
 	@test -f $@ || { echo "eco: $@ was not written"; exit 1; }
+endef
+
+$(ECO_BUILD)/7_eco_1.odb: $(ECO_BUILD)/7_eco_1.hash
+	$(call eco_round,$(ECO_ROUND1_ENV),7_eco_1)
 
 $(addprefix $(ECO_BUILD)/7_eco_1,_slow.spef _fast.spef) &: $(ECO_BUILD)/7_eco_1_timing.hash
 	$(ECO_ENV) TIMING_ODB=$(ECO_BUILD)/7_eco_1.odb TIMING_NAME=7_eco_1 openroad -threads $(ECO_THREADS) -no_init \
@@ -100,11 +103,7 @@ $(addprefix $(ECO_BUILD)/7_eco_1,_slow.spef _fast.spef) &: $(ECO_BUILD)/7_eco_1_
 	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/7_eco_1_timing.log; then rm -f $@; exit 1; fi
 
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.hash
-	@mkdir -p $(ECO_BUILD)/logs
-	$(ECO_ROUND2_ENV) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/7_eco.log \
-	  $(ECO_SCRIPT)
-	@if grep -E '$(FLOW_UNMATCHED)' $(ECO_BUILD)/logs/7_eco.log; then rm -f $@; exit 1; fi
-	@test -f $@ || { echo "eco: $@ was not written"; exit 1; }
+	$(call eco_round,$(ECO_ROUND2_ENV),7_eco)
 
 # The ECO script writes these beside the database. The recipe makes make read their new dates, so that
 # the GDS is streamed again after the round (without it eco-04 kept eco-03's GDS).
