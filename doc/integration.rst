@@ -422,8 +422,15 @@ Known limitations
   clone, which rebuilt route-09 and eco-08 and signed both off with the
   release bars. The ECO's clock network draws 60.82 mW at typical, over the
   60 mW aimed at.
-- The clock network draws 59.87 mW of route-09's 177.45 mW at typical, under
-  the 60 mW aimed at for release 1.1 but above the 54 mW hoped for.
+- The figures of these notes are release 1.1's (route-09 and eco-08). The
+  current commit's closing round makes most leaf clock buffers
+  ``sg13g2_buf_4`` and its ECO runs two rounds. On route-11 and eco-10,
+  signed off with ``--record`` but not yet released, the mean ``core_clk``
+  arrival at slow is 2.122 and 2.172 ns (``fabric_clk`` 1.587 and
+  1.619 ns), the input stream's port registers lie from 2.007 to
+  2.356 ns round 2.332 ns at slow on route-11 (own check), and the clock
+  network draws 47.35 and 48.33 mW of 164.61 and 166.94 mW at
+  typical.
 - After reset in functional mode every ``scan_out`` bit is known on
   route-09's final netlist. Chains end on flops that no RAM output reaches,
   since a RAM word that was never written is unknown in simulation.

@@ -672,6 +672,14 @@ Below the taps the tree builder clusters registers by eight within 50 um
 no dummy loads. Where it drives more than eight buffers from one net, the
 loads are split by place behind extra ``sg13g2_buf_16``.
 
+The leaf buffers come out of the tree stage as ``sg13g2_buf_8``. The
+closing round, on the routed block, makes the leaves under one driver
+``sg13g2_buf_4`` together where their registers keep 0.3 ns of setup and
+0.05 ns of hold on every path that the later clock shortens, and leaves a
+driver's leaves alone where it feeds anything else, so that no register
+outside the group moves. On route-11 that made 2,369 of 2,524 leaves
+buf_4 (Clock power: leaf buffers as buf_4).
+
 RAM clocks
 ~~~~~~~~~~
 

@@ -86,7 +86,7 @@ $(ECO_BUILD)/frozen_slow.spef: $(ECO_BUILD)/frozen_timing.hash
 # extraction; the nets that its swaps and buffers touch are drawn again, so it judges them on wires
 # that the reroute replaces, and on route-11 a path that it saw at +0.173 ns came out at +0.014 ns
 # (eco-09). The second round, with nothing left to swap, repairs again on the first round's own
-# extraction and reroutes only what it touches (eco-10: 3 cells sized, 6 hold buffers, +0.135 ns).
+# extraction and reroutes only what it touches (eco-10: 3 cells sized, 43 hold buffers, +0.135 ns).
 define eco_round
 	@mkdir -p $(ECO_BUILD)/logs
 	$(1) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -log $(ECO_BUILD)/logs/$(2).log $(ECO_SCRIPT)

@@ -72,3 +72,7 @@ eco-08,2026-12-26,0b6103d,"kit-update ECO on route-09 with setup sized to 0.15 n
 leaf-4,2026-12-26,b648aec,"attempt at clock power: every leaf clock buffer as buf_4 (a change to the clock stage given in runs/imd_clock_power.rst, not in the flow), from route-08 placement to the final database on six threads; clock network 49.22 mW at typical against route-09 61.14 (clock tree report, flow extraction); setup +0.041 ns at slow, under the +0.105 ns of release 1.0, and hold +0.034 ns at fast: not taken",0.041,0.000,0.034,0,0,
 release-1.1-imd,2026-12-26,b648aec,"make release on a clean clone with an empty build folder: route-09 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd: 29 passed; lock not applicable in the clone); own checks all pass (clock 0.099 ns at typical, idle 11.31%); whole run 6 h 0 min",0.106,0.000,0.053,0,0,1900753
 release-1.1-imd_eco,2026-12-26,b648aec,"make release on a clean clone with an empty build folder: eco-08 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd_eco: 30 passed; lock not applicable in the clone; DRC 0); audit pass (0 banned of 294742, 99.41% kept); own checks all pass; clock power 60.82 mW over the 60 aimed at",0.105,0.000,0.075,0,0,1912782
+route-10,2026-12-27,ddb99a6,"closing round with leaf clock buffers sized by slack (2369 of 2524 as buf_4; the change given in runs/imd_clock_power.rst) on route-09's routed database, to GDS on eight threads; clock network 48.37 mW at typical against route-09 61.14 (clock tree report, flow extraction); flow's final report setup +0.054 ns at slow (a path the 0.05 ns setup margin left unsized), hold +0.052 ns at fast: not taken, not signed off",0.054,0.000,0.052,0,,
+route-11,2026-12-27,b020bbc,"route-10 with the closing round's setup sized to 0.15 ns of margin, on route-09's routed database, to GDS; sign-off with --record and the extra DRC rules: SIGNOFF PASS imd 28 passed (lock not applicable in the clone); clock power 47.35 mW of 164.61 mW; own clock, scan, reset and cell checks pass (clock 0.099 ns at typical, 1884 hold buffers)",0.199,0.000,0.052,0,0,1879256
+eco-09,2026-12-27,b020bbc,"kit-update ECO of one round on route-11; sign-off --record --only (all but lock and drc): 28 passed; clock power 48.33 mW of 166.93 mW; setup +0.014 ns at slow, under the +0.040 ns of release 1.0's ECO (a path that the round judged at +0.173 ns on the wires it then redrew); audit pass 0 banned 99.43% kept; own checks all pass: not a release candidate",0.014,0.000,0.071,0,,1891082
+eco-10,2026-12-27,407a255,"eco-09 with a second ECO round on its own extraction (run by hand, then renamed into commit 407a255's rule names in the same build folder; 3 cells sized, 43 hold buffers); sign-off --record --only (all but lock and drc): 28 passed; clock power 48.33 mW of 166.94 mW; audit pass 0 banned 99.43% kept; own checks all pass (clock 0.105 ns at typical, 2161 hold buffers, idle 10.94% at slow)",0.135,0.000,0.086,0,,1891407
