@@ -1,5 +1,5 @@
 # Top-level targets: model, unit, bench, flow, ci, signoff
-.PHONY: all model unit bench flow ci ci-parts ci-scan-check ci-reset-check signoff signoff-frozen signoff-function checks-final checks-final-run release clean
+.PHONY: all model unit bench flow ci ci-parts ci-scan-check ci-reset-check signoff signoff-frozen eco-half signoff-function checks-final checks-final-run release clean
 
 all: flow
 
@@ -59,17 +59,23 @@ checks-final-run:
 	$(MAKE) -k clock-check cell-check power-check || status=1; \
 	exit $$status
 
-# This make builds the flow, the ECO and both sets of views one after the other, so that exactly one make
-# process writes each file. The frozen half (sign-off run and own checks) then goes beside the ECO half
-# (audit, sign-off run and own checks), and neither builds anything.
-signoff: flow views eco eco-views
-	$(SUBMAKE) -k -j 2 --no-print-directory signoff-frozen eco-final-run
+# make signoff builds the flow and its views, then runs two halves side by side. The frozen half runs
+# the sign-off of the frozen database and then its own checks. The ECO half builds the ECO and its views
+# and then runs the audit and sign-off beside the ECO's own checks. Each part runs whatever the others
+# give, and make still fails if any part fails. The frozen sign-off (six jobs) goes beside the ECO
+# (eight threads), and its own checks (four threads) beside the ECO's sign-off and own checks.
+signoff: flow views
+	$(SUBMAKE) -k -j 2 --no-print-directory signoff-frozen eco-half
 
 signoff-frozen:
 	status=0; \
 	signoff run signoff/imd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd || status=1; \
 	$(SUBMAKE) checks-final-run || status=1; \
 	exit $$status
+
+eco-half:
+	$(SUBMAKE) --no-print-directory eco-views
+	$(SUBMAKE) -k -j 2 --no-print-directory eco-final-run
 
 # RELEASE
 # The whole sign-off of both configurations with the release bars, from a clean checkout.

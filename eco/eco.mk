@@ -21,8 +21,8 @@ ECO_ROUND2_ENV := $(ECO_ENV) ECO_ODB=$(ECO_BUILD)/7_eco_1.odb ECO_NAME=7_eco ECO
 # so that a fresh checkout beside a kept build folder redoes nothing that is unchanged.
 define eco_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 $(ECO_BUILD)/eco_script.hash: FORCE
@@ -40,7 +40,7 @@ $(ECO_BUILD)/7_eco.hash: $(ECO_BUILD)/7_eco_1_slow.spef $(ECO_BANNED) $(ECO_SCRI
 $(ECO_BUILD)/7_eco_timing.hash: $(ECO_BUILD)/7_eco.odb $(ECO_RULES) FORCE
 	$(call eco_stamp,$(ECO_BUILD)/7_eco.odb $(ECO_RULES) eco/timing.tcl,$(ECO_ENV))
 
-.PHONY: eco eco-audit eco-signoff eco-final eco-final-run eco-checks eco-views eco-revision
+.PHONY: eco eco-audit eco-signoff eco-final eco-final-run eco-signoff-run eco-checks eco-views eco-revision
 
 eco: $(ECO_BUILD)/7_eco.gds $(ECO_BUILD)/reports/7_eco_slack.txt
 eco-revision: $(ECO_BANNED) $(ECO_RULES)
@@ -173,14 +173,15 @@ eco-views: eco
 eco-signoff: eco eco-audit
 	signoff run signoff/imd_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco
 
-# The audit, the sign-off run and the own checks on the ECO, each run whatever the others give.
+# The audit and the sign-off run on the ECO, beside its own checks; each runs whatever the others give.
 # eco-final-run builds nothing, so that make signoff can run it beside the frozen half.
 eco-final: eco-views
-	$(SUBMAKE) eco-final-run
+	$(SUBMAKE) -k -j 2 --no-print-directory eco-final-run
 
-eco-final-run:
+eco-final-run: eco-signoff-run eco-checks
+
+eco-signoff-run:
 	status=0; \
 	$(SUBMAKE) eco-audit || status=1; \
 	signoff run signoff/imd_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco || status=1; \
-	$(SUBMAKE) -k eco-checks || status=1; \
 	exit $$status

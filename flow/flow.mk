@@ -41,10 +41,12 @@ flow-gds: $(FLOW_BUILD)/6_final.gds
 
 # STAMPS
 # Each stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they change.
+# It is first written under a name of its shell's own, so that two makes that reach the same stamp side
+# by side (make signoff runs the frozen sign-off beside the ECO) never write into one file.
 define flow_stamp
 	@mkdir -p $(FLOW_BUILD) $(FLOW_LOGS) $(FLOW_BUILD)/reports
-	@{ sha256sum $(1); echo "$(FLOW_ENV)"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(FLOW_ENV)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 $(FLOW_BUILD)/1_synth.hash: FORCE

@@ -17,8 +17,8 @@ VIEWS_INPUTS := $(VIEWS_ODB) $(VIEWS_SPEFS) flow/imd/setup.tcl flow/lib/stage.tc
 # view is never written ahead of the extraction that it reads.
 define views_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(VIEWS_ENV)"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(VIEWS_ENV)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 $(VIEWS_BUILD)/abstract.hash: $(VIEWS_INPUTS) FORCE
