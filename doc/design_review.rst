@@ -53,7 +53,7 @@ First review
      - Synthesis maps register-level gating to ``sg13g2_lgcp_1``, which has
        no test pin, so a gate holds its flops in shift.
      - Every clock gate is ``sg13g2_slgcp_1`` with SCE on ``scan_en``,
-       mapped in our own synthesis step.
+       mapped in the project's own synthesis step.
      - CI floorplan and scan check of every gate's SCE; scan shift
        simulation through every chain on the final netlist.
    * - DR4

@@ -183,7 +183,7 @@ The transform matrix ``M`` (row ``k`` is basis function ``k``) is:
     2  -6   9 -10  10  -9   6  -2
 
 Its rows are orthogonal, with squared norms 512, 442, 464, 442, 512, 442,
-464 and 442. We call row ``k`` of class 0 (norm 512, ``k`` = 0 or 4), class
+464 and 442. Row ``k`` is said to be of class 0 (norm 512, ``k`` = 0 or 4), class
 1 (442, ``k`` odd) or class 2 (464, ``k`` = 2 or 6).
 
 The forward transform works rows first:
@@ -655,8 +655,8 @@ layers' RC. At the slow corner (capacitance times 1.12) Metal4 and Metal5
 average 0.66 ohm/um and 0.141 fF/um at the default width, and twice the width
 halves the resistance. A 600 um hop then has 198 ohm and 85 fF, and with the
 next buffer's 16 fF the wire adds about 12 ps of delay. The limit is slew,
-150 ps at typical, which the trunk meets with a wide margin at 600 um. We
-keep the hop there rather than at the repeater distance that the resizer
+150 ps at typical, which the trunk meets with a wide margin at 600 um. The
+hop stays there rather than at the repeater distance that the resizer
 derives from the same RC (1,388 um), so that a detour, the kit update's 10%
 of extra capacitance or a fanout of four at a node still leaves margin.
 

@@ -5,7 +5,7 @@ The block has every flop scanned, in eight chains that ``flow/lib/scan.tcl``
 stitches after placement from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
 holds the 160 ``fabric_clk`` flops first and passes to its ``core_clk`` flops
 through one lockup latch. Every chain ends on a flop that no RAM output
-reaches and that drives no RAM pin (see Chain ends after reset). Two checks of our own, in ``flow/checks.mk``, cover
+reaches and that drives no RAM pin (see Chain ends after reset). Two of the project's own checks, in ``flow/checks.mk``, cover
 what the sign-off command does not: a shift of a random pattern through every
 chain of the placed netlist, and a four-state simulation of the synthesized
 netlist in which no control output may be unknown after reset.
@@ -121,8 +121,8 @@ Chain ends after reset
 
 In functional mode each ``scan_out`` bit shows the last flop of its chain.
 On route-03's final netlist the reset check found ``scan_out[5]`` and
-``scan_out[6]`` unknown. Route-03's netlist was not kept, so we repeated the
-check on the flow run of commit cbee844, which has the same RTL, at every
+``scan_out[6]`` unknown. Route-03's netlist was not kept, so the check was
+repeated on the flow run of commit cbee844, which has the same RTL, at every
 stage from the placed to the final database. Its chains 5 and 6 end on
 ``u_levels_field.read_data[47]`` and ``u_input_ram.read_data[3]``, and the
 check fails in the same way on its placed and final netlists::
@@ -133,7 +133,7 @@ check fails in the same way on its placed and final netlists::
    scan_out[6] unknown in 110 of 111 samples
    XCHECK FAIL 2 control outputs unknown after reset
 
-We listed every flop that is unknown at the end of the check's run. On the
+Every flop that is unknown at the end of the check's run was listed. On the
 synthesized netlist and on the databases after placement, clock tree, global
 route, detailed route, the closing stage and the final stage, they are the
 same 224 flops: the ``read_data`` output registers of ``u_input_ram``,

@@ -5,7 +5,7 @@ Route-06 clocks 13,591 ``core_clk`` registers and 160 ``fabric_clk``
 registers through 5,323 clock buffers, dummy loads included. The
 ``core_clk`` port drives the ungated branch (1,704 registers and
 ``u_input_ram``) and the three root gates, and each gate output drives a
-tree of its own. We measured the tree with the clock tree report
+tree of its own. The tree was measured with the clock tree report
 (``scripts/clock_tree_report.tcl``, ``make clock-report``) and the extended
 clock check (``scripts/clock_check.tcl``) on the frozen databases of
 route-06:
@@ -231,8 +231,8 @@ them, 12 are ahead of the output gate, 2 ahead of the neighbour gate and 9
 on the ungated branch.
 
 A further 25 wire buffers (23 ``wire*``, 2 ``max_length*``) drive a net
-that has no load. We take it that the early-tap step moved their loads onto
-its strings, but we did not trace this.
+that has no load. The early-tap step probably moved their loads onto its
+strings; this was not traced.
 
 Tree nets over or round a RAM
 -----------------------------
@@ -578,7 +578,7 @@ Not checked
 -----------
 
 - The listing's limits (10 um inside a box, 1.5 times the span plus
-  100 um) are our own. Four short detours of route-06 stay under them, and
+  100 um) are the project's own. Four short detours of route-06 stay under them, and
   no routed tree net crosses a RAM, so the check's test for a wire over a
   RAM has only been exercised on the straight estimates of 4_cts.
 - The arrivals are rising edges at the clock pins, and the stage delays are

@@ -2,9 +2,9 @@ Hold buffers from route-05 to route-06
 ======================================
 
 The cell check found 2,245 hold buffers in route-05's final database and
-3,573 in route-06's. We traced the 1,328 more to the stage that added them,
-to the endpoints that needed them, and to the clock arrivals at both ends of
-those paths. Route-05 is commit 726bfae and route-06 commit af3a24b (table
+3,573 in route-06's. This record traces the 1,328 more to the stage that
+added them, to the endpoints that needed them, and to the clock arrivals at
+both ends of those paths. Route-05 is commit 726bfae and route-06 commit af3a24b (table
 of runs). Between them the flow changed in these places:
 
 - RAM pin cells set at three depths and held before global placement, and
