@@ -17,6 +17,10 @@ SCAN_ODB ?= $(CHECKS_FLOW)/3_place.odb
 SCAN_NETLIST ?= $(CHECKS_BUILD)/scan/imd_scan.v
 SCAN_SEED ?= 1
 SCAN_DIR := $(CHECKS_BUILD)/scan
+# The simulator build took 3.5 minutes beside the release 1.1 sign-off runs, and was stopped at its
+# old 5-minute limit beside the ECO's sign-off run and the frozen power check (release 1.2 run), so it
+# may take 30.
+SCAN_BUILD_TIMEOUT ?= 1800
 
 scan-check:
 	@test -f $(SCAN_ODB) || { echo "SCAN FAIL no placed database $(SCAN_ODB)"; exit 1; }
@@ -27,7 +31,8 @@ scan-check:
 	timeout 60 yosys -q -l $(SCAN_DIR)/cells.log \
 	  -p "read_liberty -ignore_miss_func $(CHECKS_LIBERTY); write_verilog -noattr $(SCAN_DIR)/cells.v"
 	rm -rf $(SCAN_DIR)/obj
-	timeout 300 verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	timeout $(SCAN_BUILD_TIMEOUT) verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  +define+FUNCTIONAL \
 	  --top-module scan_shift -Mdir $(SCAN_DIR)/obj -o scan_shift scripts/scan_shift.sv $(SCAN_NETLIST) \
 	  $(SCAN_DIR)/cells.v $(CHECKS_RAMS) > $(SCAN_DIR)/build.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/build.log; echo "SCAN FAIL simulator build"; exit 1; }
