@@ -47,7 +47,7 @@ and the output stream the frame-store writer across the die on the east.
 
 The regions are the floorplan's constraints. The pins are placed inside them
 at least four tracks apart, and the LEF abstract gives every pin shape. In
-the views of run route-09, as in route-06's, the stream pins occupy
+the views of run route-11, as in route-06's, the stream pins occupy
 y 1,293.60 to 1,406.16 um on both edges and the south pins x 835.20 to
 1,319.04 um.
 
@@ -71,9 +71,10 @@ grid runs its TopMetal2 straps east to west across the block and connects
 them to the block's TopMetal1 pins with TopVia2 wherever a strap crosses a
 pin of its own net.
 
-- The block's own static drop is 0.94 mV on ``VDD`` (0.08%) and 0.67 mV
-  on ``VSS`` (0.06%) at the workload's power, with every TopMetal1 pin
-  fed (route-09 sign-off; route-06 had 0.78 and 1.05 mV).
+- The block's own static drop is 0.95 mV on ``VDD`` (0.08%) and 0.65 mV
+  on ``VSS`` (0.05%) at the workload's power, with every TopMetal1 pin
+  fed (route-11 sign-off in the 815abd1 release run; route-06 had 0.78
+  and 1.05 mV).
 - The specification allows 3% per rail in all, and the drops of the block
   and the chip grid add. The feed pitch of the chip's TopMetal2 straps has
   not been analysed with the block's grid: the 0.08% holds only where every
@@ -120,8 +121,8 @@ on a trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 down to taps, below
 which the tree builder's levels reach the registers; ``fabric_clk`` has a
 root buffer and trunk of its own. The RAMs are clocked 0.5 to 1.1 ns ahead of
 the registers around them at the slow corner. The Liberty views carry the
-insertion delay in their arcs. In the slow view of run route-09, for
-example, ``s_axis_tdata[0]`` has a setup of -0.99 ns and a hold of 1.31 ns
+insertion delay in their arcs. In the slow view of run route-11, for
+example, ``s_axis_tdata[0]`` has a setup of -1.02 ns and a hold of 1.34 ns
 against ``core_clk`` (rising data), because its port register sees the
 clock after the pin (route-06: -3.46 ns and 3.85 ns).
 
@@ -132,33 +133,35 @@ clock after the pin (route-06: -3.46 ns and 3.85 ns).
      - slow
      - typical
      - fast
-   * - ``core_clk``, frozen design (route-09)
-     - 2.10
-     - 1.35
+   * - ``core_clk``, frozen design (route-11)
+     - 2.12
+     - 1.36
      - 0.93
-   * - ``core_clk``, ECO (eco-08)
-     - 2.15
-     - 1.38
+   * - ``core_clk``, ECO (eco-10)
+     - 2.17
+     - 1.40
      - 0.95
    * - ``fabric_clk``, frozen design
-     - 1.57
+     - 1.59
      - 1.01
      - 0.70
    * - ``fabric_clk``, ECO
-     - 1.60
-     - 1.02
+     - 1.62
+     - 1.03
      - 0.71
 
-The arrivals are sign-off's figures on runs route-09 and eco-08; release
-1.0's route-06 had 5.41, 3.39 and 2.31 ns for ``core_clk`` and 3.09, 1.93
-and 1.31 ns for ``fabric_clk``. The arrival moves by 1.2 ns between the slow
-and the fast corner (3.1 ns on route-06). The port registers lie close to
+The arrivals are sign-off's figures on runs route-11 and eco-10 in the
+815abd1 release run (release 1.1's route-09 and eco-08 had 2.10 and 2.15 ns
+for ``core_clk`` at slow); release 1.0's route-06 had 5.41, 3.39 and
+2.31 ns for ``core_clk`` and 3.09, 1.93 and 1.31 ns for ``fabric_clk``.
+The arrival moves by 1.2 ns between the slow and the fast corner (3.1 ns
+on route-06). The port registers lie close to
 their mean (own clock check at slow, with the constraints' derates): on
-route-09 the 133 registers of the input stream from 1.974 to 2.332 ns round
-a mean of 2.311 ns, so the earliest is 0.34 ns ahead of it, and the output
-stream's registers and ``m_axis_tready``'s from 1.667 to 1.675 ns round
-1.672 ns; on eco-08 the input stream's from 2.003 to 2.374 ns round 2.353 ns
-and the output stream's from 1.697 to 1.706 ns round 1.702 ns. Sign-off's
+route-11 the 133 registers of the input stream from 2.007 to 2.356 ns round
+a mean of 2.332 ns, so the earliest is 0.33 ns ahead of it, and the output
+stream's registers and ``m_axis_tready``'s from 1.681 to 1.695 ns round
+1.690 ns; on eco-10 the input stream's from 2.044 to 2.394 ns round 2.372 ns
+and the output stream's from 1.715 to 1.731 ns round 1.724 ns. Sign-off's
 clocks check allows a block with RAMs 0.5 ns round the mean.
 
 Port budgets
@@ -289,7 +292,7 @@ Test
      - held high by the tester
 
 Every flop is on one of eight chains, balanced to 1,718 to 1,719 flops each
-(route-09). Chain 0 starts with the ``fabric_clk`` flops and passes to the
+(route-11). Chain 0 starts with the ``fabric_clk`` flops and passes to the
 ``core_clk`` flops through a lockup latch that is open while ``fabric_clk``
 is low, so with both clocks from one source it adds no shift cycle. The
 other chains hold ``core_clk`` flops only. No chain ends on the first stage
@@ -365,34 +368,37 @@ of full load in standard cells alone.
      - ECO, slow
      - ECO, typical
    * - standard cells at full load
-     - 148.86 mW
-     - 183.38 mW
-     - 151.14 mW
-     - 185.95 mW
+     - 137.49 mW
+     - 169.09 mW
+     - 139.79 mW
+     - 171.68 mW
    * - standard cells at idle
-     - 16.84 mW (11.31%)
-     - 20.99 mW (11.44%)
-     - 16.96 mW (11.22%)
-     - 21.13 mW (11.36%)
+     - 15.16 mW (11.03%)
+     - 18.90 mW (11.18%)
+     - 15.30 mW (10.94%)
+     - 19.05 mW (11.10%)
    * - RAMs at full load
      - 13.14 mW
      - 15.85 mW
      - 13.14 mW
      - 15.85 mW
    * - whole run, RAMs included
-     - 146.04 mW
-     - 179.63 mW
-     - 148.09 mW
-     - 181.94 mW
+     - 135.68 mW
+     - 166.62 mW
+     - 137.74 mW
+     - 168.94 mW
 
-These are the figures of runs route-09 and eco-08. The ECO's extraction
-carries the kit update's 10% more wire capacitance. The sign-off power check
+These are the figures of runs route-11 and eco-10 in the 815abd1 release
+run. The ECO's extraction carries the kit update's 10% more wire
+capacitance. The sign-off power check
 reads the whole workload run at typical, RAMs included, with its own
-extraction, and gave 177.45 mW on route-09 (clock 59.87, sequential 76.66,
-combinational 27.71, RAMs 13.22, leakage 0.03) and 179.76 mW on eco-08
-(clock 60.82, sequential 76.88, combinational 28.84, RAMs 13.22, leakage
-0.03). On release 1.0's route-06 it gave 185.42 mW, 67.68 of it in the clock
-network. The full-load figure is higher than the whole run's because it
+extraction, and gave 164.61 mW on route-11 (clock 47.35, sequential 76.34,
+combinational 27.71, RAMs 13.22, leakage 0.03) and 166.94 mW on eco-10
+(clock 48.33, sequential 76.55, combinational 28.84, RAMs 13.22, leakage
+0.03). Most leaf clock buffers are ``sg13g2_buf_4`` in route-11 and eco-10;
+release 1.1's route-09 and eco-08 gave 177.45 and 179.76 mW, 59.87 and
+60.82 of it in the clock network, and release 1.0's route-06 185.42 mW,
+67.68 of it in the clock network. The full-load figure is higher than the whole run's because it
 leaves out the start of the run and the idle stretch.
 
 Kit-update ECO
@@ -403,36 +409,36 @@ logic of the frozen design. It swaps every banned cell for an allowed one of
 the same function, resizes cells, adds hold buffers, and puts a buffer after
 each driver that has no stronger drive in the kit and stays within 10% of
 its capacitance or slew limit on the new capacitance (two ``sg13g2_mux4_1``,
-one ``sg13g2_xnor2_1`` and one ``sg13g2_a22oi_1`` output in eco-08). The
+one ``sg13g2_xnor2_1`` and one ``sg13g2_a22oi_1`` output in eco-10). It
+runs this round twice, the second time on the first round's own
+extraction, which times the nets that the first round drew again. The
 clock tree keeps its cells and connections, and its trunks are routed again.
 Its views replace the frozen design's one for one and are timed with the kit
 update's extraction rules.
 
-In run eco-08, on route-09, 99.41% of the frozen instances kept their place
-and no banned instance is left (0 of 294,742). On sign-off's extraction
-``core_clk`` setup is +0.105 ns at slow and hold +0.075 ns at fast, and
+In run eco-10, on route-11, 99.43% of the frozen instances kept their place
+and no banned instance is left (0 of 297,951). On sign-off's extraction
+``core_clk`` setup is +0.135 ns at slow and hold +0.086 ns at fast, and
 every capacitance and slew limit is met. Its mean clock arrivals lie within
-0.05 ns (``core_clk`` at slow 2.15 ns against 2.10 ns) of the frozen
+0.05 ns (``core_clk`` at slow 2.17 ns against 2.12 ns) of the frozen
 design's, so the port budgets above hold for either database.
 
 Known limitations
 -----------------
 
-- Release 1.1 (commit b648aec) was made by ``make release`` on a clean
-  clone, which rebuilt route-09 and eco-08 and signed both off with the
-  release bars. The ECO's clock network draws 60.82 mW at typical, over the
+- The figures of these notes are from ``make release`` on a clean clone of
+  commit 815abd1 (the 815abd1 release run), which built route-11 and
+  eco-10 and signed both off with the release bars, but failed the ECO's
+  own scan shift check on its simulator build's time-out, so it is not a
+  release. Release 1.1 (commit b648aec, route-09 and eco-08) is the last
+  release; its ECO's clock network draws 60.82 mW at typical, over the
   60 mW aimed at.
-- The figures of these notes are release 1.1's (route-09 and eco-08). The
-  current commit's closing round makes most leaf clock buffers
-  ``sg13g2_buf_4`` and its ECO runs two rounds. On route-11 and eco-10,
-  signed off with ``--record`` but not yet released, the mean ``core_clk``
-  arrival at slow is 2.122 and 2.172 ns (``fabric_clk`` 1.587 and
-  1.619 ns), the input stream's port registers lie from 2.007 to
-  2.356 ns round 2.332 ns at slow on route-11 (own check), and the clock
-  network draws 47.35 and 48.33 mW of 164.61 and 166.94 mW at
-  typical.
+- The leaf clock buffers that route-11 makes ``sg13g2_buf_4`` raised
+  the register skew: ``core_clk`` at slow 0.947 ns on route-11 (own check)
+  against 0.904 ns on route-09, and sign-off's ``clock_slew_ps`` from 60.9
+  to 93.1 ps, under its 150 ps limit.
 - After reset in functional mode every ``scan_out`` bit is known on
-  route-09's final netlist. Chains end on flops that no RAM output reaches,
+  route-11's final netlist. Chains end on flops that no RAM output reaches,
   since a RAM word that was never written is unknown in simulation.
 - Only functional and shift modes are timed. Capture with ``scan_en`` low
   and ``scan_mode`` high, and at-speed test, have no constraints and no

@@ -343,3 +343,14 @@ release 1.1 in these runs: clock network 47.35 and 48.33 mW at typical
 and +0.040), hold +0.052 and +0.086 ns at fast. They are not a release:
 route-11's earlier stages and eco-10's second round were not built from a
 clean folder, and DRC was not run on eco-10.
+
+From a clean clone
+------------------
+
+``make release`` on a clean clone of commit 815abd1 (815abd1 release run
+from a clean clone) built route-11 and eco-10 with the committed rules and
+signed both off with the release bars: clock network 47.35 and 48.33 mW at
+typical, setup +0.199 and +0.135 ns at slow, hold +0.052 and +0.086 ns at
+fast. Both are byte for byte the databases of route-11 and eco-10 above. The run is not a release, since the ECO's own scan
+shift check stopped on its simulator build's time-out; release 1.1's eco-08
+stays the last released ECO, with its 60.82 mW.

@@ -8,7 +8,7 @@ again (route-09), and the kit-update ECO with slew buffering and sizing to
 that commit with an empty build folder, on the 15-core machine, from
 18:13:27 to 00:13:54 (6 hours 0 minutes 27 seconds), and exited with 0.
 Beside it ran the attempt at the clock power leaf-4 on six threads from
-18:27 to 21:52 (runs/imd_clock_power.rst), so the flow's stages shared the
+18:27 to 21:52 (Clock power: leaf buffers as buf_4), so the flow's stages shared the
 machine; nothing ran beside the two sign-off halves but single-thread
 clock tree reports of a few minutes.
 

@@ -27,13 +27,15 @@ port buffers, clock distribution, global route, detailed route, a closing
 round on the routed block, the final database with one extraction per
 corner, and GDS. `make eco` applies the kit update to the final database as
 a scripted ECO. A release is made by `make release` on a clean clone with an
-empty build folder: one make builds the flow, its views, the ECO and its
-views in that order, then signs off both databases side by side with the
-release bars and runs the project's checks on each.
+empty build folder: one make builds the flow and its views, then runs two
+halves side by side, the frozen database's sign-off followed by its own
+checks, and the ECO with its views followed by the ECO's audit and sign-off
+beside its own checks, all with the release bars.
 
-### Since release 1.1: route-11 and eco-10
+### Since release 1.1: route-11 and eco-10 from a clean clone
 
-Three changes follow release 1.1 (Clock power: leaf buffers as buf_4):
+Four changes follow release 1.1, three to the closing round and the ECO
+(Clock power: leaf buffers as buf_4) and one to the build rules:
 
 - from commit ddb99a6 the closing round makes the leaf clock buffers
   under one driver `sg13g2_buf_4` together where their registers keep
@@ -43,27 +45,42 @@ Three changes follow release 1.1 (Clock power: leaf buffers as buf_4):
   as the ECO does, since a 0.05 ns margin left route-10 at +0.054 ns;
 - the ECO runs its round twice, the second time on the first round's own
   extraction, since the first round judges the nets that it redraws on
-  their old wires (eco-09: +0.173 ns in the round, +0.014 ns after it).
+  their old wires (eco-09: +0.173 ns in the round, +0.014 ns after it);
+- from commit 815abd1 `make signoff` runs the frozen sign-off beside the
+  ECO, and each half's sign-off beside its own checks.
 
-Route-11 is the new closing round on route-09's routed database (the
-release 1.1 clean-clone build folder), to GDS; eco-09 is the ECO of one
-round on it, and eco-10 adds the second round to eco-09. Sign-off with
-`--record` in a copy of that folder:
+`make release` on a clean clone of commit 815abd1 with an empty build
+folder (the 815abd1 release run) ran for 6 hours 7 minutes on the 15-core machine
+(flow 2 hours 57 minutes on eight threads, ECO with both rounds and its views
+1 hour 43 minutes, the ECO's sign-off and own checks 1 hour 17 minutes after it) and
+exited with 2, so it is not a release (815abd1 release run from a
+clean clone):
 
-- `SIGNOFF PASS imd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`
-  (route-11, with the kit's extra DRC rules: 0 markers);
-- `SIGNOFF PARTIAL imd_eco (not signed off): 28 passed; not applicable: record; not run: lock, drc, rebuilt, levels, faults`
-  (eco-10, every check but lock and DRC);
-- clock network 47.35 mW at typical on route-11 and 48.33 mW on
-  eco-10 (route-09 and eco-08: 59.87 and 60.82 mW), total 164.61 and
-  166.94 mW (177.45 and 179.76);
-- setup at slow +0.199 and +0.135 ns, hold at fast +0.052 and
-  +0.086 ns;
-- `AUDIT PASS` (0 banned of 297,951 instances, 99.43% kept) and every own
-  check of both databases passing (scan, reset, clock, cell, power).
+- the ECO's scan shift check failed: its simulator build was stopped by
+  its 5-minute time-out (`SCAN FAIL simulator build`), started beside the
+  ECO's sign-off run and the frozen design's power check; the same build
+  took 3.5 minutes in the release 1.1 run. From commit 92e7a11 the
+  limit is 30 minutes. Run again by itself in the same folder after the release run's failure (11:52 to 11:56, with the ECO's sign-off still running), with the same rules, the check passed (`SCAN PASS 8 chains`, the build taking 3 minutes 40 seconds); that rerun is not part of the release run.
+- `SIGNOFF PASS imd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`
+  (route-11, 1 hour 0 minutes on six jobs beside the ECO);
+- `SIGNOFF PASS imd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`
+  (eco-10, 56 minutes on six jobs; DRC 0 markers with the release's
+  rules);
+- `AUDIT PASS`: 0 banned instances of 297,951, and 107,388 of 108,004
+  frozen instances (99.43%) kept in place;
+- every other own check of both databases passed: scan shift of the
+  frozen design (8 chains), reset, clock (0.099 and 0.105 ns at typical at
+  worst, no tree net over or round a RAM), cell (0.73% and 0.83% hold
+  buffers) and power (idle 11.03% and 10.94% of full load at slow);
+- clock network 47.35 mW at typical on route-11 and 48.33 mW on eco-10
+  (release 1.1: 59.87 and 60.82 mW), total 164.61 and 166.94 mW (177.45
+  and 179.76); setup at slow +0.199 and +0.135 ns, hold at fast +0.052
+  and +0.086 ns.
 
-These are not yet a release: no clean-clone `make release` of this
-commit has been made, and release 1.1 (commit b648aec) is the last one.
+The lock check is not applicable in a clone with no locked files beside it;
+`signoff lock` in the project's checkout gives `LOCK PASS` (0 of 17 locked
+files missing or changed). The run rebuilt route-11 and eco-10 byte for byte: its routed, closed and final databases and both ECO rounds' databases have the same sha256 as those of the kept folder in which route-11 and eco-10 were first built and signed off with `signoff run --record` (which wrote runs/signoff.csv), and every sign-off figure of the run equals those runs' figures except the simulation times. Release 1.1 (commit b648aec) stays
+the last release until a clean-clone `make release` exits with 0.
 
 ### Release 1.1: route-09 and eco-08
 
@@ -166,68 +183,49 @@ from 52.0% to 53.8%.
 
 ## Targets and measured results
 
-Figures are from the sign-off runs of route-09 (commit 656a888's closing
-round on route-08's routed database) and eco-08 (the ECO of commit 0b6103d
-on route-09), made with `--record` in one kept build folder, which the release 1.1 run
-(commit b648aec) gave again to the last digit, unless marked
-as an own check (`make checks-final` and `make eco-checks`, with the flow's
-or the ECO's extraction and each corner's wire capacitance, slow 1.12 and
-fast 0.88) or as the flow's own; corners are slow (1.08 V, 125 C), typical
-and fast. The ECO's figures are on the kit update's capacitance. Runs/signoff.csv
-now holds route-11's and eco-10's recorded figures; route-09's and
-eco-08's are in it as of commit 7f7fdde. Release 1.0 (route-06 and eco-05)
-for comparison: setup +0.105 / +0.040 ns at slow, hold +0.023 / +0.021 ns
-at fast, 185.42 / 187.96 mW with 67.68 / 68.86 mW in the clock network,
-mean `core_clk` arrival 5.41 ns at slow, own clock check failing at
-0.171 ns on the frozen design, 3,573 / 3,661 hold buffers.
-
-| target | required | frozen design (route-09) | ECO (eco-08) |
-|---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns; setup WNS no worse than release 1.0 | setup WNS in func +0.106 / +2.350 / +3.019 ns at slow / typical / fast, in shift +2.900 / +4.658 / +5.639 ns | func +0.105 / +2.275 / +2.976 ns, shift +2.784 / +4.583 / +5.610 ns |
-| fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | met in every mode and corner (sign-off slack check) | met in every mode and corner |
-| scan shift clock | 25 MHz | setup and hold met in shift at every corner | setup and hold met in shift at every corner |
-| hold uncertainty | 50 ps, slow and fast; smallest margin aimed at +0.05 ns | hold WNS +0.162 / +0.091 / +0.053 ns in both modes | +0.231 / +0.147 / +0.075 ns in both modes |
-| throughput | at most 1,080 core cycles per macroblock pair | 898 cycles (`bench_mb_cycles`) | 898 cycles |
-| clock insertion | mean `core_clk` arrival at slow at most 3.5 ns (aim 3.0), `fabric_clk` no later than 3.09 ns | `clock_latency_ns` 2.102 ns (1.352 / 0.927 ns at typical / fast), `fabric_clk` 1.572 ns; `clock_skew_ns` 0.861 ns, `port_skew_ns` 0.312 ns | 2.151 ns (1.384 / 0.948 ns), `fabric_clk` 1.601 ns; `clock_skew_ns` 0.887 ns, `port_skew_ns` 0.318 ns |
-| input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers 1.974 to 2.332 ns round their mean of 2.311 ns at slow (own check) | sign-off clocks check passes; port registers 2.003 to 2.374 ns round 2.353 ns at slow (own check) |
-| output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers within 8 ps of their mean (own check) | sign-off clocks check passes; port registers within 5 ps of their mean (own check) |
-| modes | functional and scan shift, eight chains | two SDCs; eight chains, shifted through on the final netlist (own check); crossings pass | same |
-| outline | 1.5:1 rectangle, 52% starting utilization, die at most 4,555,000 um2 | die 2,613.87 x 1,742.58 um (4,554,878 um2); 53.8% at the floorplan, 59.26% routed | same outline; 59.53% |
-| pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | unchanged (frozen check) |
-| placement density | no 50 um bin above about 70% (plan) | worst bin 71.5%, none over the floorplan check's 72% (flow; route-09's placement is route-06's) | not measured again |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; sign-off routing check passes, no open | same; sign-off routing check passes, no open |
-| RAM pins and electrical | Liberty slew and capacitance limits (A_DIN 0.595 ns, A_DOUT 64 fF) | sign-off electrical check passes (19 of 19) | passes (19 of 19), with a buffer after two mux4_1, one xnor2_1 and one a22oi_1 outputs that have no stronger drive |
-| DRC and LVS | kit decks clean | no marker with the kit's extra rules (3 of 3 items); LVS 11 of 11 | DRC 0 markers with the release's rules (release 1.1 run), the extra rules not run; LVS 11 of 11 |
-| clock tree | slew at most 150 ps at typical at every tree pin in each mode; no tree net routed round a RAM; RAMs 0.5 to 1.1 ns ahead of their registers at slow | passes: 0.099 / 0.141 / 0.076 ns at typical / slow / fast at worst (`clock_trunk_neighbour_112/A`), registers 0.061 ns, RAM pins 0.026 ns; 0 tree nets over or round a RAM; RAM leads 0.67 to 0.96 ns mean at slow (own check) | passes: 0.115 / 0.149 / 0.096 ns at typical / slow / fast at worst (`clock_trunk_datapath_253/A` at typical), registers 0.063 ns, RAM pins 0.027 ns; 0 tree nets over or round a RAM; RAM leads 0.71 to 0.99 ns mean at slow (own check) |
-| clock power | clock network at most 60 mW at typical (aim 54), total under 185.42 mW | 59.87 mW of 177.45 mW (sign-off power check) | **misses**: 60.82 mW of 179.76 mW (sign-off power check) |
-| static IR drop | at most 3% per rail | 0.94 mV (0.08%) at worst | 0.94 mV (0.08%) at worst |
-| power | no limit | own check, whole workload run 179.63 mW at typical, 146.04 mW at slow | own check, whole workload run 181.94 mW at typical, 148.09 mW at slow |
-| idle power | standard-cell power at most 15% of full load, at slow | 11.31% at slow (idle 16.84 mW, full load 148.86 mW), 11.44% at typical (own check, workload SAIF) | 11.22% at slow (idle 16.96 mW, full load 151.14 mW), 11.36% at typical (own check, workload SAIF, ECO extraction) |
-| hold buffers | under 8% of cell area; fewer than route-06's 3,573 | 1,885 buffers, 0.72% of standard-cell area (own check) | 2,153 buffers, 0.82% of standard-cell area (own check) |
-| cell count | about 32,000 (estimate) | 85,474 cells at synthesis, without buffers; 107,996 placed cells (sign-off `placed_cells`); LANES = 4 | 108,283 placed cells |
-| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not applicable | 5,428 mux2_1 and 1 dlygate4sd3_1 swapped; 0 banned of 294,742 instances; 99.41% of instances kept (`make eco-audit`), `eco_moved_pct` 0.59; frozen check passes |
-
-### After release 1.1: route-11 and eco-10
-
-The same targets on the databases that the current commit builds, from the
-`--record` sign-off runs of route-11 (commit b020bbc's closing round on
-route-09's routed database) and eco-10 (the two ECO rounds of commit
-407a255 on route-11, made as Eco-10: a second ECO round on the ECO's own
-extraction records), not yet from a clean-clone release. Rows not listed
-are as in the table above for both.
+Figures are from the 815abd1 release run (a clean clone; not a release,
+since one own check stopped on its time-out): the sign-off runs of
+route-11 and eco-10 with the release bars, unless marked as an own check
+(`make checks-final` and `make eco-checks`, with the flow's or the ECO's
+extraction and each corner's wire capacitance, slow 1.12 and fast 0.88) or
+as the flow's own; corners are slow (1.08 V, 125 C), typical and fast. The
+ECO's figures are on the kit update's capacitance. Runs/signoff.csv holds
+route-11's and eco-10's figures as written by `signoff run --record` in a
+kept build folder, which the release run's record check compared.
+Release 1.1 (route-09 and eco-08) for comparison: setup +0.106 / +0.105 ns
+at slow, hold +0.053 / +0.075 ns at fast, 177.45 / 179.76 mW with 59.87 /
+60.82 mW in the clock network, mean `core_clk` arrival 2.102 / 2.151 ns at
+slow, 1,885 / 2,153 hold buffers. Release 1.0 (route-06 and eco-05): setup
++0.105 / +0.040 ns, hold +0.023 / +0.021 ns, 185.42 / 187.96 mW with
+67.68 / 68.86 mW in the clock network, mean `core_clk` arrival 5.41 ns at
+slow, own clock check failing at 0.171 ns on the frozen design, 3,573 /
+3,661 hold buffers.
 
 | target | required | frozen design (route-11) | ECO (eco-10) |
 |---|---|---|---|
-| core clock | setup WNS no worse than release 1.0 (+0.105 / +0.040 ns) | func +0.199 / +2.351 / +3.018 ns at slow / typical / fast, shift +2.895 / +4.660 / +5.640 ns | func +0.135 / +2.269 / +2.973 ns, shift +2.778 / +4.595 / +5.618 ns |
-| hold uncertainty | smallest margin aimed at +0.05 ns | +0.202 / +0.119 / +0.052 ns in both modes | +0.256 / +0.159 / +0.086 ns in both modes |
-| clock insertion | mean `core_clk` arrival at slow at most 3.5 ns, `fabric_clk` no later than 3.09 ns | `clock_latency_ns` 2.122 ns (1.363 / 0.934 ns), `fabric_clk` 1.587 ns; `clock_skew_ns` 0.902 ns, `port_skew_ns` 0.298 ns | 2.172 ns (1.395 / 0.954 ns), `fabric_clk` 1.619 ns; `clock_skew_ns` 0.940 ns, `port_skew_ns` 0.303 ns |
-| clock tree | slew at most 150 ps at typical at every tree pin; no tree net round a RAM | passes: 0.099 / 0.152 / 0.080 ns at typical / slow / fast at worst (`clock_trunk_datapath_223/A` at typical); 0 tree nets over or round a RAM; RAM leads 0.73 to 0.98 ns mean at slow (own check) | passes: 0.105 / 0.161 / 0.085 ns at typical / slow / fast at worst (`clock_trunk_datapath_223/A` at typical); 0 tree nets over or round a RAM; RAM leads 0.76 to 1.02 ns mean at slow (own check) |
+| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns; setup WNS no worse than release 1.0 (+0.105 / +0.040 ns) | setup WNS in func +0.199 / +2.351 / +3.018 ns at slow / typical / fast, in shift +2.895 / +4.660 / +5.640 ns | func +0.135 / +2.269 / +2.973 ns, shift +2.778 / +4.595 / +5.618 ns |
+| fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | met in every mode and corner (sign-off slack check) | met in every mode and corner |
+| scan shift clock | 25 MHz | setup and hold met in shift at every corner | setup and hold met in shift at every corner |
+| hold uncertainty | 50 ps, slow and fast; smallest margin aimed at +0.05 ns | hold WNS +0.202 / +0.119 / +0.052 ns in both modes | +0.256 / +0.159 / +0.086 ns in both modes |
+| throughput | at most 1,080 core cycles per macroblock pair | 898 cycles (`bench_mb_cycles`) | 898 cycles |
+| clock insertion | mean `core_clk` arrival at slow at most 3.5 ns (aim 3.0), `fabric_clk` no later than 3.09 ns | `clock_latency_ns` 2.122 ns (1.363 / 0.934 ns at typical / fast), `fabric_clk` 1.587 ns; `clock_skew_ns` 0.902 ns, `port_skew_ns` 0.298 ns | 2.172 ns (1.395 / 0.954 ns), `fabric_clk` 1.619 ns; `clock_skew_ns` 0.940 ns, `port_skew_ns` 0.303 ns |
+| input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers 2.007 to 2.356 ns round their mean of 2.332 ns at slow (own check) | sign-off clocks check passes; port registers 2.044 to 2.394 ns round 2.372 ns at slow (own check) |
+| output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers within 9 ps of their mean (own check) | sign-off clocks check passes; port registers within 9 ps of their mean (own check) |
+| modes | functional and scan shift, eight chains | two SDCs; eight chains, shifted through on the final netlist (own check); crossings pass | same |
+| outline | 1.5:1 rectangle, 52% starting utilization, die at most 4,555,000 um2 | die 2,613.87 x 1,742.58 um (4,554,878 um2); 53.8% at the floorplan, 58.77% routed | same outline; 59.05% |
+| pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | unchanged (frozen check) |
+| placement density | no 50 um bin above about 70% (plan) | worst bin 71.5%, none over the floorplan check's 72% (flow; route-11's placement is route-06's) | not measured again |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; sign-off routing check passes, no open | same; sign-off routing check passes, no open |
+| RAM pins and electrical | Liberty slew and capacitance limits (A_DIN 0.595 ns, A_DOUT 64 fF) | sign-off electrical check passes (19 of 19) | passes (19 of 19), with a buffer after two mux4_1, one xnor2_1 and one a22oi_1 outputs that have no stronger drive |
+| DRC and LVS | kit decks clean | DRC 0 markers with the release's rules, and 0 with the kit's extra rules (3 of 3 items, route-11's `--record` run); LVS 11 of 11 | DRC 0 markers with the release's rules, and 0 with the kit's extra rules (3 of 3 items, 862 rules; a run of the drc check alone on eco-10 as built in the kept folder); LVS 11 of 11 |
+| clock tree | slew at most 150 ps at typical at every tree pin in each mode; no tree net routed round a RAM; RAMs 0.5 to 1.1 ns ahead of their registers at slow | passes: 0.099 / 0.152 / 0.080 ns at typical / slow / fast at worst (`clock_trunk_datapath_223/A` at typical), registers 0.093 ns, RAM pins 0.026 ns; 0 tree nets over or round a RAM; RAM leads 0.73 to 0.98 ns mean at slow (own check) | passes: 0.105 / 0.161 / 0.085 ns at typical / slow / fast at worst (`clock_trunk_datapath_223/A` at typical), registers 0.099 ns, RAM pins 0.027 ns; 0 tree nets over or round a RAM; RAM leads 0.76 to 1.02 ns mean at slow (own check) |
 | clock power | clock network at most 60 mW at typical (aim 54), total under 185.42 mW | 47.35 mW of 164.61 mW (sign-off power check) | 48.33 mW of 166.94 mW (sign-off power check) |
-| idle power | at most 15% of full load, at slow | 11.03% at slow, 11.18% at typical (own check, workload SAIF) | 10.94% at slow, 11.10% at typical (own check, workload SAIF, ECO extraction) |
-| hold buffers | fewer than route-06's 3,573 | 1,884 buffers, 0.73% of standard-cell area (own check) | +0.086BUF_ROW |
-| DRC and LVS | kit decks clean | no marker with the kit's extra rules (3 of 3 items); LVS 11 of 11 | DRC not run; LVS 11 of 11 |
-| static IR drop | at most 3% per rail | 0.95 mV at worst | 0.94 mV at worst |
-| ECO | no banned cell, 90% placement kept | not applicable | 0 banned of 297,951 instances; 99.43% of instances kept (`make eco-audit`), `eco_moved_pct` 0.57; frozen check passes |
+| static IR drop | at most 3% per rail | 0.95 mV (0.08%) at worst | 0.94 mV (0.08%) at worst |
+| power | no limit | own check, whole workload run 166.62 mW at typical, 135.68 mW at slow | own check, whole workload run 168.94 mW at typical, 137.74 mW at slow |
+| idle power | standard-cell power at most 15% of full load, at slow | 11.03% at slow (idle 15.16 mW, full load 137.49 mW), 11.18% at typical (own check, workload SAIF) | 10.94% at slow (idle 15.30 mW, full load 139.79 mW), 11.10% at typical (own check, workload SAIF, ECO extraction) |
+| hold buffers | under 8% of cell area; fewer than route-06's 3,573 | 1,884 buffers, 0.73% of standard-cell area (own check) | 2,161 buffers, 0.83% of standard-cell area (own check) |
+| cell count | about 32,000 (estimate) | 85,474 cells at synthesis, without buffers; 107,996 placed cells (sign-off `placed_cells`); LANES = 4 | 108,301 placed cells |
+| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not applicable | round one: 5,428 mux2_1 swapped, 238 cells added; round two: 3 cells sized, 43 hold buffers; 0 banned of 297,951 instances; 99.43% of instances kept (`make eco-audit`), `eco_moved_pct` 0.57; frozen check passes |
 
 The cell count is far above the estimate. The function as specified needs
 eight real multipliers in the quantizer and dequantizer, two 64-word
@@ -237,30 +235,25 @@ the smallest lane count the architecture accepts, so LANES stays at 4
 
 ## Open items
 
-signoff/pending lists each miss with its figure; it is empty, since the
-current commit's databases meet every target in their `--record` sign-off
-runs. What is still open:
+signoff/pending lists each miss with its figure; it is empty, since
+route-11 and eco-10 meet every target in the 815abd1 release run. What is
+still open:
 
-- Release 1.1's ECO (eco-08) draws 60.82 mW in its clock network at
-  typical, over the 60 mW aimed at. The current commit's databases meet it
-  (route-11 47.35 mW, eco-10 48.33 mW, sign-off power checks of
-  `--record` runs), but have not been built and signed off by a clean-clone
-  `make release`; until then release 1.1 stands as released, with that
-  miss. Eco-10's second ECO round was run by hand and its files renamed
-  into the new rule's names in the same build folder (Eco-10: a second ECO
-  round on the ECO's own extraction).
-- Sign-off's DRC has not been run on eco-10, nor with the kit's extra rules
-  on eco-08; the release 1.1 run's DRC, with the release's rules, gives
-  0 markers on eco-08, and route-11 has 0 with the extra rules.
+- No clean-clone `make release` has exited with 0 since release 1.1: the
+  815abd1 release run failed the ECO's scan shift check on its simulator
+  build's time-out, since raised. Release 1.1's ECO (eco-08), the last
+  released, draws 60.82 mW in its clock network at typical, over the
+  60 mW aimed at.
+
 - The leaf sizing of the closing round raised the register skew: own check
   at slow 0.947 ns on route-11 against 0.904 ns on route-09, and
   sign-off's `clock_slew_ps` from 60.9 to 93.1 ps, under the 150 ps limit.
-- Route-09's worst clock tree pins are the loads of one neighbour trunk
-  node at 0.141 ns at slow (0.099 ns at typical); a node drives up to four
-  trunk paths of 600 um each.
+  Route-11's worst clock tree pin at slow is a register clock pin behind a
+  `sg13g2_buf_4` leaf, `u_stream_in.weights[290]` at 0.152 ns (0.093 ns at
+  typical, where the worst is a trunk pin at 0.099 ns).
 - Setup at placement was -0.136 ns at slow on route-06 (one inverse
   transform path of 21 cells, ``row_term`` to ``sum_odd``), short of the
-  +0.3 ns aimed at, and route-09's placement is route-06's; repair at
+  +0.3 ns aimed at, and route-11's placement is route-06's; repair at
   global route and the closing round still met sign-off. The inverse
   transform's row sums (21 to 24 cells at global route) and the
   dequantizer's output into the inverse transform (15 to 19) are the
@@ -275,9 +268,14 @@ runs. What is still open:
   one round moved a path from +0.173 to +0.014 ns (eco-09), which it did
   not, and the second round now repairs on the ECO's own extraction. Its hold
   repair on eight threads added 88 buffers where the same round on four
-  threads had added 5 (eco-04); the thread count is pinned at eight.
-- CI: the CI run of the landing of commit b648aec passed in 24 minutes
-  24 seconds with its parts side by side, against 20 aimed at.
+  threads had added 5 (eco-04); the thread count is pinned at eight. In
+  eco-10's second round the resizer's line reports 6 hold buffers
+  inserted, while the round's database has 43 new `sg13g2_buf_1` named
+  as hold buffers, each between a register output and one load (a scratch
+  comparison of the two rounds' databases); why the line differs was not
+  traced.
+- CI: the CI run of the landing of commit 6040a6e passed in 25 minutes
+  17 seconds with its parts side by side, against 20 aimed at.
   `bash .ci/run` on a clean clone of release 1.0's commit 1aea392, with an
   empty HOME, passed in 29 minutes 31 seconds beside a rebuild of the
   views.
@@ -291,9 +289,9 @@ across the clock crossing, and resets in `scan_mode` with the clocks
 stopped). Every output beat is compared with the reference model, and
 `s_axis_tready` is also checked in cycles where no beat moves (from the
 third `core_clk` edge after a core reset, and while nothing is pending).
-In route-09's and eco-08's sign-off runs the bench, coverage, mutant, gate
-simulation and equivalence checks gave the same results as in the
-release run on route-06, where the bench passed (16 of 16 items,
+In the 815abd1 release run's sign-off of route-11 and eco-10 the bench,
+coverage, mutant, gate simulation and equivalence checks gave the same
+results as in the release run on route-06, where the bench passed (16 of 16 items,
 `bench_mb_cycles` 898), coverage passed (3 of 3 items; 99.7% of lines and
 99.6% of branches in the whole run at 28cedae), the mutant check passed
 with 26 of 30 caught over all modules and 18 of 20 in control logic, by the
@@ -349,7 +347,7 @@ the project needs and does not contain.
 | `make eco` | the kit-update ECO on the final database into `build/eco`: banned cells derived from the kit's Liberty, the kit's extraction rules with 10% more wire capacitance on Metal1 to Metal5, the ECO round, its extraction and GDS |
 | `make eco-audit eco-checks eco-views` | banned instances and placement kept against the frozen database; the project's checks on the ECO database; the ECO's hand-off views in `build/eco/views` |
 | `make ci` | the test command: model self-test, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and scan check, the early sign-off run, the scan shift simulation and the reset check, run side by side (six parts at a time, within 15 cores) and failing if any of them fails |
-| `make signoff` | the flow, its views, the ECO and its views, built in that order by one make, then side by side the whole `imd` sign-off run with the project's checks on the routed database, and the audit, `imd_eco` sign-off run and checks of the ECO; fails if any of them fails |
+| `make signoff` | the flow and its views, then two halves side by side: the whole `imd` sign-off run followed by the project's checks on the routed database, and the ECO and its views followed by the audit and `imd_eco` sign-off run beside the checks of the ECO; fails if any of them fails |
 | `make release` | `make signoff` with `--release` on both sign-off runs and six jobs each; a release is this command on a clean clone with an empty build folder |
 
 `build/` holds every result and is never committed.
