@@ -73,7 +73,7 @@ pin of its own net.
 
 - The block's own static drop is 0.95 mV on ``VDD`` (0.08%) and 0.65 mV
   on ``VSS`` (0.05%) at the workload's power, with every TopMetal1 pin
-  fed (route-11 sign-off in the 815abd1 release run; route-06 had 0.78
+  fed (route-11 sign-off in the release 1.2 run; route-06 had 0.78
   and 1.05 mV).
 - The specification allows 3% per rail in all, and the drops of the block
   and the chip grid add. The feed pitch of the chip's TopMetal2 straps has
@@ -151,7 +151,7 @@ clock after the pin (route-06: -3.46 ns and 3.85 ns).
      - 0.71
 
 The arrivals are sign-off's figures on runs route-11 and eco-10 in the
-815abd1 release run (release 1.1's route-09 and eco-08 had 2.10 and 2.15 ns
+release 1.2 run (release 1.1's route-09 and eco-08 had 2.10 and 2.15 ns
 for ``core_clk`` at slow); release 1.0's route-06 had 5.41, 3.39 and
 2.31 ns for ``core_clk`` and 3.09, 1.93 and 1.31 ns for ``fabric_clk``.
 The arrival moves by 1.2 ns between the slow and the fast corner (3.1 ns
@@ -388,7 +388,7 @@ of full load in standard cells alone.
      - 137.74 mW
      - 168.94 mW
 
-These are the figures of runs route-11 and eco-10 in the 815abd1 release
+These are the figures of runs route-11 and eco-10 in the release 1.2
 run. The ECO's extraction carries the kit update's 10% more wire
 capacitance. The sign-off power check
 reads the whole workload run at typical, RAMs included, with its own
@@ -427,12 +427,8 @@ Known limitations
 -----------------
 
 - The figures of these notes are from ``make release`` on a clean clone of
-  commit 815abd1 (the 815abd1 release run), which built route-11 and
-  eco-10 and signed both off with the release bars, but failed the ECO's
-  own scan shift check on its simulator build's time-out, so it is not a
-  release. Release 1.1 (commit b648aec, route-09 and eco-08) is the last
-  release; its ECO's clock network draws 60.82 mW at typical, over the
-  60 mW aimed at.
+  commit 470f78e (release 1.2), which built route-11 and eco-10 and signed
+  both off with the release bars.
 - The leaf clock buffers that route-11 makes ``sg13g2_buf_4`` raised
   the register skew: ``core_clk`` at slow 0.947 ns on route-11 (own check)
   against 0.904 ns on route-09, and sign-off's ``clock_slew_ps`` from 60.9

@@ -349,8 +349,11 @@ From a clean clone
 
 ``make release`` on a clean clone of commit 815abd1 (815abd1 release run
 from a clean clone) built route-11 and eco-10 with the committed rules and
-signed both off with the release bars: clock network 47.35 and 48.33 mW at
-typical, setup +0.199 and +0.135 ns at slow, hold +0.052 and +0.086 ns at
-fast. Both are byte for byte the databases of route-11 and eco-10 above. The run is not a release, since the ECO's own scan
-shift check stopped on its simulator build's time-out; release 1.1's eco-08
-stays the last released ECO, with its 60.82 mW.
+signed both off with the release bars, but its ECO's own scan shift check
+stopped on its simulator build's time-out, so that run is not a release.
+Release 1.2 (commit 470f78e, with a 30-minute limit on that build) is
+``make release`` on a clean clone that exited with 0 (Release 1.2 from a
+clean clone): clock network 47.35 and 48.33 mW at typical, setup +0.199
+and +0.135 ns at slow, hold +0.052 and +0.086 ns at fast. Both databases
+are byte for byte those of route-11 and eco-10 above, so release 1.1's one
+miss, eco-08's 60.82 mW, is closed by eco-10 at 48.33 mW.

@@ -157,7 +157,8 @@ Not done
   jobs, 06:20 to 08:12, beside the release's flow and below its priority),
   both in the kept folder where route-11 and eco-10 were first built: 0
   markers on both (862 rules on eco-10). Eco-10's database there is byte for byte the release run's.
-- The run is not a release. A clean-clone ``make release`` of commit
-  92e7a11 or later, which has the longer limit, has not been made.
+- The run is not a release. Release 1.2 (commit 470f78e, with the
+  longer limit) is the clean-clone ``make release`` that followed (Release
+  1.2 from a clean clone).
 - The times rest on one run on a machine shared as said above; no run on
   an idle machine was made.

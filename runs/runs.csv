@@ -79,3 +79,5 @@ eco-10,2026-12-27,407a255,"eco-09 with a second ECO round on its own extraction 
 eco-10-drc,2026-12-27,6040a6e,"signoff run signoff/imd_eco.toml --only drc on eco-10 in the kept folder where it was first built (byte for byte the 815abd1 release run's eco-10), with the kit's extra rules: 862 rules, 0 markers, 3 of 3 items; 1 h 52 min on five jobs beside the release run's flow",,,,,0,
 release-815abd1-imd,2026-12-27,815abd1,"make release on a clean clone with an empty build folder: route-11 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd: 29 passed; lock not applicable in the clone; record 20 of 20); own checks all pass (clock 0.099 ns at typical, idle 11.03%); clock power 47.35 mW of 164.61",0.199,0.000,0.052,0,0,1879256
 release-815abd1-imd_eco,2026-12-27,815abd1,"make release on a clean clone with an empty build folder: eco-10 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd_eco: 30 passed; lock not applicable in the clone; record 21 of 21; DRC 0); audit pass (0 banned of 297951, 99.43% kept); own scan shift check failed on its simulator build's 5-minute time-out, so make release exited non-zero and the run is not a release; other own checks pass; clock power 48.33 mW of 166.94",0.135,0.000,0.086,0,0,1891407
+release-1.2-imd,2026-12-27,470f78e,"make release on a clean clone with an empty build folder: route-11 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd: 29 passed; lock not applicable in the clone; record 20 of 20); own checks all pass (clock 0.099 ns at typical, idle 11.03%); clock power 47.35 mW of 164.61",0.199,0.000,0.052,0,0,1879256
+release-1.2-imd_eco,2026-12-27,470f78e,"make release on a clean clone with an empty build folder: eco-10 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd_eco: 30 passed; lock not applicable in the clone; record 21 of 21; DRC 0); audit pass (0 banned of 297951, 99.43% kept); own checks all pass (scan 8 chains); clock power 48.33 mW of 166.94",0.135,0.000,0.086,0,0,1891407

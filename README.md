@@ -32,10 +32,11 @@ halves side by side, the frozen database's sign-off followed by its own
 checks, and the ECO with its views followed by the ECO's audit and sign-off
 beside its own checks, all with the release bars.
 
-### Since release 1.1: route-11 and eco-10 from a clean clone
+### Release 1.2: route-11 and eco-10
 
-Four changes follow release 1.1, three to the closing round and the ECO
-(Clock power: leaf buffers as buf_4) and one to the build rules:
+Release 1.2 is commit 470f78e. Five changes follow release 1.1, three to
+the closing round and the ECO (Clock power: leaf buffers as buf_4) and two
+to the build rules:
 
 - from commit ddb99a6 the closing round makes the leaf clock buffers
   under one driver `sg13g2_buf_4` together where their registers keep
@@ -47,31 +48,29 @@ Four changes follow release 1.1, three to the closing round and the ECO
   extraction, since the first round judges the nets that it redraws on
   their old wires (eco-09: +0.173 ns in the round, +0.014 ns after it);
 - from commit 815abd1 `make signoff` runs the frozen sign-off beside the
-  ECO, and each half's sign-off beside its own checks.
+  ECO, and each half's sign-off beside its own checks;
+- from commit 92e7a11 the scan shift check's simulator build may take
+  30 minutes, since its 5-minute limit stopped the ECO's build in the
+  clean-clone run of commit 815abd1, which therefore exited with 2 and is
+  not a release (815abd1 release run from a clean clone).
 
-`make release` on a clean clone of commit 815abd1 with an empty build
-folder (the 815abd1 release run) ran for 6 hours 7 minutes on the 15-core machine
-(flow 2 hours 57 minutes on eight threads, ECO with both rounds and its views
-1 hour 43 minutes, the ECO's sign-off and own checks 1 hour 17 minutes after it) and
-exited with 2, so it is not a release (815abd1 release run from a
-clean clone):
+`make release` on a clean clone of commit 470f78e with an empty build
+folder ran for 5 hours 59 minutes 34 seconds on the 15-core machine (flow 3
+hours 7 minutes on eight threads, ECO with both rounds and its views 1 hour
+26 minutes, the ECO's sign-off and own checks 1 hour 15 minutes after it)
+and exited with 0 (Release 1.2 from a clean clone):
 
-- the ECO's scan shift check failed: its simulator build was stopped by
-  its 5-minute time-out (`SCAN FAIL simulator build`), started beside the
-  ECO's sign-off run and the frozen design's power check; the same build
-  took 3.5 minutes in the release 1.1 run. From commit 92e7a11 the
-  limit is 30 minutes. Run again by itself in the same folder after the release run's failure (11:52 to 11:56, with the ECO's sign-off still running), with the same rules, the check passed (`SCAN PASS 8 chains`, the build taking 3 minutes 40 seconds); that rerun is not part of the release run.
 - `SIGNOFF PASS imd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`
-  (route-11, 1 hour 0 minutes on six jobs beside the ECO);
+  (route-11, 51 minutes on six jobs beside the ECO);
 - `SIGNOFF PASS imd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`
-  (eco-10, 56 minutes on six jobs; DRC 0 markers with the release's
+  (eco-10, 52 minutes on six jobs; DRC 0 markers with the release's
   rules);
 - `AUDIT PASS`: 0 banned instances of 297,951, and 107,388 of 108,004
   frozen instances (99.43%) kept in place;
-- every other own check of both databases passed: scan shift of the
-  frozen design (8 chains), reset, clock (0.099 and 0.105 ns at typical at
-  worst, no tree net over or round a RAM), cell (0.73% and 0.83% hold
-  buffers) and power (idle 11.03% and 10.94% of full load at slow);
+- every own check of both databases passed: scan shift (8 chains), reset,
+  clock (0.099 and 0.105 ns at typical at worst, no tree net over or round
+  a RAM), cell (0.73% and 0.83% hold buffers) and power (idle 11.03% and
+  10.94% of full load at slow);
 - clock network 47.35 mW at typical on route-11 and 48.33 mW on eco-10
   (release 1.1: 59.87 and 60.82 mW), total 164.61 and 166.94 mW (177.45
   and 179.76); setup at slow +0.199 and +0.135 ns, hold at fast +0.052
@@ -79,8 +78,13 @@ clean clone):
 
 The lock check is not applicable in a clone with no locked files beside it;
 `signoff lock` in the project's checkout gives `LOCK PASS` (0 of 17 locked
-files missing or changed). The run rebuilt route-11 and eco-10 byte for byte: its routed, closed and final databases and both ECO rounds' databases have the same sha256 as those of the kept folder in which route-11 and eco-10 were first built and signed off with `signoff run --record` (which wrote runs/signoff.csv), and every sign-off figure of the run equals those runs' figures except the simulation times. Release 1.1 (commit b648aec) stays
-the last release until a clean-clone `make release` exits with 0.
+files missing or changed). The run rebuilt route-11 and eco-10 byte for
+byte: its routed, closed and final databases and both ECO rounds'
+databases have the same sha256 as those of the 815abd1 release run and of
+the kept folder in which route-11 and eco-10 were first built and signed
+off with `signoff run --record` (which wrote runs/signoff.csv), and every
+sign-off figure of the run equals the 815abd1 release run's except the
+simulation times.
 
 ### Release 1.1: route-09 and eco-08
 
@@ -183,9 +187,8 @@ from 52.0% to 53.8%.
 
 ## Targets and measured results
 
-Figures are from the 815abd1 release run (a clean clone; not a release,
-since one own check stopped on its time-out): the sign-off runs of
-route-11 and eco-10 with the release bars, unless marked as an own check
+Figures are from the release 1.2 run (commit 470f78e, a clean clone): the
+sign-off runs of route-11 and eco-10 with the release bars, unless marked as an own check
 (`make checks-final` and `make eco-checks`, with the flow's or the ECO's
 extraction and each corner's wire capacitance, slow 1.12 and fast 0.88) or
 as the flow's own; corners are slow (1.08 V, 125 C), typical and fast. The
@@ -236,14 +239,8 @@ the smallest lane count the architecture accepts, so LANES stays at 4
 ## Open items
 
 signoff/pending lists each miss with its figure; it is empty, since
-route-11 and eco-10 meet every target in the 815abd1 release run. What is
+route-11 and eco-10 meet every target in the release 1.2 run. What is
 still open:
-
-- No clean-clone `make release` has exited with 0 since release 1.1: the
-  815abd1 release run failed the ECO's scan shift check on its simulator
-  build's time-out, since raised. Release 1.1's ECO (eco-08), the last
-  released, draws 60.82 mW in its clock network at typical, over the
-  60 mW aimed at.
 
 - The leaf sizing of the closing round raised the register skew: own check
   at slow 0.947 ns on route-11 against 0.904 ns on route-09, and
@@ -274,8 +271,9 @@ still open:
   as hold buffers, each between a register output and one load (a scratch
   comparison of the two rounds' databases); why the line differs was not
   traced.
-- CI: the CI run of the landing of commit 6040a6e passed in 25 minutes
-  17 seconds with its parts side by side, against 20 aimed at.
+- CI: the CI run of the landing of commit 470f78e passed in 27 minutes
+  40 seconds with its parts side by side (6040a6e: 25 minutes 17
+  seconds), against 20 aimed at.
   `bash .ci/run` on a clean clone of release 1.0's commit 1aea392, with an
   empty HOME, passed in 29 minutes 31 seconds beside a rebuild of the
   views.
@@ -289,7 +287,7 @@ across the clock crossing, and resets in `scan_mode` with the clocks
 stopped). Every output beat is compared with the reference model, and
 `s_axis_tready` is also checked in cycles where no beat moves (from the
 third `core_clk` edge after a core reset, and while nothing is pending).
-In the 815abd1 release run's sign-off of route-11 and eco-10 the bench,
+In the release 1.2 run's sign-off of route-11 and eco-10 the bench,
 coverage, mutant, gate simulation and equivalence checks gave the same
 results as in the release run on route-06, where the bench passed (16 of 16 items,
 `bench_mb_cycles` 898), coverage passed (3 of 3 items; 99.7% of lines and
