@@ -225,8 +225,8 @@ Framing and discarding
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - A packet whose ``s_axis_tlast`` comes early or late for its type, or whose
-  type is unknown, is dropped through its ``s_axis_tlast``. It writes no
-  bank and no RAM, and sets the error flag.
+  type is unknown, is dropped through its ``s_axis_tlast``. It makes no bank
+  valid and no slot full, and sets the error flag.
 - A source packet taken while no configuration has been loaded since the
   last core reset is discarded and sets the error flag.
 - A source packet whose index is neither 0 nor one above the last taken
@@ -243,18 +243,45 @@ appears in the header of that pair's A-Y0 packet. Every other header carries
 0 there, so the flag never depends on output timing. A core reset clears a
 pending flag.
 
-Discarded and dropped beats are still taken (``s_axis_tready`` high), so the
-fetch unit never waits on them.
+Discarded and dropped beats are still taken, and they wait only as given
+under Back pressure.
 
 Back pressure
 ~~~~~~~~~~~~~
 
-``s_axis_tready`` is low while the core side is in reset, while a
-configuration packet finds no free bank, while the input RAM has no free
-slot for a source packet, and when the two-beat input buffer is full because
-datapath reads have held the input RAM port. A bank is free when no macroblock that uses it is still in
-the datapath and a newer bank exists. A slot is free once the last SSD read
-of its pair is done.
+Every beat enters a two-beat input buffer, and ``s_axis_tready`` is low
+while the buffer holds two beats or the core side is in reset. A header
+never waits. Any other beat at the head of the buffer leaves it in the same
+cycle, except in these cases:
+
+- A weight beat waits while no bank is free, also when its
+  ``s_axis_tlast`` comes early.
+- A sample beat that will be written waits while no slot is free or while
+  datapath reads hold the input RAM port. A sample beat with an early
+  ``s_axis_tlast`` is not written and does not wait.
+
+Beats behind a waiting beat wait too, whether they will be dropped or not.
+A configuration packet that finds no free bank therefore has its header and
+first two weight beats taken, and ``s_axis_tready`` is low from its third
+weight beat. A source packet that finds no free slot has its header and
+first two sample beats taken, and waits at sample beat 3 until a slot is
+free.
+
+A configuration packet loads the bank that is not current, and that bank is
+free once the last decision of every macroblock pair that uses it is made.
+A slot is free once the last SSD read of its pair is done. Datapath reads
+hold the input RAM port for at most 33 cycles in a row, and a beat queued
+behind the last sample beats of a source packet, dropped or not, can wait
+about as long.
+
+A packet that is cut short still holds the packets behind it:
+
+- After a source packet whose ``s_axis_tlast`` comes on sample beat 2 or
+  later while no slot is free, the packets behind it wait until a slot is
+  free.
+- After a configuration packet whose ``s_axis_tlast`` comes early on a
+  weight beat while no bank is free, the packets behind it, a source packet
+  included, wait until the older bank is free.
 
 Output packets
 --------------
@@ -317,7 +344,7 @@ Picture packet
 ~~~~~~~~~~~~~~
 
 2 beats: the header (index and cost fields 0) and a beat whose bits 47 to 0
-hold the picture cost of the structure.
+hold the picture cost of the structure and whose bits 63 to 48 are 0.
 
 Resets
 ------
@@ -330,7 +357,7 @@ bypassed and the reset ports reach the flops directly.
 With ``scan_mode`` high and ``scan_en`` low the block works as in functional
 use apart from that bypass. Either clock may then be stopped low and started
 again at any time, a reset that is asserted and released while both clocks
-are stopped needs no minimum length, and ``s_axis_tready`` can rise with the
+are stopped needs no minimum length, and ``s_axis_tready`` rises with the
 first rising edge of ``core_clk`` after the release.
 
 Minimum lengths
@@ -415,7 +442,8 @@ Configuration banks
 -------------------
 
 The block holds two banks. Each holds ``QP``, ``lambda``, ``W``, ``H`` and
-the 64 weights, and a valid bit. Both are cleared by a core reset.
+the 64 weights, and a valid bit. Both are cleared by a core reset. The first
+configuration after a core reset loads bank 0, and later ones alternate.
 
 Where requests meet
 -------------------
@@ -428,9 +456,10 @@ Where requests meet
      - outcome
    * - configuration banks
      - a configuration packet and macroblocks in flight using both banks
-     - the header is taken, and the first weight beat waits with
-       ``s_axis_tready`` low until the older bank is free; a source packet
-       never waits on a bank
+     - The header and the first two weight beats are taken, and
+       ``s_axis_tready`` is low from the third weight beat until the older
+       bank is free. A source packet waits on a bank only behind such a
+       configuration packet, also one that is cut short and loads nothing.
    * - configuration banks
      - a configuration packet's last beat and the next source header
      - the source packet uses the new bank

@@ -83,10 +83,12 @@ imd_stream_in
 - Accepted beats enter a two-word buffer straight from the port, and
   ``s_axis_tready`` is registered from its fill level. The oldest beat is
   held in a register of its own, so the header checks start from flops. The buffer stops
-  when a sample beat finds the RAM port taken or no slot free, or when a
-  weight beat finds the free bank still in use. A configuration packet
-  therefore waits at its first weight beat, with its header fields held in
-  the unit.
+  when a sample beat that is to be written finds the RAM port taken or no
+  slot free, or when a weight beat finds the free bank still in use. A
+  configuration packet that finds the bank in use therefore stops with its
+  first weight beat at the head of the buffer and its header fields held in
+  the unit, and ``s_axis_tready`` falls once the second weight beat is
+  taken.
 - Slots are filled alternately, starting with slot 0 after a core reset, and
   the scheduler takes them in the same order. A packet that is dropped
   part-way leaves its slot free.

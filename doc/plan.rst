@@ -18,6 +18,10 @@ the memories, clocking and resets, and the floorplan.
 Function
 --------
 
+The prediction, dequantization and inverse transform are defined by this
+specification and are not bit-exact to the AVS+ decoding process, so the
+reconstruction is not a decoder-matched reference picture.
+
 Samples and blocks
 ~~~~~~~~~~~~~~~~~~
 
