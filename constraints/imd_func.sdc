@@ -58,15 +58,17 @@ set_max_delay 7.4 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # CLOCK CROSSINGS
-# The Gray pointers and the flush request and acknowledge enter the other domain only at the first
-# stage of a two-flop synchronizer. A bound of one core period keeps the skew between pointer bits
+# The Gray pointers, the flush requests and acknowledges and the echo of the core request enter the
+# other domain only at the first stage of a two-flop synchronizer. A bound of one core period keeps the skew between pointer bits
 # below one destination cycle, and hold has no meaning across asynchronous clocks.
 set_max_delay 7.4 -ignore_clock_latency -to [get_pins *sync_stage1*/D]
 set_false_path -hold -to [get_pins *sync_stage1*/D]
 
 # The FIFO words are written on core_clk and read on fabric_clk only after the synchronized write
-# pointer has shown them, so they hold still for two fabric cycles before they are used.
-set fifo_words [get_cells {*memory_data* *memory_last* *memory_user* *memory_valid*}]
+# pointer has shown them. The pointer is published a core cycle after the write, and neither the
+# words nor the pointer take the core reset, so a word holds still for two fabric cycles before it
+# is used and until it is read.
+set fifo_words [get_cells {*memory_data* *memory_last* *memory_user*}]
 set_max_delay 7.4 -ignore_clock_latency -from $fifo_words -to [get_clocks fabric_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks fabric_clk]
 

@@ -375,16 +375,24 @@ Core reset alone
   rising edge of ``core_clk`` after the release. Both banks, the position
   counters, the cost sums, the error flag and every pass in flight are
   cleared.
-- The core side requests a flush of the result FIFO. A beat that the fabric
-  side already presents on ``m_axis`` stays until it is taken, because the
-  stream rules require it, and a word waiting behind it is dropped. If the
-  last beat taken had ``m_axis_tlast`` low, the fabric side then ends the
-  packet with one beat that carries ``m_axis_tlast`` and ``m_axis_tuser``
-  high (type 15, abort). It sends nothing else until the flush is done,
-  clears its read pointer and acknowledges.
-- The core side holds its write pointer at zero and writes nothing until the
-  flush is done. The fabric side treats the FIFO as empty while it sees the
-  request.
+- The core side requests a flush of the result FIFO. The request reaches
+  the fabric side through a two-flop synchronizer, and until then the
+  fabric side goes on taking words from the FIFO. It can load a new word
+  into its output registers at the first two rising edges of ``fabric_clk``
+  after the assertion, and at the third when the first edge samples the
+  request late. Each such word is whole, was written before the assertion,
+  and leaves in order.
+- From then on the beat that the fabric side presents on ``m_axis`` stays
+  until it is taken, because the stream rules require it, and a word waiting
+  behind it in the skid register is dropped. If the last beat taken had
+  ``m_axis_tlast`` low, the fabric side then ends the packet with one beat
+  that carries ``m_axis_tlast`` and ``m_axis_tuser`` high (type 15, abort).
+  It sends nothing else until the flush is done, clears its read pointer
+  and acknowledges.
+- The FIFO words and the write pointer keep their values through a core
+  reset. The core side clears its write pointer once the fabric side shows
+  the request back, and writes nothing until the flush is done. The fabric
+  side treats the FIFO as empty while it sees the request.
 - Then a one-beat core restart packet (type 4, ``m_axis_tlast`` and
   ``m_axis_tuser`` high) is the first word written, and the sequence number
   restarts at 0 behind it.
@@ -420,17 +428,25 @@ Flush handshake
 The request and the acknowledge are levels, each passed through a two-flop
 synchronizer, and they follow four phases:
 
-1. The reset sets the requester's request, and the requester holds its own
-   FIFO pointer at zero.
+1. The reset sets the requester's request. A fabric reset also clears the
+   read pointer. The write pointer keeps its value through a core reset,
+   because the fabric side may still be reading, and the core side clears
+   it once the echo of its request comes back. The echo is the fabric
+   side's synchronized copy of the request, passed through a third
+   synchronizer to ``core_clk``, so it shows that the fabric side has
+   stopped reading.
 2. The receiver sees the request, stops moving its pointer, clears it, and
    does the work given above for its side. It raises its acknowledge once
    that work is done and its synchronized copy of the requester's pointer
    reads zero, so the zero pointer has passed the receiver's synchronizers
-   before the request can drop.
-3. The requester sees the acknowledge and drops its request.
+   before the request can drop. The fabric side acknowledges a core request
+   only while no flush of its own is in progress.
+3. The requester sees the acknowledge and drops its request. The core side
+   also waits for the echo.
 4. The receiver sees the request drop, drops its acknowledge and goes back
    to normal work. The flush is done for the requester once it sees the
-   acknowledge drop, and only then does it move its pointer again.
+   acknowledge drop, and for the core side once the echo has dropped too.
+   Only then does the requester move its pointer again.
 
 Because the requester does not move its pointer between phases 1 and 4, a
 second reset of the requester during the handshake finds the receiver in a

@@ -475,6 +475,15 @@ imd_result_store and imd_stream_out
   store and writes the core restart packet itself. ``output_busy`` is high
   while the result store is busy, a word is in the FIFO, or a flush or a
   restart packet is pending, and feeds the output gate enable.
+- The fabric side reads the memory and the write pointer without a reset of
+  its own, so neither takes the core reset. The write pointer is cleared in
+  the flush handshake once the fabric side has stopped reading, which its
+  own flush request shows, or the echo of the core request that a third
+  synchronizer brings back to ``core_clk``. The Gray pointer that crosses
+  follows a write by one cycle and holds while the core request is up, so
+  a word written in the cycle that a core reset arrives is never read. The
+  fabric side acknowledges a core request only while no flush of its own is
+  in progress, so the pointer has been cleared once after power-up.
 - The read side and the ``m_axis`` registers run on ``fabric_clk``. The
   ``m_axis`` output register has a skid register in front of it, so
   ``m_axis_tready`` reaches only the load select of these registers.

@@ -521,7 +521,8 @@ The only crossings are the result FIFO (Gray pointers through two-flop
 synchronizers) and its flush handshake. ``core_rst_n`` and ``fabric_rst_n``
 are asserted asynchronously and released through a two-flop reset
 synchronizer in their own domain. Neither reset clears a register of the
-other domain.
+other domain, nor the FIFO memory and write pointer that the fabric side
+reads.
 
 What each reset does, its minimum length and the flush handshake are given
 in the interface document, section Resets.

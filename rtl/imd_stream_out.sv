@@ -30,11 +30,9 @@ module imd_stream_out (
   localparam logic [63:0] ABORT = 64'hf00;
 
   // FIFO MEMORY
-  // A word's valid bit is cleared with the memory by a core reset, so the fabric side never sends a word that the reset wiped before it sees the flush request.
   logic [63:0] memory_data [DEPTH];
   logic [DEPTH-1:0] memory_last;
   logic [DEPTH-1:0] memory_user;
-  logic [DEPTH-1:0] memory_valid;
 
   // CORE SIDE
   logic [3:0]  write_binary;
@@ -50,6 +48,8 @@ module imd_stream_out (
   logic [3:0]  read_binary_core;
   logic        fabric_request_core;
   logic        fabric_ack_core;
+  logic        core_request_seen;
+  logic        pointer_clear;
   logic        write_allowed;
   logic        restart_write;
   logic        word_write;
@@ -114,18 +114,26 @@ module imd_stream_out (
     .q     (fabric_ack_core)
   );
 
+  imd_sync #(.WIDTH(1)) u_core_request_echo_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (core_request_fabric),
+    .q     (core_request_seen)
+  );
+
   // CORE FLUSH HANDSHAKE
   // The acknowledge waits until the fabric's zero read pointer has reached this side, and the requester does not move its pointer until the acknowledge has dropped again.
+  // Our request ends only once its echo is seen, so that the write pointer has been cleared, and the release waits for the echo to drop, so that an echo after a later core reset is never left over from this flush.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_request <= 1'b1;
       core_release <= 1'b0;
       core_ack <= 1'b0;
     end else begin
-      if (core_request && fabric_ack_core) begin
+      if (core_request && core_request_seen && fabric_ack_core) begin
         core_request <= 1'b0;
         core_release <= 1'b1;
-      end else if (core_release && !fabric_ack_core) begin
+      end else if (core_release && !fabric_ack_core && !core_request_seen) begin
         core_release <= 1'b0;
       end
       core_ack <= fabric_request_core && (core_ack || (flush_seen && (write_binary == 4'd0) && (read_gray_core == 4'd0)));
@@ -150,24 +158,36 @@ module imd_stream_out (
     end
   end
 
+  // WRITE POINTER
+  // A core reset leaves the memory and the pointer alone, because the fabric side may be reading
+  // them. The pointer is cleared only once the fabric side has stopped reading, shown by its own flush
+  // request or by the echo of ours. The Gray copy that the fabric side sees follows a write by one
+  // cycle and holds during our request, so a word written as a core reset arrives is never shown.
+  assign pointer_clear = fabric_request_core || (core_request && core_request_seen);
+
+  always_ff @(posedge core_gated_clk) begin
+    if (pointer_clear) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else begin
+      if (word_write) begin
+        write_binary <= write_binary + 4'd1;
+      end
+      if (!core_request) begin
+        write_gray <= write_binary ^ (write_binary >> 1);
+      end
+    end
+  end
+
   // CORE WRITE SIDE
   always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_binary <= '0;
-      write_gray <= '0;
       sequence_number <= '0;
       writing_packet <= 1'b0;
       restart_pending <= 1'b1;
       flush_seen <= 1'b0;
     end else begin
       flush_seen <= fabric_request_core;
-      if (fabric_request_core) begin
-        write_binary <= '0;
-        write_gray <= '0;
-      end else if (word_write) begin
-        write_binary <= write_binary + 4'd1;
-        write_gray <= (write_binary + 4'd1) ^ ((write_binary + 4'd1) >> 1);
-      end
       if (restart_write) begin
         restart_pending <= 1'b0;
       end
@@ -187,24 +207,17 @@ module imd_stream_out (
     end
   end
 
-  // No word is offered during a flush, so the memory needs no flush term of its own.
-  always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      memory_last <= '0;
-      memory_user <= '0;
-      memory_valid <= '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        memory_data[entry] <= '0;
-      end
-    end else if (word_write) begin
+  // The memory has no reset and no flush term, because the fabric side reads only words that the
+  // published pointer shows, and no word is offered during a flush.
+  always_ff @(posedge core_gated_clk) begin
+    if (word_write) begin
       memory_data[write_binary[2:0]] <= write_data;
       memory_last[write_binary[2:0]] <= restart_write || result_last;
       memory_user[write_binary[2:0]] <= restart_write;
-      memory_valid[write_binary[2:0]] <= 1'b1;
     end
   end
 
-  assign output_busy = store_busy || (write_gray != read_gray_core) || core_request || core_release || fabric_request_core || core_ack || restart_pending;
+  assign output_busy = store_busy || (write_binary != read_binary_core) || core_request || core_release || fabric_request_core || core_ack || restart_pending;
 
   // FABRIC SIDE SYNCHRONIZERS
   imd_sync #(.WIDTH(4)) u_write_pointer_sync (
@@ -230,6 +243,7 @@ module imd_stream_out (
 
   // FABRIC FLUSH HANDSHAKE
   // While the core request is seen the FIFO counts as empty, an open packet is closed by the abort beat, and the read pointer is held at zero.
+  // The core request is acknowledged only after our own flush, so that the write pointer compared with zero has been cleared once since power-up, as it has no reset.
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       fabric_request <= 1'b1;
@@ -242,14 +256,15 @@ module imd_stream_out (
       end else if (fabric_release && !core_ack_fabric) begin
         fabric_release <= 1'b0;
       end
-      fabric_ack <= core_request_fabric && (fabric_ack || (!m_axis_tvalid && !skid_valid && !packet_open && (read_binary == 4'd0) && (write_gray_fabric == 4'd0)));
+      fabric_ack <= core_request_fabric && (fabric_ack || (!fabric_request && !fabric_release && !m_axis_tvalid && !skid_valid && !packet_open
+                                                           && (read_binary == 4'd0) && (write_gray_fabric == 4'd0)));
     end
   end
 
   // FABRIC READ SIDE
   assign fabric_active = !fabric_request && !fabric_release && !core_request_fabric;
   assign read_address = read_binary[2:0];
-  assign fifo_word = (read_gray != write_gray_fabric) && memory_valid[read_address];
+  assign fifo_word = read_gray != write_gray_fabric;
   assign pop = fabric_active && !fabric_restart_pending && fifo_word && !skid_valid;
   assign push = pop || (fabric_active && fabric_restart_pending && !skid_valid);
   assign abort_push = core_request_fabric && !m_axis_tvalid && packet_open;

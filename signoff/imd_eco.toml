@@ -96,13 +96,13 @@ reason = "Gray pointers of the result FIFO, each into a two-flop synchronizer of
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_out.core_request", "u_stream_out.core_ack", "u_stream_out.fabric_request", "u_stream_out.fabric_ack"]
-reason = "flush request and acknowledge of each side, each into a two-flop synchronizer of the other domain"
+from = ["u_stream_out.core_request", "u_stream_out.core_ack", "u_stream_out.fabric_request", "u_stream_out.fabric_ack", "u_stream_out.u_core_request_sync.sync_stage2"]
+reason = "flush request and acknowledge of each side, and the fabric side's synchronized copy of the core request sent back as its echo, each into a two-flop synchronizer of the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_stream_out.memory_data", "u_stream_out.memory_last", "u_stream_out.memory_user", "u_stream_out.memory_valid"]
-reason = "FIFO words, read on fabric_clk only where the synchronized write pointer shows them written"
+from = ["u_stream_out.memory_data", "u_stream_out.memory_last", "u_stream_out.memory_user"]
+reason = "FIFO words, read on fabric_clk only where the synchronized write pointer shows them written; the pointer is published a core cycle after the write, and neither words nor pointer take the core reset, which clears the pointer only in the flush handshake once the echo of the core request shows the fabric side no longer reading"
 
 [[crossing]]
 scheme = "reset"

@@ -146,17 +146,32 @@ proc drives_ram {flop} {
   return 0
 }
 
+# Whether a flop has its reset tied off, as the result FIFO's words and write pointer have.
+proc reset_tied {flop} {
+  set reset [$flop findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 1
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Flops reordered to end on the flop nearest the old end that no RAM output reaches, that drives no
-# RAM pin and that is no synchronizer's first stage. A RAM word that was never written is unknown in
-# simulation and arbitrary on silicon, and a register that takes it after reset would leave scan_out
-# unknown in functional mode. A RAM input register sits at the RAM's pin face, where the long wire
-# to scan_out would load the RAM pin's net.
+# RAM pin, that is reset and that is no synchronizer's first stage. A RAM word that was never written
+# is unknown in simulation and arbitrary on silicon, as is a flop without reset, and a register that
+# takes it after reset would leave scan_out unknown in functional mode. A RAM input register sits at
+# the RAM's pin face, where the long wire to scan_out would load the RAM pin's net.
 proc end_on_known_flop {bit flops} {
   set reached [ram_data_cells]
   lassign [[lindex $flops end] getLocation] end_x end_y
   set best ""
   foreach flop $flops {
-    if {[dict exists $reached [$flop getName]] || [string match *_stage1* [$flop getName]] || [drives_ram $flop]} {
+    if {[dict exists $reached [$flop getName]] || [string match *_stage1* [$flop getName]] || [drives_ram $flop]
+        || [reset_tied $flop]} {
       continue
     }
     lassign [$flop getLocation] x y

@@ -186,22 +186,37 @@ module io_stream_out_tb;
   end
 
   // SYNCHRONIZER RESOLUTION
-  // A first stage whose input changed since the last edge keeps its old bit on some edges, as a metastable flop that resolves late would.
+  // A first stage whose input changed since the last edge keeps, on some edges, the bit the input had before its latest change, as a metastable flop that resolves late would.
+  // Only the latest change can be in flight at the edge, so a pointer that moved twice since the last edge reads as one of its last two values.
   int unsigned late_percent = 25;
   logic [5:0] fabric_inputs_last = '0;
   logic [5:0] core_inputs_last = '0;
+  logic [3:0] write_gray_now = '0;
+  logic [3:0] write_gray_before = '0;
+  logic [3:0] read_gray_now = '0;
+  logic [3:0] read_gray_before = '0;
+
+  always @(dut.write_gray) begin
+    write_gray_before = write_gray_now;
+    write_gray_now = dut.write_gray;
+  end
+
+  always @(dut.read_gray) begin
+    read_gray_before = read_gray_now;
+    read_gray_now = dut.read_gray;
+  end
 
   always @(posedge fabric_clk) begin
     logic [5:0] inputs;
-    logic [5:0] stage_before;
+    logic [5:0] inputs_before;
     logic [5:0] stage_after;
     inputs = {dut.u_core_ack_sync.d, dut.u_core_request_sync.d, dut.u_write_pointer_sync.d};
-    stage_before = {dut.u_core_ack_sync.sync_stage1, dut.u_core_request_sync.sync_stage1, dut.u_write_pointer_sync.sync_stage1};
+    inputs_before = {!dut.u_core_ack_sync.d, !dut.u_core_request_sync.d, write_gray_before};
     #1;
     stage_after = {dut.u_core_ack_sync.sync_stage1, dut.u_core_request_sync.sync_stage1, dut.u_write_pointer_sync.sync_stage1};
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      if ((inputs[bit_index] != fabric_inputs_last[bit_index]) && ($urandom_range(0, 99) < late_percent)) begin
-        stage_after[bit_index] = stage_before[bit_index];
+      if (fabric_rst_n && (inputs[bit_index] != fabric_inputs_last[bit_index]) && ($urandom_range(0, 99) < late_percent)) begin
+        stage_after[bit_index] = inputs_before[bit_index];
       end
     end
     dut.u_write_pointer_sync.sync_stage1 = stage_after[3:0];
@@ -212,15 +227,15 @@ module io_stream_out_tb;
 
   always @(posedge core_clk) begin
     logic [5:0] inputs;
-    logic [5:0] stage_before;
+    logic [5:0] inputs_before;
     logic [5:0] stage_after;
     inputs = {dut.u_fabric_ack_sync.d, dut.u_fabric_request_sync.d, dut.u_read_pointer_sync.d};
-    stage_before = {dut.u_fabric_ack_sync.sync_stage1, dut.u_fabric_request_sync.sync_stage1, dut.u_read_pointer_sync.sync_stage1};
+    inputs_before = {!dut.u_fabric_ack_sync.d, !dut.u_fabric_request_sync.d, read_gray_before};
     #1;
     stage_after = {dut.u_fabric_ack_sync.sync_stage1, dut.u_fabric_request_sync.sync_stage1, dut.u_read_pointer_sync.sync_stage1};
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      if ((inputs[bit_index] != core_inputs_last[bit_index]) && ($urandom_range(0, 99) < late_percent)) begin
-        stage_after[bit_index] = stage_before[bit_index];
+      if (core_rst_n && (inputs[bit_index] != core_inputs_last[bit_index]) && ($urandom_range(0, 99) < late_percent)) begin
+        stage_after[bit_index] = inputs_before[bit_index];
       end
     end
     dut.u_read_pointer_sync.sync_stage1 = stage_after[3:0];
@@ -245,7 +260,9 @@ module io_stream_out_tb;
   bit gap_allowed = 1'b1;
   bit fabric_restart_due = 1'b1;
   bit core_restart_due = 1'b1;
-  int beats_after_core_reset = 0;
+  longint core_reset_time = 0;
+  int fabric_edges_after_core_reset = 0;
+  bit load_slot_free = 1'b0;
   int delivered = 0;
   bit started = 1'b0;
   bit held_valid = 1'b0;
@@ -279,7 +296,8 @@ module io_stream_out_tb;
     core_restart_due <= 1'b1;
     offset_valid <= 1'b0;
     gap_allowed <= 1'b1;
-    beats_after_core_reset <= 0;
+    core_reset_time = $time;
+    fabric_edges_after_core_reset = 0;
   end
 
   always @(posedge fabric_clk) begin
@@ -292,6 +310,21 @@ module io_stream_out_tb;
     end
     held_valid <= fabric_rst_n && m_axis_tvalid && !m_axis_tready;
     held_beat <= {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+    // Beats loaded after a core reset
+    // Old words can still be loaded at the first three edges after the assertion, until the request has
+    // crossed a synchronizer whose first stage resolved late. From the fourth edge until the restart
+    // packet only the abort and restart beats may be loaded. The beat seen now was loaded at the edge
+    // before, so it is checked against the count before this edge is added.
+    if (started && fabric_rst_n && m_axis_tvalid && load_slot_free && core_restart_due && (fabric_edges_after_core_reset > 3)
+        && !(m_axis_tuser && m_axis_tlast && ((m_axis_tdata == 64'hf00) || (m_axis_tdata == 64'h400) || (fabric_restart_due && (m_axis_tdata == 64'h500))))) begin
+      fail($sformatf("beat %h loaded at fabric edge %0d after a core reset, before its restart packet", m_axis_tdata, fabric_edges_after_core_reset));
+    end
+    load_slot_free <= !m_axis_tvalid || m_axis_tready;
+    if ($time > core_reset_time) begin
+      fabric_edges_after_core_reset++;
+    end
+
     if (started && fabric_rst_n && m_axis_tvalid && m_axis_tready) begin
       check_beat(m_axis_tdata, m_axis_tlast, m_axis_tuser);
     end
@@ -301,9 +334,6 @@ module io_stream_out_tb;
     int sequence_number;
     if (($time > debug_from) && ($time < debug_to)) begin
       $display("%0t beat %h last %b user %b", $time, data, last, user);
-    end
-    if (core_restart_due) begin
-      beats_after_core_reset++;
     end
     if (fabric_restart_due) begin
       if (!(user && last && (data == 64'h500))) begin
@@ -331,9 +361,6 @@ module io_stream_out_tb;
         fail($sformatf("unknown marked beat %h", data));
       end
     end else if (!in_packet) begin
-      if (core_restart_due && (beats_after_core_reset > 2)) begin
-        fail("header sent after a core reset before its restart packet");
-      end
       sequence_number = int'(data[7:0]);
       if (data[11:8] != 4'd1) begin
         fail($sformatf("header type wrong: %h", data));
@@ -389,6 +416,49 @@ module io_stream_out_tb;
     gap_allowed = core_restart_due || fabric_restart_due;
     delivered++;
   endtask
+
+  // FIFO WINDOW CHECK
+  // Samples are taken as each clock edge or reset assertion arrives, before it acts, so that
+  // consecutive samples are the settled states on either side of every change.
+  bit window_armed = 1'b0;
+  bit [7:0] window_readable = '0;
+  logic [65:0] window_word [8];
+
+  function automatic logic [3:0] gray_to_binary(logic [3:0] gray);
+    return gray ^ (gray >> 1) ^ (gray >> 2) ^ (gray >> 3);
+  endfunction
+
+  always @(posedge core_clk or posedge fabric_clk or negedge core_rst_n or negedge fabric_rst_n) begin
+    logic [3:0] read_pointer;
+    logic [3:0] write_pointer;
+    logic [3:0] span;
+    logic [2:0] offset;
+    logic [65:0] stored;
+    bit readable;
+    read_pointer = dut.read_binary;
+    write_pointer = gray_to_binary(dut.write_gray_fabric);
+    span = write_pointer - read_pointer;
+
+    // A span over the depth only appears while a flush moves the pointers, and then every entry counts.
+    // The read side's own flush is left out, because it reads nothing then and its cleared read pointer
+    // meets a write pointer that the core side has not cleared yet.
+    for (int entry = 0; entry < 8; entry++) begin
+      stored = {dut.memory_user[entry], dut.memory_last[entry], dut.memory_data[entry]};
+      offset = 3'(entry) - read_pointer[2:0];
+      readable = !dut.fabric_request && ((span >= 4'd8) || ({1'b0, offset} < span));
+      if (window_armed && readable && window_readable[entry] && (stored != window_word[entry])) begin
+        fail($sformatf("FIFO entry %0d changed from %h to %h while readable (read pointer %0d, write pointer %0d)",
+                       entry, window_word[entry], stored, read_pointer, write_pointer));
+      end
+      window_word[entry] = stored;
+      window_readable[entry] = readable;
+    end
+
+    // Pointers are random until the first fabric reset.
+    if (started && !fabric_rst_n) begin
+      window_armed = 1'b1;
+    end
+  end
 
   // STIMULUS
   task automatic wait_core(int cycles);
