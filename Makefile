@@ -1,5 +1,5 @@
 # Top-level targets: model, unit, bench, flow, ci, signoff
-.PHONY: all model unit bench flow ci ci-parts ci-scan-check ci-reset-check signoff signoff-frozen eco-half signoff-function checks-final checks-final-run release clean
+.PHONY: all model unit bench flow ci ci-parts ci-scan-check ci-reset-check signoff signoff-frozen signoff-frozen-run eco-half signoff-function checks-final checks-final-run release clean
 
 all: flow
 
@@ -59,23 +59,27 @@ checks-final-run:
 	$(MAKE) -k clock-check cell-check power-check || status=1; \
 	exit $$status
 
-# make signoff builds the flow and its views, then runs two halves side by side. The frozen half runs
-# the sign-off of the frozen database and then its own checks. The ECO half builds the ECO and its views
-# and then runs the audit and sign-off beside the ECO's own checks. Each part runs whatever the others
-# give, and make still fails if any part fails. The frozen sign-off (six jobs) goes beside the ECO
-# (eight threads), and its own checks (four threads) beside the ECO's sign-off and own checks.
-signoff: flow views
+# make signoff builds the flow, then runs two halves side by side. The frozen half writes its views
+# beside the sign-off of the frozen database and then runs its own checks. The ECO half builds the ECO
+# and then writes its views and runs the audit and sign-off beside the ECO's own checks. The views are
+# deliverables that neither sign-off reads, so no sign-off waits for them. Each part runs whatever the
+# others give, and make still fails if any part fails. The frozen sign-off (six jobs) goes beside the
+# ECO (eight threads), and its own checks (four threads) beside the ECO's sign-off and own checks.
+signoff: flow
 	$(SUBMAKE) -k -j 2 --no-print-directory signoff-frozen eco-half
 
 signoff-frozen:
 	status=0; \
-	signoff run signoff/imd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd || status=1; \
+	$(SUBMAKE) -k -j 2 --no-print-directory views signoff-frozen-run || status=1; \
 	$(SUBMAKE) checks-final-run || status=1; \
 	exit $$status
 
+signoff-frozen-run:
+	signoff run signoff/imd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd
+
 eco-half:
-	$(SUBMAKE) --no-print-directory eco-views
-	$(SUBMAKE) -k -j 2 --no-print-directory eco-final-run
+	$(SUBMAKE) --no-print-directory eco
+	$(SUBMAKE) -k -j 4 --no-print-directory eco-views eco-final-run
 
 # RELEASE
 # The whole sign-off of both configurations with the release bars, from a clean checkout.

@@ -176,12 +176,9 @@ eco-signoff: eco eco-audit
 # The audit and the sign-off run on the ECO, beside its own checks; each runs whatever the others give.
 # eco-final-run builds nothing, so that make signoff can run it beside the frozen half.
 eco-final: eco-views
-	$(SUBMAKE) -k -j 2 --no-print-directory eco-final-run
+	$(SUBMAKE) -k -j 3 --no-print-directory eco-final-run
 
-eco-final-run: eco-signoff-run eco-checks
+eco-final-run: eco-audit eco-signoff-run eco-checks
 
 eco-signoff-run:
-	status=0; \
-	$(SUBMAKE) eco-audit || status=1; \
-	signoff run signoff/imd_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco || status=1; \
-	exit $$status
+	signoff run signoff/imd_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/imd_eco
