@@ -40,7 +40,8 @@ $(ECO_BUILD)/7_eco.hash: $(ECO_BUILD)/7_eco_1_slow.spef $(ECO_BANNED) $(ECO_SCRI
 $(ECO_BUILD)/7_eco_timing.hash: $(ECO_BUILD)/7_eco.odb $(ECO_RULES) FORCE
 	$(call eco_stamp,$(ECO_BUILD)/7_eco.odb $(ECO_RULES) eco/timing.tcl,$(ECO_ENV))
 
-.PHONY: eco eco-audit eco-signoff eco-final eco-final-run eco-signoff-run eco-checks eco-views eco-revision
+.PHONY: eco eco-audit eco-signoff eco-final eco-final-run eco-signoff-run eco-checks eco-views eco-revision \
+  eco-check-clock eco-check-power eco-check-scan eco-check-cell
 
 eco: $(ECO_BUILD)/7_eco.gds $(ECO_BUILD)/reports/7_eco_slack.txt
 eco-revision: $(ECO_BANNED) $(ECO_RULES)
@@ -153,14 +154,23 @@ eco-audit:
 # rules, each in a folder of the ECO build. Hold buffers count those of the frozen flow and the ECO.
 ECO_CHECKS := CHECKS_BUILD=$(ECO_BUILD)/checks CLOCK_DIR=$(ECO_BUILD)/checks/clock
 
+# Two parts at a time, with the longest first, so that the checks end about with the sign-off run
+# beside them.
 eco-checks:
-	status=0; \
-	$(MAKE) -k checks $(ECO_CHECKS) SCAN_ODB=$(ECO_BUILD)/7_eco.odb RESET_NETLIST=$(ECO_BUILD)/7_eco.v || status=1; \
-	$(MAKE) clock-check $(ECO_CHECKS) CLOCK_ODB=$(ECO_BUILD)/7_eco.odb CLOCK_SPEF=$(ECO_BUILD)/7_eco.spef || status=1; \
+	$(SUBMAKE) -k -j 2 --no-print-directory eco-check-clock eco-check-power eco-check-scan eco-check-cell
+
+eco-check-clock:
+	$(MAKE) clock-check $(ECO_CHECKS) CLOCK_ODB=$(ECO_BUILD)/7_eco.odb CLOCK_SPEF=$(ECO_BUILD)/7_eco.spef
+
+eco-check-power:
+	$(MAKE) power-check $(ECO_CHECKS) POWER_NETLIST=$(ECO_BUILD)/7_eco.v POWER_SPEF=$(ECO_BUILD)/7_eco.spef
+
+eco-check-scan:
+	$(MAKE) -k checks $(ECO_CHECKS) SCAN_ODB=$(ECO_BUILD)/7_eco.odb RESET_NETLIST=$(ECO_BUILD)/7_eco.v
+
+eco-check-cell:
 	$(MAKE) cell-check $(ECO_CHECKS) CELL_ODB=$(ECO_BUILD)/7_eco.odb \
-	  CELL_HOLD_LOGS="$(addprefix $(ECO_FLOW)/logs/,4_cts.log 5_grt.log 5_close.log) $(addprefix $(ECO_BUILD)/logs/,7_eco_1.log 7_eco.log)" || status=1; \
-	$(MAKE) power-check $(ECO_CHECKS) POWER_NETLIST=$(ECO_BUILD)/7_eco.v POWER_SPEF=$(ECO_BUILD)/7_eco.spef || status=1; \
-	exit $$status
+	  CELL_HOLD_LOGS="$(addprefix $(ECO_FLOW)/logs/,4_cts.log 5_grt.log 5_close.log) $(addprefix $(ECO_BUILD)/logs/,7_eco_1.log 7_eco.log)"
 
 # VIEWS
 # The views' make reads the ECO database and its three extractions, so the ECO is finished first and
