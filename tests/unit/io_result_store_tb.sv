@@ -374,7 +374,8 @@ module io_result_store_tb;
   end
 
   // Blocks start back to back, each once its area has been read out.
-  task automatic run_pair(int index, bit slot, bit bank, bit band_last, bit error);
+  // With hold_y0 set, B-Y0 also waits until A-Y0 has been read out, so the A-Y0 header leaves before the next level beat. That beat carries the same error flag and would hide a flag left from the pair before.
+  task automatic run_pair(int index, bit slot, bit bank, bit band_last, bit error, bit hold_y0);
     block_t job;
     slot_index[slot] = 16'(index);
     slot_error[slot] = error;
@@ -400,6 +401,12 @@ module io_result_store_tb;
       job.field_sum = {16'($urandom()), 32'($urandom())};
       active.push_back(job);
       repeat (16 * passes_of(job)) @(negedge core_clk);
+
+      if (hold_y0 && (block == 0)) begin
+        while (area_busy[job.area]) begin
+          @(negedge core_clk);
+        end
+      end
     end
   endtask
 
@@ -517,6 +524,7 @@ module io_result_store_tb;
     repeat (10) @(posedge core_clk);
 
     // Two bands of three pairs, then one of a single pair, with fabric resets during read-out
+    // In the second band each A-Y0 is read out before B-Y0 starts. Its error flag differs from the pair before in two of the three pairs, in area 1 and in area 3.
     fork
       begin
         generator_busy = 1'b1;
@@ -524,7 +532,7 @@ module io_result_store_tb;
         index = 0;
         bank = 1'b0;
         for (int pair = 0; pair < 7; pair++) begin
-          run_pair(index, pair % 2, bank, (index == 2) || (pair == 6), (pair % 3) == 1);
+          run_pair(index, pair % 2, bank, (index == 2) || (pair == 6), (pair % 3) == 1, (pair >= 3) && (pair < 6));
           index = (index == 2) ? 0 : index + 1;
           if (index == 0) begin
             bank = !bank;
