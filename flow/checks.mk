@@ -41,8 +41,9 @@ scan-check:
 	@grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift.log
 
 # RESET X CHECK
-# Flop outputs get 100 ps in a run-time copy of the kit models. With zero delay a flop behind a clock
-# gate can take its neighbour's new value in the same time step.
+# The resets are released together, then the core reset 30 cycles late, then the fabric reset, since
+# either may be released first. Flop outputs get 100 ps in a run-time copy of the kit models. With
+# zero delay a flop behind a clock gate can take its neighbour's new value in the same time step.
 RESET_NETLIST ?= $(CHECKS_FLOW)/1_synth.v
 RESET_DIR := $(CHECKS_BUILD)/reset
 
@@ -55,8 +56,12 @@ reset-check:
 	timeout 120 iverilog -g2012 -DFUNCTIONAL -s reset_xcheck -o $(RESET_DIR)/reset_xcheck.vvp scripts/reset_xcheck.sv \
 	  $(RESET_NETLIST) $(RESET_DIR)/sg13g2_stdcell.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_RAMS) \
 	  > $(RESET_DIR)/compile.log 2>&1 || { grep -v "sorry: ifnone" $(RESET_DIR)/compile.log; echo "XCHECK FAIL compile"; exit 1; }
-	timeout 120 vvp -n $(RESET_DIR)/reset_xcheck.vvp > $(RESET_DIR)/reset_xcheck.log 2>&1; cat $(RESET_DIR)/reset_xcheck.log
-	@grep -q "^XCHECK PASS" $(RESET_DIR)/reset_xcheck.log
+	status=0; for order in together:"" core_late:+core_hold=30 fabric_late:+fabric_hold=30; do \
+	  name=$${order%%:*}; log=$(RESET_DIR)/reset_xcheck_$$name.log; \
+	  timeout 120 vvp -n $(RESET_DIR)/reset_xcheck.vvp $${order#*:} > $$log 2>&1; \
+	  echo "$$name: $$(grep '^XCHECK' $$log)"; \
+	  grep -q "^XCHECK PASS" $$log || { cat $$log; status=1; }; \
+	done; exit $$status
 
 # CLOCK TREE
 # One openroad session a corner and mode, so that no clock latency mixes corners. The slow and fast

@@ -4,7 +4,9 @@ module reset_xcheck;
   localparam real CORE_PERIOD = 7.407;
   localparam real FABRIC_PERIOD = 10.0;
   localparam int RESET_CYCLES = 3;
-  localparam int RUN_CYCLES = 48;    // fabric_clk cycles after the release
+  localparam int RUN_CYCLES = 48;    // fabric_clk cycles after the later release
+  int core_hold = 0;                 // extra cycles of one reset, from +core_hold= or +fabric_hold=
+  int fabric_hold = 0;
 
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -71,6 +73,8 @@ module reset_xcheck;
     int failed;
 
     $timeformat(-9, 1, " ns", 10);
+    void'($value$plusargs("core_hold=%d", core_hold));
+    void'($value$plusargs("fabric_hold=%d", fabric_hold));
 
     // X START
     // Both resets stay high for two cycles first, so every register starts unknown and is cleared only
@@ -78,18 +82,19 @@ module reset_xcheck;
     repeat (2) @(posedge fabric_clk);
 
     // RESET PULSE
-    // Both resets fall together and each is held exactly 3 cycles of its own clock.
+    // Both resets fall together and each is held 3 cycles of its own clock, or longer by its hold, so
+    // that either may be released first.
     @(negedge core_clk);
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     fork
       begin
-        repeat (RESET_CYCLES) @(posedge core_clk);
+        repeat (RESET_CYCLES + core_hold) @(posedge core_clk);
         @(negedge core_clk);
         core_rst_n = 1'b1;
       end
       begin
-        repeat (RESET_CYCLES) @(posedge fabric_clk);
+        repeat (RESET_CYCLES + fabric_hold) @(posedge fabric_clk);
         @(negedge fabric_clk);
         fabric_rst_n = 1'b1;
       end
