@@ -110,23 +110,28 @@ lock,design,bench,coverage,mutants`` passed (16 of 16 bench items,
 check on the synthesized netlist passed (111 samples of 12 control outputs
 known after reset).
 
-The reset check releases both resets together, and it also passes on a
-netlist synthesized without the acknowledge term above. A copy of the check
-that holds the core reset 30 ``core_clk`` cycles longer than the fabric
-reset, run by hand with Icarus on both synthesized netlists, tells them
-apart:
+The reset check released both resets together, and on that release it
+also passed on a netlist synthesized without the acknowledge term above.
+From commit 8e1cd58 it also runs with the core reset released 30
+``core_clk`` cycles after the fabric reset and with the fabric reset 30
+cycles late, which tells the two netlists apart:
 
 .. list-table::
    :header-rows: 1
 
-   * - netlist
-     - core reset released 30 cycles after the fabric reset
+   * - synthesized netlist
+     - together
+     - core reset late
+     - fabric reset late
    * - commit 11ccaf9
-     - ``XCHECK PASS 110 samples of 12 control outputs known after reset``
+     - pass (111 samples)
+     - pass (110 samples)
+     - pass (111 samples)
    * - the same without the term
-     - ``m_axis_tvalid unknown in 84 of 110 samples``, and ``m_axis_tlast``
-       and ``m_axis_tuser`` in 82; ``XCHECK FAIL 3 control outputs unknown
-       after reset``
+     - pass
+     - ``XCHECK FAIL 3 control outputs unknown after reset``
+       (``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``)
+     - pass
 
 Not covered
 -----------
