@@ -64,8 +64,8 @@ reason = "the kit's RAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a l
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_out.write_gray", "u_stream_out.read_gray"]
-reason = "Gray pointers of the result FIFO, each into a two-flop synchronizer of the other domain"
+from = ["u_stream_out.write_gray", "u_stream_out.read_gray", "u_stream_out.read_binary[3]"]
+reason = "Gray pointers of the result FIFO, each into a two-flop synchronizer of the other domain; the top bit of the read pointer is the same in Gray and binary, and synthesis may keep it under either name"
 
 [[crossing]]
 scheme = "synchroniser"
