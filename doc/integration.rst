@@ -12,7 +12,7 @@ specification) and the interface document (Unalaska-IMD interface).
 Outline and pins
 ----------------
 
-The outline is fixed at 2,613.87 x 1,742.58 um (4,554,879 um2), within the
+The outline is fixed at 2,613.87 x 1,742.58 um (4,554,878 um2), within the
 specification's die-area limit of 4,555,000 um2. The core, where cells and
 RAMs sit, is the rectangle from (19.20, 18.90) to (2,594.40, 1,723.68) um
 in block coordinates. The input stream faces the fetch unit on the west,
@@ -47,7 +47,7 @@ and the output stream the frame-store writer across the die on the east.
 
 The regions are the floorplan's constraints. The pins are placed inside them
 at least four tracks apart, and the LEF abstract gives every pin shape. In
-the views of run route-11, as in route-06's, the stream pins occupy
+the views of run route-12, as in route-06's, the stream pins occupy
 y 1,293.60 to 1,406.16 um on both edges and the south pins x 835.20 to
 1,319.04 um.
 
@@ -71,13 +71,12 @@ grid runs its TopMetal2 straps east to west across the block and connects
 them to the block's TopMetal1 pins with TopVia2 wherever a strap crosses a
 pin of its own net.
 
-- The block's own static drop is 0.95 mV on ``VDD`` (0.08%) and 0.65 mV
-  on ``VSS`` (0.05%) at the workload's power, with every TopMetal1 pin
-  fed (route-11 sign-off in the release 1.2 run; route-06 had 0.78
-  and 1.05 mV).
+- The block's own static drop is 0.74 mV on ``VDD`` (0.06%) and 0.73 mV
+  on ``VSS`` (0.06%) at the workload's power, with every TopMetal1 pin
+  fed (route-12's sign-off; route-06 had 0.78 and 1.05 mV).
 - The specification allows 3% per rail in all, and the drops of the block
   and the chip grid add. The feed pitch of the chip's TopMetal2 straps has
-  not been analysed with the block's grid: the 0.08% holds only where every
+  not been analysed with the block's grid: the 0.06% holds only where every
   TopMetal1 pin is reached from TopMetal2 close by.
 - There is no decap cell and no metal fill in the block. Density fill of the
   block's area is left to the chip's fill step.
@@ -121,8 +120,8 @@ on a trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 down to taps, below
 which the tree builder's levels reach the registers; ``fabric_clk`` has a
 root buffer and trunk of its own. The RAMs are clocked 0.5 to 1.1 ns ahead of
 the registers around them at the slow corner. The Liberty views carry the
-insertion delay in their arcs. In the slow view of run route-11, for
-example, ``s_axis_tdata[0]`` has a setup of -1.02 ns and a hold of 1.34 ns
+insertion delay in their arcs. In the slow view of run route-12, for
+example, ``s_axis_tdata[0]`` has a setup of -1.10 ns and a hold of 1.42 ns
 against ``core_clk`` (rising data), because its port register sees the
 clock after the pin (route-06: -3.46 ns and 3.85 ns).
 
@@ -133,35 +132,34 @@ clock after the pin (route-06: -3.46 ns and 3.85 ns).
      - slow
      - typical
      - fast
-   * - ``core_clk``, frozen design (route-11)
-     - 2.12
-     - 1.36
-     - 0.93
-   * - ``core_clk``, ECO (eco-10)
-     - 2.17
+   * - ``core_clk``, frozen design (route-12)
+     - 2.13
+     - 1.37
+     - 0.94
+   * - ``core_clk``, ECO (eco-11)
+     - 2.18
      - 1.40
-     - 0.95
+     - 0.96
    * - ``fabric_clk``, frozen design
-     - 1.59
-     - 1.01
-     - 0.70
+     - 1.41
+     - 0.91
+     - 0.63
    * - ``fabric_clk``, ECO
-     - 1.62
-     - 1.03
-     - 0.71
+     - 1.44
+     - 0.93
+     - 0.65
 
-The arrivals are sign-off's figures on runs route-11 and eco-10 in the
-release 1.2 run (release 1.1's route-09 and eco-08 had 2.10 and 2.15 ns
-for ``core_clk`` at slow); release 1.0's route-06 had 5.41, 3.39 and
-2.31 ns for ``core_clk`` and 3.09, 1.93 and 1.31 ns for ``fabric_clk``.
-The arrival moves by 1.2 ns between the slow and the fast corner (3.1 ns
-on route-06). The port registers lie close to
-their mean (own clock check at slow, with the constraints' derates): on
-route-11 the 133 registers of the input stream from 2.007 to 2.356 ns round
-a mean of 2.332 ns, so the earliest is 0.33 ns ahead of it, and the output
-stream's registers and ``m_axis_tready``'s from 1.681 to 1.695 ns round
-1.690 ns; on eco-10 the input stream's from 2.044 to 2.394 ns round 2.372 ns
-and the output stream's from 1.715 to 1.731 ns round 1.724 ns. Sign-off's
+The arrivals are sign-off's figures on runs route-12 and eco-11 (release
+1.1's route-09 and eco-08 had 2.10 and 2.15 ns for ``core_clk`` at slow);
+release 1.0's route-06 had 5.41, 3.39 and 2.31 ns for ``core_clk`` and 3.09,
+1.93 and 1.31 ns for ``fabric_clk``. The arrival moves by 1.2 ns between the
+slow and the fast corner (3.1 ns on route-06). The port registers lie close
+to their mean (own clock check at slow, with the constraints' derates): on
+route-12 the 133 registers of the input stream from 2.255 to 2.369 ns round
+a mean of 2.346 ns, so the earliest is 0.09 ns ahead of it, and the output
+stream's registers and ``m_axis_tready``'s from 1.495 to 1.509 ns round
+1.501 ns; on eco-11 the input stream's from 2.292 to 2.421 ns round 2.399 ns
+and the output stream's from 1.526 to 1.540 ns round 1.532 ns. Sign-off's
 clocks check allows a block with RAMs 0.5 ns round the mean.
 
 Port budgets
@@ -254,6 +252,11 @@ the other domain, so the chip may reset either side alone.
      - ``m_axis_tvalid`` stays low until the flush with the core side is
        done; the first beat is a fabric restart packet
 
+A core reset does not stop the output at once. Words that were in the
+result FIFO can still be loaded onto ``m_axis`` at the first three rising
+edges of ``fabric_clk`` after the assertion, whole and in order, before an
+open packet is closed by the abort beat (Interface, Core reset alone).
+
 At power-up both resets are held low while both clocks run for at least
 three cycles each, and may then be released in either order. The flush
 handshake that a reset starts finishes after the release and adds nothing to
@@ -291,8 +294,8 @@ Test
      - as in Resets
      - held high by the tester
 
-Every flop is on one of eight chains, balanced to 1,718 to 1,719 flops each
-(route-11). Chain 0 starts with the ``fabric_clk`` flops and passes to the
+Every flop is on one of eight chains, balanced to 1,713 to 1,719 flops each
+(route-12). Chain 0 starts with the ``fabric_clk`` flops and passes to the
 ``core_clk`` flops through a lockup latch that is open while ``fabric_clk``
 is low, so with both clocks from one source it adds no shift cycle. The
 other chains hold ``core_clk`` flops only. No chain ends on the first stage
@@ -368,38 +371,37 @@ of full load in standard cells alone.
      - ECO, slow
      - ECO, typical
    * - standard cells at full load
-     - 137.49 mW
-     - 169.09 mW
-     - 139.79 mW
-     - 171.68 mW
+     - 135.78 mW
+     - 166.99 mW
+     - 138.00 mW
+     - 169.51 mW
    * - standard cells at idle
-     - 15.16 mW (11.03%)
-     - 18.90 mW (11.18%)
-     - 15.30 mW (10.94%)
-     - 19.05 mW (11.10%)
+     - 15.14 mW (11.15%)
+     - 18.86 mW (11.30%)
+     - 15.27 mW (11.06%)
+     - 19.01 mW (11.21%)
    * - RAMs at full load
-     - 13.14 mW
+     - 13.13 mW
      - 15.85 mW
-     - 13.14 mW
+     - 13.13 mW
      - 15.85 mW
    * - whole run, RAMs included
-     - 135.68 mW
-     - 166.62 mW
-     - 137.74 mW
-     - 168.94 mW
+     - 134.12 mW
+     - 164.71 mW
+     - 136.12 mW
+     - 166.97 mW
 
-These are the figures of runs route-11 and eco-10 in the release 1.2
-run. The ECO's extraction carries the kit update's 10% more wire
-capacitance. The sign-off power check
+These are the figures of runs route-12 and eco-11. The ECO's extraction
+carries the kit update's 10% more wire capacitance. The sign-off power check
 reads the whole workload run at typical, RAMs included, with its own
-extraction, and gave 164.61 mW on route-11 (clock 47.35, sequential 76.34,
-combinational 27.71, RAMs 13.22, leakage 0.03) and 166.94 mW on eco-10
-(clock 48.33, sequential 76.55, combinational 28.84, RAMs 13.22, leakage
-0.03). Most leaf clock buffers are ``sg13g2_buf_4`` in route-11 and eco-10;
-release 1.1's route-09 and eco-08 gave 177.45 and 179.76 mW, 59.87 and
-60.82 of it in the clock network, and release 1.0's route-06 185.42 mW,
-67.68 of it in the clock network. The full-load figure is higher than the whole run's because it
-leaves out the start of the run and the idle stretch.
+extraction, and gave 162.72 mW on route-12 (clock 45.72, sequential 76.40,
+combinational 27.39, RAMs 13.21, leakage 0.03) and 164.98 mW on eco-11
+(clock 46.64, sequential 76.63, combinational 28.50, RAMs 13.22, leakage
+0.03). Most leaf clock buffers are ``sg13g2_buf_4`` in route-12 and eco-11;
+release 1.1's route-09 and eco-08 gave 177.45 and 179.76 mW, 59.87 and 60.82
+of it in the clock network, and release 1.0's route-06 185.42 mW, 67.68 of
+it in the clock network. The full-load figure is higher than the whole run's
+because it leaves out the start of the run and the idle stretch.
 
 Kit-update ECO
 --------------
@@ -408,34 +410,38 @@ The ECO keeps the outline, the pins, the supply pins, the ports and the
 logic of the frozen design. It swaps every banned cell for an allowed one of
 the same function, resizes cells, adds hold buffers, and puts a buffer after
 each driver that has no stronger drive in the kit and stays within 10% of
-its capacitance or slew limit on the new capacitance (two ``sg13g2_mux4_1``,
-one ``sg13g2_xnor2_1`` and one ``sg13g2_a22oi_1`` output in eco-10). It
-runs this round twice, the second time on the first round's own
-extraction, which times the nets that the first round drew again. The
-clock tree keeps its cells and connections, and its trunks are routed again.
-Its views replace the frozen design's one for one and are timed with the kit
-update's extraction rules.
+its capacitance or slew limit on the new capacitance (two ``sg13g2_mux4_1``
+and one ``sg13g2_a221oi_1`` output in eco-11). It runs this round twice, the
+second time on the first round's own extraction, which times the nets that
+the first round drew again. The clock tree keeps its cells and connections,
+and its trunks are routed again. Its views replace the frozen design's one
+for one and are timed with the kit update's extraction rules.
 
-In run eco-10, on route-11, 99.43% of the frozen instances kept their place
-and no banned instance is left (0 of 297,951). On sign-off's extraction
-``core_clk`` setup is +0.135 ns at slow and hold +0.086 ns at fast, and
+In run eco-11, on route-12, 99.45% of the frozen instances kept their place
+and no banned instance is left (0 of 297,667). On sign-off's extraction
+``core_clk`` setup is +0.160 ns at slow and hold +0.093 ns at fast, and
 every capacitance and slew limit is met. Its mean clock arrivals lie within
-0.05 ns (``core_clk`` at slow 2.17 ns against 2.12 ns) of the frozen
+0.06 ns (``core_clk`` at slow 2.18 ns against 2.13 ns) of the frozen
 design's, so the port budgets above hold for either database.
 
 Known limitations
 -----------------
 
-- The figures of these notes are from ``make release`` on a clean clone of
-  commit 470f78e (release 1.2), which built route-11 and eco-10 and signed
-  both off with the release bars.
-- The leaf clock buffers that route-11 makes ``sg13g2_buf_4`` raised
-  the register skew: ``core_clk`` at slow 0.947 ns on route-11 (own check)
-  against 0.904 ns on route-09, and sign-off's ``clock_slew_ps`` from 60.9
-  to 93.1 ps, under its 150 ps limit.
+- The figures of these notes are from the route-12 run (commit 3d9c4e9),
+  a ``make release`` on a clean clone that was started at commit 11ccaf9
+  and finished at commit 3d9c4e9. It built route-12 and eco-11 and is not
+  a release. Both sign-off runs, with the release bars, failed only their
+  record check, because the recorded sign-off figures are still route-11's
+  and eco-10's.
+- The leaf clock buffers that route-12 makes ``sg13g2_buf_4`` (2,407 of
+  2,527 leaves) slow the clock edges at the registers: sign-off's
+  ``clock_slew_ps`` is 116.9 ps on route-12 against 60.9 ps on route-09,
+  under its 150 ps limit. The register skew of ``core_clk`` at slow is
+  0.830 ns on route-12 (own check), below route-09's 0.904 ns.
 - After reset in functional mode every ``scan_out`` bit is known on
-  route-11's final netlist. Chains end on flops that no RAM output reaches,
-  since a RAM word that was never written is unknown in simulation.
+  route-12's final netlist. Chains end on flops with a reset that no RAM
+  output reaches, since a RAM word that was never written and a result FIFO
+  word, which has no reset, are unknown in simulation.
 - Only functional and shift modes are timed. Capture with ``scan_en`` low
   and ``scan_mode`` high, and at-speed test, have no constraints and no
   sign-off.

@@ -9,9 +9,9 @@ the picture costs out on a second 64-bit AXI4-Stream on an asynchronous
 fabric clock. It is hardened flat in IHP SG13G2 as the level `imd`, at
 135 MHz, with eight single-port SRAM macros.
 
-![Routed imd, run route-11](runs/imd_routed.png)
+![Routed imd, run route-12](runs/imd_routed.png)
 
-The picture is the routed block of run route-11, without fill: the frame
+The picture is the routed block of run route-12, without fill: the frame
 above-row RAMs on the north edge, the field ones on the south edge, the input
 RAM on the west edge, the recon RAM on the east edge and the two level RAMs
 upright in the east third. Cells that keep a unit's name are coloured by
@@ -27,10 +27,73 @@ port buffers, clock distribution, global route, detailed route, a closing
 round on the routed block, the final database with one extraction per
 corner, and GDS. `make eco` applies the kit update to the final database as
 a scripted ECO. A release is made by `make release` on a clean clone with an
-empty build folder: one make builds the flow and its views, then runs two
-halves side by side, the frozen database's sign-off followed by its own
-checks, and the ECO with its views followed by the ECO's audit and sign-off
-beside its own checks, all with the release bars.
+empty build folder: one make builds the flow, then runs two halves side by
+side with the release bars. The frozen half writes the views beside the
+frozen database's sign-off and then runs its own checks. The ECO half
+builds the ECO, then writes its views and runs its audit and sign-off
+beside its own checks.
+
+### Route-12 and eco-11: the result FIFO under a core reset
+
+The RTL of commit 11ccaf9 keeps the result FIFO's memory and write pointer
+out of the core reset (Result FIFO under a core reset). The write pointer
+is cleared only in the flush handshake, once the fabric side's own flush
+request or the echo of the core request shows
+that the fabric side has stopped reading, and the Gray pointer that crosses
+follows a write by one cycle and holds while the core request is up. A core
+reset under output traffic therefore changes no word that the fabric side
+may read. The fabric side can still load whole old words at the first two
+rising edges of `fabric_clk` after the assertion, or three when the
+synchronizer resolves late (Interface, Core reset alone). The other changes
+since release 1.2:
+
+- scan chains end only on flops with a reset, since a FIFO word has none;
+- the closing round buffers a driver that sizing cannot bring within its
+  capacitance or slew limit, as the ECO round did (route-12 had two
+  `mux4_1` outputs at 330.6 and 322.2 fF against 300 fF without it);
+- the reset check releases the resets together and each 30 cycles after
+  the other, and a netlist without the fabric side's acknowledge term fails
+  it;
+- `make signoff` writes the views and runs the ECO's audit beside the
+  sign-off runs, and the ECO's own checks two at a time;
+- the crossing entries name the read pointer's top bit, which synthesis
+  keeps under its binary name.
+
+The layout was made again from this RTL at commit 3d9c4e9: route-12 is
+the flow and eco-11 the kit-update ECO on it. Route-11 and eco-10 came
+from the committed flow and ECO scripts alone, with no hand patch or metal change, so no script or
+patch of theirs is left outside the build; `make release` at commit 470f78e
+rebuilds them.
+
+`make release` ran in a clean clone with an empty build folder, from
+01:58 to 06:17:50 (4 hours 19 minutes) on the 15-core machine. It was
+started at commit 11ccaf9 and stopped three times to move the clone to a later commit, each time to
+take a change made while it ran, and make kept every stage whose inputs had
+not changed, by their hashes (Route-12 and eco-11). The stages that made
+route-12 took 1 hour 47 minutes on eight threads (detailed route 51
+minutes, closing round 25), against 3 hours 7 minutes in the release 1.2
+run. It is not a release:
+
+- `SIGNOFF FAIL imd (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults`
+  (route-12, 31 minutes on six jobs): every check but the record check
+  passed, DRC with 0 markers on the release's rules;
+- `SIGNOFF FAIL imd_eco (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults`
+  (eco-11, 41 minutes on six jobs, run by hand on the run's database
+  once make's own run had been stopped, Route-12 and eco-11): every check
+  but the record check passed, DRC with 0 markers on the release's rules;
+- `AUDIT PASS`: 0 banned instances of 297,667, and 106,997 of 107,585
+  frozen instances (99.45%) kept in place;
+- every own check of both databases passed: scan shift (8 chains), reset
+  (three release orders), clock (0.117 and 0.126 ns at typical at worst,
+  no tree net over or round a RAM), cell (0.61% and 0.67% hold buffers)
+  and power (idle 11.15% and 11.06% of full load at slow);
+- clock network 45.72 mW at typical on route-12 and 46.64 mW on eco-11
+  (release 1.2: 47.35 and 48.33 mW), total 162.72 and 164.98 mW
+  (164.61 and 166.94); setup at slow +0.208 and +0.160 ns, hold at
+  fast +0.056 and +0.093 ns.
+
+Route-12's placement misses the placement density target (one bin at
+74.9%, Open items), and CI's placement check fails on it.
 
 ### Release 1.2: route-11 and eco-10
 
@@ -187,15 +250,18 @@ from 52.0% to 53.8%.
 
 ## Targets and measured results
 
-Figures are from the release 1.2 run (commit 470f78e, a clean clone): the
-sign-off runs of route-11 and eco-10 with the release bars, unless marked as an own check
+Figures are from the route-12 run (commit 3d9c4e9): the sign-off runs of
+route-12 and eco-11 with the release bars, unless marked as an own check
 (`make checks-final` and `make eco-checks`, with the flow's or the ECO's
 extraction and each corner's wire capacitance, slow 1.12 and fast 0.88) or
 as the flow's own; corners are slow (1.08 V, 125 C), typical and fast. The
 ECO's figures are on the kit update's capacitance. Runs/signoff.csv holds
-route-11's and eco-10's figures as written by `signoff run --record` in a
-kept build folder, which the release run's record check compared.
-Release 1.1 (route-09 and eco-08) for comparison: setup +0.106 / +0.105 ns
+route-11's and eco-10's figures as written by `signoff run --record`, which
+both runs' record checks compared. Release 1.2 (route-11 and eco-10) for
+comparison: setup +0.199 / +0.135 ns at slow, hold +0.052 / +0.086 ns at
+fast, 164.61 / 166.94 mW with 47.35 / 48.33 mW in the clock network, mean
+`core_clk` arrival 2.122 / 2.172 ns at slow, 1,884 / 2,161 hold buffers.
+Release 1.1 (route-09 and eco-08): setup +0.106 / +0.105 ns
 at slow, hold +0.053 / +0.075 ns at fast, 177.45 / 179.76 mW with 59.87 /
 60.82 mW in the clock network, mean `core_clk` arrival 2.102 / 2.151 ns at
 slow, 1,885 / 2,153 hold buffers. Release 1.0 (route-06 and eco-05): setup
@@ -204,31 +270,31 @@ slow, 1,885 / 2,153 hold buffers. Release 1.0 (route-06 and eco-05): setup
 slow, own clock check failing at 0.171 ns on the frozen design, 3,573 /
 3,661 hold buffers.
 
-| target | required | frozen design (route-11) | ECO (eco-10) |
+| target | required | frozen design (route-12) | ECO (eco-11) |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns; setup WNS no worse than release 1.0 (+0.105 / +0.040 ns) | setup WNS in func +0.199 / +2.351 / +3.018 ns at slow / typical / fast, in shift +2.895 / +4.660 / +5.640 ns | func +0.135 / +2.269 / +2.973 ns, shift +2.778 / +4.595 / +5.618 ns |
+| core clock | 135 MHz (7.407 ns), setup uncertainty 0.2 ns; setup WNS no worse than release 1.0 (+0.105 / +0.040 ns) | setup WNS in func +0.208 / +2.238 / +2.971 ns at slow / typical / fast, in shift +2.151 / +4.233 / +5.443 ns | func +0.160 / +2.158 / +2.907 ns, shift +2.378 / +4.382 / +5.533 ns |
 | fabric clock | 100 MHz, asynchronous, setup uncertainty 0.3 ns | met in every mode and corner (sign-off slack check) | met in every mode and corner |
 | scan shift clock | 25 MHz | setup and hold met in shift at every corner | setup and hold met in shift at every corner |
-| hold uncertainty | 50 ps, slow and fast; smallest margin aimed at +0.05 ns | hold WNS +0.202 / +0.119 / +0.052 ns in both modes | +0.256 / +0.159 / +0.086 ns in both modes |
+| hold uncertainty | 50 ps, slow and fast; smallest margin aimed at +0.05 ns | hold WNS +0.217 / +0.128 / +0.056 ns in both modes | +0.262 / +0.168 / +0.093 ns in both modes |
 | throughput | at most 1,080 core cycles per macroblock pair | 898 cycles (`bench_mb_cycles`) | 898 cycles |
-| clock insertion | mean `core_clk` arrival at slow at most 3.5 ns (aim 3.0), `fabric_clk` no later than 3.09 ns | `clock_latency_ns` 2.122 ns (1.363 / 0.934 ns at typical / fast), `fabric_clk` 1.587 ns; `clock_skew_ns` 0.902 ns, `port_skew_ns` 0.298 ns | 2.172 ns (1.395 / 0.954 ns), `fabric_clk` 1.619 ns; `clock_skew_ns` 0.940 ns, `port_skew_ns` 0.303 ns |
-| input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers 2.007 to 2.356 ns round their mean of 2.332 ns at slow (own check) | sign-off clocks check passes; port registers 2.044 to 2.394 ns round 2.372 ns at slow (own check) |
-| output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers within 9 ps of their mean (own check) | sign-off clocks check passes; port registers within 9 ps of their mean (own check) |
+| clock insertion | mean `core_clk` arrival at slow at most 3.5 ns (aim 3.0), `fabric_clk` no later than 3.09 ns | `clock_latency_ns` 2.133 ns (1.371 / 0.942 ns at typical / fast), `fabric_clk` 1.408 ns; `clock_skew_ns` 0.790 ns, `port_skew_ns` 0.200 ns | 2.184 ns (1.402 / 0.961 ns), `fabric_clk` 1.438 ns; `clock_skew_ns` 0.797 ns, `port_skew_ns` 0.214 ns |
+| input stream budgets | input 3.0 ns, ready output 3.3 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers 2.255 to 2.369 ns round their mean of 2.346 ns at slow (own check) | sign-off clocks check passes; port registers 2.292 to 2.421 ns round 2.399 ns at slow (own check) |
+| output stream budgets | output 5.0 ns, ready input 4.5 ns | in the SDC from the mean clock arrival; sign-off clocks check passes; port registers within 8 ps of their mean (own check) | sign-off clocks check passes; port registers within 8 ps of their mean (own check) |
 | modes | functional and scan shift, eight chains | two SDCs; eight chains, shifted through on the final netlist (own check); crossings pass | same |
-| outline | 1.5:1 rectangle, 52% starting utilization, die at most 4,555,000 um2 | die 2,613.87 x 1,742.58 um (4,554,878 um2); 53.8% at the floorplan, 58.77% routed | same outline; 59.05% |
+| outline | 1.5:1 rectangle, 52% starting utilization, die at most 4,555,000 um2 | die 2,613.87 x 1,742.58 um (4,554,878 um2); 53.8% at the floorplan, 58.73% routed | same outline; 59.01% |
 | pins | input west, output east, clock and scan south | as required, held by the CI floorplan check | unchanged (frozen check) |
-| placement density | no 50 um bin above about 70% (plan) | worst bin 71.5%, none over the floorplan check's 72% (flow; route-11's placement is route-06's) | not measured again |
+| placement density | no 50 um bin above about 70% (plan) | missed: worst bin 74.9% (40 flops of `u_rate` and 14 buffers, at 1,700 by 1,450 um), one bin over the floorplan check's 72%, which fails; the flow's density step, whose four passes moved 100 cells, left it there | not measured again |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; sign-off routing check passes, no open | same; sign-off routing check passes, no open |
-| RAM pins and electrical | Liberty slew and capacitance limits (A_DIN 0.595 ns, A_DOUT 64 fF) | sign-off electrical check passes (19 of 19) | passes (19 of 19), with a buffer after two mux4_1, one xnor2_1 and one a22oi_1 outputs that have no stronger drive |
-| DRC and LVS | kit decks clean | DRC 0 markers with the release's rules, and 0 with the kit's extra rules (3 of 3 items, route-11's `--record` run); LVS 11 of 11 | DRC 0 markers with the release's rules, and 0 with the kit's extra rules (3 of 3 items, 862 rules; a run of the drc check alone on eco-10 as built in the kept folder); LVS 11 of 11 |
-| clock tree | slew at most 150 ps at typical at every tree pin in each mode; no tree net routed round a RAM; RAMs 0.5 to 1.1 ns ahead of their registers at slow | passes: 0.099 / 0.152 / 0.080 ns at typical / slow / fast at worst (`clock_trunk_datapath_223/A` at typical), registers 0.093 ns, RAM pins 0.026 ns; 0 tree nets over or round a RAM; RAM leads 0.73 to 0.98 ns mean at slow (own check) | passes: 0.105 / 0.161 / 0.085 ns at typical / slow / fast at worst (`clock_trunk_datapath_223/A` at typical), registers 0.099 ns, RAM pins 0.027 ns; 0 tree nets over or round a RAM; RAM leads 0.76 to 1.02 ns mean at slow (own check) |
-| clock power | clock network at most 60 mW at typical (aim 54), total under 185.42 mW | 47.35 mW of 164.61 mW (sign-off power check) | 48.33 mW of 166.94 mW (sign-off power check) |
-| static IR drop | at most 3% per rail | 0.95 mV (0.08%) at worst | 0.94 mV (0.08%) at worst |
-| power | no limit | own check, whole workload run 166.62 mW at typical, 135.68 mW at slow | own check, whole workload run 168.94 mW at typical, 137.74 mW at slow |
-| idle power | standard-cell power at most 15% of full load, at slow | 11.03% at slow (idle 15.16 mW, full load 137.49 mW), 11.18% at typical (own check, workload SAIF) | 10.94% at slow (idle 15.30 mW, full load 139.79 mW), 11.10% at typical (own check, workload SAIF, ECO extraction) |
-| hold buffers | under 8% of cell area; fewer than route-06's 3,573 | 1,884 buffers, 0.73% of standard-cell area (own check) | 2,161 buffers, 0.83% of standard-cell area (own check) |
-| cell count | about 32,000 (estimate) | 85,474 cells at synthesis, without buffers; 107,996 placed cells (sign-off `placed_cells`); LANES = 4 | 108,301 placed cells |
-| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not applicable | round one: 5,428 mux2_1 swapped, 238 cells added; round two: 3 cells sized, 43 hold buffers; 0 banned of 297,951 instances; 99.43% of instances kept (`make eco-audit`), `eco_moved_pct` 0.57; frozen check passes |
+| RAM pins and electrical | Liberty slew and capacitance limits (A_DIN 0.595 ns, A_DOUT 64 fF) | sign-off electrical check passes (19 of 19), with a buffer after three mux4_1 outputs and one nand3b_1 output that have no stronger drive | passes (19 of 19), with a buffer after two mux4_1 outputs and one a221oi_1 output that have no stronger drive |
+| DRC and LVS | kit decks clean | DRC 0 markers with the release's rules (3 of 3 items); the kit's extra rules were not run on route-12; LVS 11 of 11 | DRC 0 markers with the release's rules (3 of 3 items); the kit's extra rules were not run on eco-11; LVS 11 of 11 |
+| clock tree | slew at most 150 ps at typical at every tree pin in each mode; no tree net routed round a RAM; RAMs 0.5 to 1.1 ns ahead of their registers at slow | passes: 0.117 / 0.194 / 0.092 ns at typical / slow / fast at worst (`u_stream_in.staged_height[6]/CLK` at typical), RAM pins 0.026 ns; 0 tree nets over or round a RAM; RAM leads 0.66 to 0.97 ns mean at slow (own check) | passes: 0.126 / 0.210 / 0.088 ns at typical / slow / fast at worst (`u_stream_in.staged_height[6]/CLK` at typical), RAM pins 0.027 ns; 0 tree nets over or round a RAM; RAM leads 0.66 to 1.00 ns mean at slow (own check) |
+| clock power | clock network at most 60 mW at typical (aim 54), total under 185.42 mW | 45.72 mW of 162.72 mW (sign-off power check) | 46.64 mW of 164.98 mW (sign-off power check) |
+| static IR drop | at most 3% per rail | 0.74 mV (0.06%) at worst | 0.76 mV (0.06%) at worst |
+| power | no limit | own check, whole workload run 164.71 mW at typical, 134.12 mW at slow | own check, whole workload run 166.97 mW at typical, 136.12 mW at slow |
+| idle power | standard-cell power at most 15% of full load, at slow | 11.15% at slow (idle 15.14 mW, full load 135.78 mW), 11.30% at typical (own check, workload SAIF) | 11.06% at slow (idle 15.27 mW, full load 138.00 mW), 11.21% at typical (own check, workload SAIF, ECO extraction) |
+| hold buffers | under 8% of cell area; fewer than route-06's 3,573 | 1,574 buffers, 0.61% of standard-cell area (own check) | 1,738 buffers, 0.67% of standard-cell area (own check) |
+| cell count | about 32,000 (estimate) | 85,159 cells at synthesis, without buffers; 107,577 placed cells (sign-off `placed_cells`); LANES = 4 | 107,783 placed cells |
+| ECO | no banned cell, targets on +10% capacitance, 90% placement kept | not applicable | round one: 5,903 mux2_1 and 3 dlygate4sd3_1 swapped, 153 cells added (150 hold buffers, 3 buffers after drivers without a stronger drive); round two: 2 cells sized, 14 hold buffers; 0 banned of 297,667 instances; 99.45% of frozen instances kept (`make eco-audit`), `eco_moved_pct` 0.55; frozen check passes |
 
 The cell count is far above the estimate. The function as specified needs
 eight real multipliers in the quantizer and dequantizer, two 64-word
@@ -238,27 +304,44 @@ the smallest lane count the architecture accepts, so LANES stays at 4
 
 ## Open items
 
-signoff/pending lists each miss with its figure; it is empty, since
-route-11 and eco-10 meet every target in the release 1.2 run. What is
-still open:
+signoff/pending is empty. What is still open:
 
-- The leaf sizing of the closing round raised the register skew: own check
-  at slow 0.947 ns on route-11 against 0.904 ns on route-09, and
-  sign-off's `clock_slew_ps` from 60.9 to 93.1 ps, under the 150 ps limit.
-  Route-11's worst clock tree pin at slow is a register clock pin behind a
-  `sg13g2_buf_4` leaf, `u_stream_in.weights[290]` at 0.152 ns (0.093 ns at
-  typical, where the worst is a trunk pin at 0.099 ns).
-- Setup at placement was -0.136 ns at slow on route-06 (one inverse
-  transform path of 21 cells, ``row_term`` to ``sum_odd``), short of the
-  +0.3 ns aimed at, and route-11's placement is route-06's; repair at
-  global route and the closing round still met sign-off. The inverse
-  transform's row sums (21 to 24 cells at global route) and the
-  dequantizer's output into the inverse transform (15 to 19) are the
-  deepest paths left.
+- Placement density is missed on route-12: one 50 um bin at 74.9%, over
+  the floorplan check's 72% (the plan asks for about 70%). The bin holds
+  40 flops of `u_rate` and 14 buffers at 1,700 by 1,450 um, beside bins of
+  70.7 to 71.8%. The flow's density step moved 100 cells in its four passes
+  and left it there. The CI run's placement check (`flow-ci-placement`)
+  fails on it, so CI fails until the placement changes, and a new
+  placement means a new layout and sign-off of both levels.
+- The record check fails in both sign-off runs of the route-12 run.
+  runs/signoff.csv still holds route-11's and eco-10's figures, and the
+  count of excepted endpoints, which must match exactly, went from 27,850
+  to 26,739 on route-12 with the RTL change. On eco-11 `eco_moved_pct`
+  fails too, 0.546 against 0.570 recorded with a bar of 0.011. Every other
+  main figure lies within its 2%. The file is to be written by `signoff run
+  --record` on the layout that follows the placement density fix. A
+  `--record` run on route-12 was stopped after 40 minutes, because without
+  `--release` it runs the kit's extra DRC rules, which took 1 hour 53
+  minutes on route-09.
+- The closing round makes most leaf clock buffers `sg13g2_buf_4`
+  (2,407 of 2,527 on route-12), which slows the edges at the registers:
+  sign-off's `clock_slew_ps` is 116.9 ps on route-12 (93.1 on route-11,
+  60.9 on route-09 before the leaf sizing), under the 150 ps limit, and the
+  own check's worst tree pin at typical is a register clock pin,
+  `u_stream_in.staged_height[6]` at 0.117 ns. Register skew at slow is
+  0.830 ns (route-11: 0.947 ns).
+- Setup at placement is +0.088 ns at slow on route-12 (the inverse
+  transform's `staged_odd` from the dequantizer's `out_data`, 17 cells),
+  short of the +0.3 ns aimed at; repair at global route and the closing
+  round met sign-off. Before the closing round, route-12's routed
+  database had 33 setup misses at slow, at worst -0.507 ns from the
+  result store's `packet_area` into the FIFO memory, and a `nor2_1`
+  output with 2.53 ns of slew on a net of 350 to 380 um; the closing
+  round's sizing of 7 cells closed them (+0.208 ns at sign-off).
 - The flow's final report lists drivers over the Liberty fanout limit of 8
-  (the worst ``place35988`` with 17), where antenna diodes count as loads;
-  sign-off's electrical check, which does not count diodes as fanout,
-  passes.
+  (the worst `place27324` with 13 on route-12), where antenna diodes count
+  as loads; sign-off's electrical check, which does not count diodes as
+  fanout, passes.
 - The ECO's result moves with its reroute: two rounds on route-09 that
   differed by two buffers gave the same paths +0.062 and -0.044 ns (eco-06,
   eco-07), which the 0.15 ns sizing margin of eco-08 covered; on route-11
@@ -287,16 +370,19 @@ across the clock crossing, and resets in `scan_mode` with the clocks
 stopped). Every output beat is compared with the reference model, and
 `s_axis_tready` is also checked in cycles where no beat moves (from the
 third `core_clk` edge after a core reset, and while nothing is pending).
-In the release 1.2 run's sign-off of route-11 and eco-10 the bench,
-coverage, mutant, gate simulation and equivalence checks gave the same
-results as in the release run on route-06, where the bench passed (16 of 16 items,
+In the sign-off runs of route-12 the bench passed (16 of 16 items,
 `bench_mb_cycles` 898), coverage passed (3 of 3 items; 99.7% of lines and
-99.6% of branches in the whole run at 28cedae), the mutant check passed
-with 26 of 30 caught over all modules and 18 of 20 in control logic, by the
-design's own bench as a release requires (Mutant check survivors), gate simulation
-passed on the synthesized and the final netlist (24 of 24), equivalence
-passed (6 of 6, with `scan_en` at 0), and the crossings, structure, clocks,
-constraints and exceptions checks passed. The mutant check's proofs now get
+99.6% of branches), the mutant check passed with 26 of 30 caught over all
+modules and 17 of 20 in control logic, by the design's own bench as a
+release requires (Mutant check survivors, where the one new survivor gets a
+unit test), gate simulation passed on the synthesized and the final netlist
+(24 of 24), equivalence passed (6 of 6, with `scan_en` at 0), and the
+crossings, structure, clocks, constraints and exceptions checks passed. The
+unit bench of the result FIFO checks that no word the fabric side may read
+changes under any reset, and the RTL before commit 11ccaf9 fails it in all
+eight runs (Result FIFO under a core reset). The reset check simulates the
+netlist with the resets released together and each 30 cycles after the
+other. The mutant check's proofs now get
 twice the tools' time-outs (`patience = 2`): in the route-05 whole run the
 proof that sets mutant 9 aside gave no result and the check failed with 25
 of 30, while the same proof took 20 s in a run of the function checks
@@ -337,7 +423,7 @@ the project needs and does not contain.
 | `make unit` | runs the unit testbenches |
 | `make bench` | builds and runs the top-level testbench |
 | `make flow` | synthesis, floorplan, power grid, placement, clock tree, global and detailed route, final database and GDS into `build/flow` |
-| `make checks` | scan shift through every chain and the four-state reset check (on the placed design) |
+| `make checks` | scan shift through every chain and the four-state reset check with the resets released together and each 30 cycles late (on the placed design) |
 | `make clock-check cell-check power-check` | clock slew at every tree pin, register arrival and skew by clock, RAM clock lead at each corner and mode, and tree nets routed over or round a RAM; hold-buffer share and utilization; full-load, idle and whole-workload power at slow and typical, idle over full-load standard-cell power judged at both (on the final database) |
 | `make clock-report` | insertion delay of each clock branch split by stage, buffers in series and by kind and place, tree nets over or round a RAM, clock net capacitance and clock network power (the timer's clock group), at slow, typical and fast (`CLOCK_ODB`, `CLOCK_SPEF`; an empty `CLOCK_SPEF` takes placement estimates) |
 | `make flow-picture flow-clock-picture` | the layout picture and the clock tree picture of a database for runs/ |
@@ -345,7 +431,7 @@ the project needs and does not contain.
 | `make eco` | the kit-update ECO on the final database into `build/eco`: banned cells derived from the kit's Liberty, the kit's extraction rules with 10% more wire capacitance on Metal1 to Metal5, the ECO round, its extraction and GDS |
 | `make eco-audit eco-checks eco-views` | banned instances and placement kept against the frozen database; the project's checks on the ECO database; the ECO's hand-off views in `build/eco/views` |
 | `make ci` | the test command: model self-test, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and scan check, the early sign-off run, the scan shift simulation and the reset check, run side by side (six parts at a time, within 15 cores) and failing if any of them fails |
-| `make signoff` | the flow and its views, then two halves side by side: the whole `imd` sign-off run followed by the project's checks on the routed database, and the ECO and its views followed by the audit and `imd_eco` sign-off run beside the checks of the ECO; fails if any of them fails |
+| `make signoff` | the flow, then two halves side by side: the frozen views beside the whole `imd` sign-off run, followed by the project's checks on the routed database, and the ECO followed by its views, audit and `imd_eco` sign-off run beside the checks of the ECO (two at a time); fails if any of them fails |
 | `make release` | `make signoff` with `--release` on both sign-off runs and six jobs each; a release is this command on a clean clone with an empty build folder |
 
 `build/` holds every result and is never committed.
