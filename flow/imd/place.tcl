@@ -130,12 +130,12 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5
 detailed_placement
 
 # DENSITY
-# Cells of 50 um bins over 70%, the plan's figure, move to a less dense neighbour (spread_dense_bins),
-# with the RAM pin cells kept in front of their pins. Tried on the placement of commit 2f0c07b, which
-# had three bins over 72% (worst 74.5%): four passes moved 64 cells by at most 22 um and left 71.5%
-# at worst, with the worst slack unchanged (-0.136 ns).
+# Cells of 50 um bins over 70%, the plan's figure, move into free room of a less dense neighbour
+# (spread_dense_bins), on the two sites of padding set above, with the RAM pin cells kept in front of
+# their pins. Tried on route-12's placement, whose worst bin was 74.9%: the first pass moved 34 cells,
+# three more moved 4, and the worst bin was 69.98% after legalization.
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set moved [spread_dense_bins 50.0 0.70 $face_places]
+  set moved [spread_dense_bins 50.0 0.70 $face_places 2]
   puts "density pass $pass: $moved cells moved"
   if {!$moved} { break }
   detailed_placement

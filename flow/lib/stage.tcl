@@ -275,75 +275,136 @@ proc add_box_to_bins {name index box bin} {
   }
 }
 
-# Global placement holds its target density only on average, and left 50 um bins at up to 74.5%
-# against the limit of 72% (route-06 placement, in the channels between the RAMs). Cells of each
-# bin over the aim move across the edge to its least dense neighbour, those nearest that edge first,
-# until the bin is under the aim; then detailed placement legalizes them. Cells named in keep (the
-# RAM pin cells) and cells that are not PLACED stay. Returns the number of cells moved.
-proc spread_dense_bins {bin_um aim keep} {
+# Global placement holds its target density only on average, and left 50 um bins at up to 74.9%
+# against the limit of 72% (route-12). Cells of each bin over the aim move into free room of its least
+# dense neighbour under the aim, those nearest that neighbour first, until the bin is under the aim;
+# only when no neighbour has room do the four diagonal bins and the four bins two steps away take
+# them. The room is a gap on a row, with pad_sites of padding to each side, wholly inside the
+# neighbour, so legalization leaves the cell there: moved by a fixed step across the edge, cells came
+# back to the sites they had left or to the row across the edge (route-12's placement, where four
+# passes moved 100 cells and the bin stayed at 74.9%). Cells named in keep (the RAM pin cells) and
+# cells that are not PLACED stay. Returns the number of cells moved.
+proc spread_dense_bins {bin_um aim keep pad_sites} {
   set block [ord::get_db_block]
   set bin [to_dbu $bin_um]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set pad [expr {$pad_sites * $site_width}]
   set areas [bin_areas $bin_um]
   set density [dict create]
   dict for {key pair} $areas {
     lassign $pair cells rows
     if {$rows >= 0.5 * $bin * $bin} { dict set density $key [expr {$cells / $rows}] }
   }
+  # Row segments and the cells' spans on each row, each span widened by the padding.
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set spans [dict create]
   set members [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [dict exists $keep [$inst getName]]} {
-      continue
-    }
+    if {[[$inst getMaster] isBlock]} { continue }
     set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $keep [$inst getName]]} { continue }
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
     dict lappend members "[expr {$cx / $bin * $bin}],[expr {$cy / $bin * $bin}]" $inst
   }
+  set order {}
+  dict for {key value} $density { if {$value > $aim} { lappend order [list $key $value] } }
   set moved 0
-  dict for {key value} $density {
-    if {$value <= $aim} { continue }
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    set key [lindex $entry 0]
     lassign [split $key ,] bx by
     set rows [lindex [dict get $areas $key] 1]
-    set excess [expr {($value - $aim) * $rows}]
-    set options {}
-    foreach {dx dy side} {-1 0 west 1 0 east 0 -1 south 0 1 north} {
-      set other "[expr {$bx + $dx * $bin}],[expr {$by + $dy * $bin}]"
-      if {[dict exists $density $other] && [dict get $density $other] < $aim - 0.02} {
-        lappend options [list $side $other [dict get $density $other]]
+    set full {}
+    while {[dict get $density $key] > $aim} {
+      # The four neighbours, and only when none of them has room, the four diagonal bins and the
+      # four bins two steps away.
+      set options {}
+      foreach ring {{-1 0 1 0 0 -1 0 1} {-1 -1 -1 1 1 -1 1 1 -2 0 2 0 0 -2 0 2}} {
+        foreach {dx dy} $ring {
+          set other "[expr {$bx + $dx * $bin}],[expr {$by + $dy * $bin}]"
+          if {[dict exists $density $other] && [dict get $density $other] < $aim - 0.02 && $other ni $full} {
+            lappend options [list $other [dict get $density $other]]
+          }
+        }
+        if {[llength $options]} { break }
       }
-    }
-    if {![llength $options]} { continue }
-    lassign [lindex [lsort -real -index 2 $options] 0] side other
-    set room [expr {($aim - 0.01 - [dict get $density $other]) * [lindex [dict get $areas $other] 1]}]
-    set candidates {}
-    foreach inst [expr {[dict exists $members $key] ? [dict get $members $key] : {}}] {
+      if {![llength $options]} { break }
+      lassign [lindex [lsort -real -index 1 $options] 0] other
+      lassign [split $other ,] ox oy
+      # Of the cells nearest the neighbour, the first that finds free room in it.
+      set candidates {}
+      foreach inst [expr {[dict exists $members $key] ? [dict get $members $key] : {}}] {
+        set box [$inst getBBox]
+        set gap [expr {max(0, $ox - [$box xMax], [$box xMin] - $ox - $bin) + max(0, $oy - [$box yMax], [$box yMin] - $oy - $bin)}]
+        lappend candidates [list $gap $inst]
+      }
+      set spot {}
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        set inst [lindex $candidate 1]
+        set spot [free_spot $inst $ox $oy $bin $segments $spans $pad $site_width]
+        if {[llength $spot]} { break }
+      }
+      if {![llength $spot]} { lappend full $other; continue }
+      lassign $spot cost place_x place_y
       set box [$inst getBBox]
-      switch $side {
-        west  { set gap [expr {[$box xMax] - $bx}] }
-        east  { set gap [expr {$bx + $bin - [$box xMin]}] }
-        south { set gap [expr {[$box yMax] - $by}] }
-        north { set gap [expr {$by + $bin - [$box yMin]}] }
-      }
-      lappend candidates [list $gap $inst]
-    }
-    foreach candidate [lsort -real -index 0 $candidates] {
-      if {$excess <= 0 || $room <= 0} { break }
-      lassign $candidate gap inst
-      set box [$inst getBBox]
-      set area [expr {double([$box getDX]) * [$box getDY]}]
-      lassign [$inst getLocation] x y
-      set step [expr {$gap + [to_dbu 1.0]}]
-      switch $side {
-        west  { set x [expr {$x - $step}] }
-        east  { set x [expr {$x + $step}] }
-        south { set y [expr {$y - $step}] }
-        north { set y [expr {$y + $step}] }
-      }
-      $inst setLocation $x $y
-      set excess [expr {$excess - $area}]
-      set room [expr {$room - $area}]
+      set width [$box getDX]
+      set height [$box getDY]
+      set old [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+      set index [lsearch -exact [dict get $spans [$box yMin]] $old]
+      dict set spans [$box yMin] [lreplace [dict get $spans [$box yMin]] $index $index]
+      dict lappend spans $place_y [list [expr {$place_x - $pad}] [expr {$place_x + $width + $pad}]]
+      dict set members $key [lsearch -all -inline -not -exact [dict get $members $key] $inst]
+      $inst setLocation $place_x $place_y
+      set area [expr {double($width) * $height}]
+      dict set density $key [expr {[dict get $density $key] - $area / $rows}]
+      dict set density $other [expr {[dict get $density $other] + $area / [lindex [dict get $areas $other] 1]}]
       incr moved
     }
   }
   return $moved
+}
+
+# The free place nearest inst on the rows of the bin at ox, oy, with the padding on both sides, on the
+# site grid and wholly inside the bin: {cost x y}, or {} when there is none.
+proc free_spot {inst ox oy bin segments spans pad site_width} {
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set height [$box getDY]
+  lassign [$inst getLocation] x y
+  set spot {}
+  dict for {row_y row_segments} $segments {
+    if {$row_y < $oy || $row_y + $height > $oy + $bin} { continue }
+    set taken [expr {[dict exists $spans $row_y] ? [lsort -integer -index 0 [dict get $spans $row_y]] : {}}]
+    foreach segment $row_segments {
+      lassign $segment seg_x0 seg_x1
+      set low [expr {max($seg_x0, $ox)}]
+      set high [expr {min($seg_x1, $ox + $bin)}]
+      set free_from $low
+      foreach span [concat $taken [list [list $high $high]]] {
+        lassign $span span_x0 span_x1
+        if {$span_x1 <= $free_from} { continue }
+        set free_to [expr {min($span_x0, $high)}]
+        set first [expr {$free_from + $pad}]
+        set last [expr {$free_to - $pad - $width}]
+        set first [expr {$seg_x0 + (($first - $seg_x0 + $site_width - 1) / $site_width) * $site_width}]
+        set last [expr {$seg_x0 + (($last - $seg_x0) / $site_width) * $site_width}]
+        if {$first <= $last} {
+          set place_x [expr {min(max($x, $first), $last)}]
+          set place_x [expr {$seg_x0 + (($place_x - $seg_x0) / $site_width) * $site_width}]
+          if {$place_x < $first} { incr place_x $site_width }
+          set cost [expr {abs($place_x - $x) + abs($row_y - $y)}]
+          if {![llength $spot] || $cost < [lindex $spot 0]} { set spot [list $cost $place_x $row_y] }
+        }
+        set free_from [expr {max($free_from, $span_x1)}]
+        if {$free_from >= $high} { break }
+      }
+    }
+  }
+  return $spot
 }
