@@ -76,3 +76,18 @@ with every check but DRC (``--only``, 09:04 to 09:29), and after it
 they wrote runs/signoff.csv. DRC was left out of these two runs because
 without ``--release`` it also runs the kit's extra rules (1 hour 53 minutes
 on route-09), and it writes no figure that the record check compares.
+
+Release
+-------
+
+``make release`` ran in the same clone at commit f2a8ad2 from 10:26:20 to
+11:43:57 and exited with 0; make kept every flow and ECO stage by hash::
+
+   SIGNOFF PASS imd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS imd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   AUDIT PASS (0 banned of 297619; 106983 of 107574 frozen instances kept, 99.45%)
+
+Own checks of both databases passed: scan (8 chains), reset (three release
+orders), clock (worst 0.127 ns at typical on eco-12), cell (1,767 hold
+buffers, 0.68%, on eco-12), power at slow and typical. The kit's extra DRC
+rules were not run.

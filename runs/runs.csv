@@ -83,3 +83,5 @@ release-1.2-imd,2026-12-27,470f78e,"make release on a clean clone with an empty 
 release-1.2-imd_eco,2026-12-27,470f78e,"make release on a clean clone with an empty build folder: eco-10 rebuilt byte for byte and signed off with --release (SIGNOFF PASS imd_eco: 30 passed; lock not applicable in the clone; record 21 of 21; DRC 0); audit pass (0 banned of 297951, 99.43% kept); own checks all pass (scan 8 chains); clock power 48.33 mW of 166.94",0.135,0.000,0.086,0,0,1891407
 route-12,2026-12-28,3d9c4e9,"the RTL of 11ccaf9 (result FIFO out of the core reset) through the flow, with the closing round's buffering of drivers that sizing cannot mend; make release in a clean clone started at 11ccaf9 and moved to 3d9c4e9; imd sign-off with --release: 28 passed, record failed (excepted_endpoints 26739 against 27850 recorded for route-11); own checks all pass (clock 0.117 ns at typical, 1574 hold buffers, idle 11.15% at slow); clock power 45.72 mW of 162.72; one placement bin at 74.9% (CI placement check fails)",0.208,0.000,0.056,0,0,1877619
 eco-11,2026-12-28,3d9c4e9,"kit-update ECO in two rounds on route-12 (5903 mux2_1 swapped, 164 hold buffers); imd_eco sign-off with --release, run by hand on the run's database: 29 passed, record failed (excepted_endpoints, and eco_moved_pct 0.546 against 0.570); audit pass 0 banned of 297667, 99.45% kept; own checks all pass (clock 0.126 ns at typical, 1738 hold buffers, idle 11.06% at slow); clock power 46.64 mW of 164.98",0.160,0.000,0.093,,0,1889790
+route-13,2026-12-28,f2a8ad2,"the RTL of 11ccaf9 with the density step that puts cells into free row gaps (worst bin 70.0%); make flow in a clean clone at a324fa0, make release at f2a8ad2: SIGNOFF PASS imd (29 passed); own checks pass; clock power 45.72 mW of 162.75",0.235,0.000,0.045,0,0,1877539
+eco-12,2026-12-28,f2a8ad2,"kit-update ECO in two rounds on route-13 (5903 mux2_1 swapped, 188 hold buffers); SIGNOFF PASS imd_eco (30 passed); audit pass 0 banned of 297619, 99.45% kept; own checks pass; clock power 46.64 mW of 165.01",0.197,0.000,0.097,,0,1889837
