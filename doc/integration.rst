@@ -47,9 +47,10 @@ and the output stream the frame-store writer across the die on the east.
 
 The regions are the floorplan's constraints. The pins are placed inside them
 at least four tracks apart, and the LEF abstract gives every pin shape. In
-the views of run route-12, as in route-06's, the stream pins occupy
-y 1,293.60 to 1,406.16 um on both edges and the south pins x 835.20 to
-1,319.04 um.
+the views of route-13 and eco-12, whose abstracts are the same, the pin
+centres lie at y 1,293.60 to 1,404.48 um on the west edge, y 1,293.60 to
+1,406.16 um on the east edge and x 835.20 to 1,319.04 um on the south
+edge.
 
 Signals are routed on Metal1 to Metal5 inside the outline. The abstract
 blocks Metal1 to TopMetal1 over the whole block, so the chip routes nothing
@@ -71,9 +72,9 @@ grid runs its TopMetal2 straps east to west across the block and connects
 them to the block's TopMetal1 pins with TopVia2 wherever a strap crosses a
 pin of its own net.
 
-- The block's own static drop is 0.74 mV on ``VDD`` (0.06%) and 0.73 mV
-  on ``VSS`` (0.06%) at the workload's power, with every TopMetal1 pin
-  fed (route-12's sign-off; route-06 had 0.78 and 1.05 mV).
+- The block's own static drop is 0.740 mV on ``VDD`` (0.06%) and
+  0.724 mV on ``VSS`` (0.06%) at the workload's power, with every
+  TopMetal1 pin fed (sign-off of route-13; eco-12 0.760 and 0.735 mV).
 - The specification allows 3% per rail in all, and the drops of the block
   and the chip grid add. The feed pitch of the chip's TopMetal2 straps has
   not been analysed with the block's grid: the 0.06% holds only where every
@@ -120,10 +121,10 @@ on a trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 down to taps, below
 which the tree builder's levels reach the registers; ``fabric_clk`` has a
 root buffer and trunk of its own. The RAMs are clocked 0.5 to 1.1 ns ahead of
 the registers around them at the slow corner. The Liberty views carry the
-insertion delay in their arcs. In the slow view of run route-12, for
-example, ``s_axis_tdata[0]`` has a setup of -1.10 ns and a hold of 1.42 ns
-against ``core_clk`` (rising data), because its port register sees the
-clock after the pin (route-06: -3.46 ns and 3.85 ns).
+insertion delay in their arcs. In the slow view of route-13, for example,
+``s_axis_tdata[0]`` has a setup of -1.13 ns and a hold of 1.45 ns against
+``core_clk`` (rising data), because its port register sees the clock after
+the pin (eco-12: -1.02 ns and 1.34 ns).
 
 .. list-table::
    :header-rows: 1
@@ -132,11 +133,11 @@ clock after the pin (route-06: -3.46 ns and 3.85 ns).
      - slow
      - typical
      - fast
-   * - ``core_clk``, frozen design (route-12)
+   * - ``core_clk``, frozen design (route-13)
      - 2.13
      - 1.37
      - 0.94
-   * - ``core_clk``, ECO (eco-11)
+   * - ``core_clk``, ECO (eco-12)
      - 2.18
      - 1.40
      - 0.96
@@ -149,18 +150,16 @@ clock after the pin (route-06: -3.46 ns and 3.85 ns).
      - 0.93
      - 0.65
 
-The arrivals are sign-off's figures on runs route-12 and eco-11 (release
-1.1's route-09 and eco-08 had 2.10 and 2.15 ns for ``core_clk`` at slow);
-release 1.0's route-06 had 5.41, 3.39 and 2.31 ns for ``core_clk`` and 3.09,
-1.93 and 1.31 ns for ``fabric_clk``. The arrival moves by 1.2 ns between the
-slow and the fast corner (3.1 ns on route-06). The port registers lie close
-to their mean (own clock check at slow, with the constraints' derates): on
-route-12 the 133 registers of the input stream from 2.255 to 2.369 ns round
-a mean of 2.346 ns, so the earliest is 0.09 ns ahead of it, and the output
-stream's registers and ``m_axis_tready``'s from 1.495 to 1.509 ns round
-1.501 ns; on eco-11 the input stream's from 2.292 to 2.421 ns round 2.399 ns
-and the output stream's from 1.526 to 1.540 ns round 1.532 ns. Sign-off's
-clocks check allows a block with RAMs 0.5 ns round the mean.
+The arrivals are sign-off's figures on route-13 and eco-12. The arrival
+moves by 1.2 ns between the slow and the fast corner. The port registers
+lie close to their mean (own clock check at slow, with the constraints'
+derates): on route-13 the 133 registers of the input stream from 2.252 to
+2.359 ns round a mean of 2.341 ns, so the earliest is 0.09 ns ahead of it,
+and the output stream's registers and ``m_axis_tready``'s from 1.496 to
+1.510 ns round 1.501 ns; on eco-12 the input stream's from 2.301 to
+2.422 ns round 2.398 ns and the output stream's from 1.526 to 1.541 ns
+round 1.532 ns. Sign-off's clocks check allows a block with RAMs 0.5 ns
+round the mean.
 
 Port budgets
 ------------
@@ -295,9 +294,10 @@ Test
      - held high by the tester
 
 Every flop is on one of eight chains, balanced to 1,713 to 1,719 flops each
-(route-12). Chain 0 starts with the ``fabric_clk`` flops and passes to the
-``core_clk`` flops through a lockup latch that is open while ``fabric_clk``
-is low, so with both clocks from one source it adds no shift cycle. The
+(route-13's placement report). Chain 0 starts with the ``fabric_clk``
+flops and passes to the ``core_clk`` flops through a lockup latch that is
+open while ``fabric_clk`` is low, so with both clocks from one source it
+adds no shift cycle. The
 other chains hold ``core_clk`` flops only. No chain ends on the first stage
 of a synchronizer.
 
@@ -371,13 +371,13 @@ of full load in standard cells alone.
      - ECO, slow
      - ECO, typical
    * - standard cells at full load
-     - 135.78 mW
-     - 166.99 mW
-     - 138.00 mW
-     - 169.51 mW
+     - 135.80 mW
+     - 167.02 mW
+     - 138.04 mW
+     - 169.54 mW
    * - standard cells at idle
      - 15.14 mW (11.15%)
-     - 18.86 mW (11.30%)
+     - 18.86 mW (11.29%)
      - 15.27 mW (11.06%)
      - 19.01 mW (11.21%)
    * - RAMs at full load
@@ -386,22 +386,20 @@ of full load in standard cells alone.
      - 13.13 mW
      - 15.85 mW
    * - whole run, RAMs included
-     - 134.12 mW
-     - 164.71 mW
-     - 136.12 mW
-     - 166.97 mW
+     - 134.15 mW
+     - 164.74 mW
+     - 136.15 mW
+     - 167.00 mW
 
-These are the figures of runs route-12 and eco-11. The ECO's extraction
+These are the figures of route-13 and eco-12. The ECO's extraction
 carries the kit update's 10% more wire capacitance. The sign-off power check
 reads the whole workload run at typical, RAMs included, with its own
-extraction, and gave 162.72 mW on route-12 (clock 45.72, sequential 76.40,
-combinational 27.39, RAMs 13.21, leakage 0.03) and 164.98 mW on eco-11
-(clock 46.64, sequential 76.63, combinational 28.50, RAMs 13.22, leakage
-0.03). Most leaf clock buffers are ``sg13g2_buf_4`` in route-12 and eco-11;
-release 1.1's route-09 and eco-08 gave 177.45 and 179.76 mW, 59.87 and 60.82
-of it in the clock network, and release 1.0's route-06 185.42 mW, 67.68 of
-it in the clock network. The full-load figure is higher than the whole run's
-because it leaves out the start of the run and the idle stretch.
+extraction, and gave 162.75 mW on route-13 (clock 45.72, sequential 76.41,
+combinational 27.40, RAMs 13.21, leakage 0.03) and 165.01 mW on eco-12
+(clock 46.64, sequential 76.63, combinational 28.52, RAMs 13.22, leakage
+0.03). Most leaf clock buffers are ``sg13g2_buf_4``. The full-load figure
+is higher than the whole run's because it leaves out the start of the run
+and the idle stretch.
 
 Kit-update ECO
 --------------
@@ -410,38 +408,38 @@ The ECO keeps the outline, the pins, the supply pins, the ports and the
 logic of the frozen design. It swaps every banned cell for an allowed one of
 the same function, resizes cells, adds hold buffers, and puts a buffer after
 each driver that has no stronger drive in the kit and stays within 10% of
-its capacitance or slew limit on the new capacitance (two ``sg13g2_mux4_1``
-and one ``sg13g2_a221oi_1`` output in eco-11). It runs this round twice, the
+its capacitance or slew limit on the new capacitance (three
+``sg13g2_mux4_1`` outputs in eco-12). It runs this round twice, the
 second time on the first round's own extraction, which times the nets that
 the first round drew again. The clock tree keeps its cells and connections,
 and its trunks are routed again. Its views replace the frozen design's one
 for one and are timed with the kit update's extraction rules.
 
-In run eco-11, on route-12, 99.45% of the frozen instances kept their place
-and no banned instance is left (0 of 297,667). On sign-off's extraction
-``core_clk`` setup is +0.160 ns at slow and hold +0.093 ns at fast, and
-every capacitance and slew limit is met. Its mean clock arrivals lie within
-0.06 ns (``core_clk`` at slow 2.18 ns against 2.13 ns) of the frozen
-design's, so the port budgets above hold for either database.
+In eco-12, on route-13, 99.45% of the frozen instances kept their place
+and no banned instance is left (0 of 297,619). On sign-off's extraction
+``core_clk`` setup is +0.197 ns at slow and hold +0.097 ns at fast, and
+every capacitance and slew limit is met. Its mean clock arrivals are at
+most 0.05 ns later than the frozen design's (``core_clk`` at slow 2.183 ns
+against 2.133 ns), so the port budgets above hold for either database.
 
 Known limitations
 -----------------
 
-- The figures of these notes are from the route-12 run (commit 3d9c4e9),
-  a ``make release`` on a clean clone that was started at commit 11ccaf9
-  and finished at commit 3d9c4e9. It built route-12 and eco-11 and is not
-  a release. Both sign-off runs, with the release bars, failed only their
-  record check, because the recorded sign-off figures are still route-11's
-  and eco-10's.
-- The leaf clock buffers that route-12 makes ``sg13g2_buf_4`` (2,407 of
-  2,527 leaves) slow the clock edges at the registers: sign-off's
-  ``clock_slew_ps`` is 116.9 ps on route-12 against 60.9 ps on route-09,
-  under its 150 ps limit. The register skew of ``core_clk`` at slow is
-  0.830 ns on route-12 (own check), below route-09's 0.904 ns.
-- After reset in functional mode every ``scan_out`` bit is known on
-  route-12's final netlist. Chains end on flops with a reset that no RAM
-  output reaches, since a RAM word that was never written and a result FIFO
-  word, which has no reset, are unknown in simulation.
+- The figures of these notes are from release 1.3 (commit f2a8ad2), whose
+  databases are route-13 (frozen design) and eco-12 (kit-update ECO). Both
+  were built by ``make flow`` and ``make eco`` on a clean clone, and
+  ``make release`` signed both off with the release bars (``SIGNOFF
+  PASS``); the kit's extra DRC rules were not run on them.
+- The leaf clock buffers that route-13 makes ``sg13g2_buf_4`` (2,403 of
+  2,526 leaves) slow the clock edges at the registers: sign-off's
+  ``clock_slew_ps`` is 117.7 ps on route-13 and 127.3 ps on eco-12, under
+  its 150 ps limit. The register skew of ``core_clk`` at slow is 0.803 ns on
+  route-13 and 0.822 ns on eco-12 (own check).
+- After reset in functional mode every ``scan_out`` bit is known on the
+  final netlists of route-13 and eco-12 (reset check). Chains end on
+  flops with a reset that no RAM output reaches, since a RAM word that was
+  never written and a result FIFO word, which has no reset, are unknown in
+  simulation.
 - Only functional and shift modes are timed. Capture with ``scan_en`` low
   and ``scan_mode`` high, and at-speed test, have no constraints and no
   sign-off.

@@ -87,7 +87,49 @@ Release
    SIGNOFF PASS imd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
    AUDIT PASS (0 banned of 297619; 106983 of 107574 frozen instances kept, 99.45%)
 
-Own checks of both databases passed: scan (8 chains), reset (three release
-orders), clock (worst 0.127 ns at typical on eco-12), cell (1,767 hold
-buffers, 0.68%, on eco-12), power at slow and typical. The kit's extra DRC
-rules were not run.
+Own checks of both databases passed (logs of the release run in the
+clone's build folder: ``checks``, ``clockcheck`` and ``eco/checks``). The
+kit's extra DRC rules were not run.
+
+.. list-table:: Own checks of the release run
+   :header-rows: 1
+
+   * - check
+     - route-13
+     - eco-12
+   * - scan shift
+     - ``SCAN PASS 8 chains``
+     - ``SCAN PASS 8 chains``
+   * - reset, released together / core late / fabric late
+     - ``XCHECK PASS`` 111 / 110 / 111 samples of 12 outputs
+     - ``XCHECK PASS`` 111 / 110 / 111 samples of 12 outputs
+   * - clock slew at worst, typical / slow / fast (ns)
+     - 0.118 / 0.195 / 0.092
+     - 0.127 / 0.212 / 0.098
+   * - ``core_clk`` register arrival at slow, min / mean / max (ns)
+     - 1.842 / 2.240 / 2.645 (skew 0.803)
+     - 1.879 / 2.293 / 2.700 (skew 0.822)
+   * - input stream port registers at slow, min / mean / max (ns)
+     - 2.252 / 2.341 / 2.359
+     - 2.301 / 2.398 / 2.422
+   * - output stream port registers at slow, min / mean / max (ns)
+     - 1.496 / 1.501 / 1.510
+     - 1.526 / 1.532 / 1.541
+   * - RAM lead at slow, on the mean / least (ns)
+     - 0.657 to 0.966 / 0.510
+     - 0.665 to 1.003 / 0.516
+   * - tree nets over or round a RAM
+     - 0
+     - 0
+   * - hold buffers found (flow's reports), share of standard-cell area
+     - 1,574 (1,503), 0.61%
+     - 1,767 (1,693), 0.68%
+   * - utilization
+     - 58.73%
+     - 59.01%
+   * - idle over full load, slow / typical
+     - 11.15% / 11.29%
+     - 11.06% / 11.21%
+   * - whole workload run, slow / typical (mW)
+     - 134.15 / 164.74
+     - 136.15 / 167.00
