@@ -152,6 +152,9 @@ signoff/pending is empty. What is still open:
   own cell check finds more hold buffers than the resizer's lines report
   (route-13: 1,574 against 1,503; eco-12: 1,767 against 1,693); why they
   differ was not traced.
+- `bash .ci/run` on a clean clone of commit f927d7f took 20 minutes
+  31 seconds, 31 seconds over the 20 minutes that CI aims at; the CI run
+  of its landing took 18 minutes 1 second.
 - The kit's extra DRC rules were not run on route-13 or eco-12. A release
   run leaves them out for a block of this size; with them the sign-off run
   of route-09 took 1 hour 53 minutes on five jobs, most of it in DRC.
@@ -188,8 +191,10 @@ the final netlist with the resets released together and each 30 cycles
 after the other, and passes on route-13 and eco-12.
 
 `bash .ci/run` calls `make ci`, which runs its parts side by side, six at
-a time within 15 cores; 20 minutes is aimed at. The CI run of the landing
-of commit f927d7f passed in 18 minutes 1 second.
+a time within 15 cores, and aims at 20 minutes. The CI run of the landing
+of commit f927d7f passed in 18 minutes 1 second. `bash .ci/run` on a clean
+clone of the same commit, with an empty HOME and a bare environment on the
+15-core machine, passed in 20 minutes 31 seconds.
 
 ## Layout of the repository
 
