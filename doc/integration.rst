@@ -297,9 +297,8 @@ Every flop is on one of eight chains, balanced to 1,713 to 1,719 flops each
 (route-13's placement report). Chain 0 starts with the ``fabric_clk``
 flops and passes to the ``core_clk`` flops through a lockup latch that is
 open while ``fabric_clk`` is low, so with both clocks from one source it
-adds no shift cycle. The
-other chains hold ``core_clk`` flops only. No chain ends on the first stage
-of a synchronizer.
+adds no shift cycle. The other chains hold ``core_clk`` flops only. No
+chain ends on the first stage of a synchronizer.
 
 ``scan_en`` is also the test enable of every clock gate. A chip that does not
 test the block must tie ``scan_en`` and ``scan_mode`` low.
